@@ -37,7 +37,9 @@ A core reset alone and an AHB reset alone are described in the specification
 under *Resets*. The short form for a user of the ports is:
 
 * While ``core_rst_n`` is low, ``payN_valid``, ``payN_data``, ``fw_valid``,
-  ``fw_client`` and ``fw_word`` are 0, and the client bus, the framer
+  ``fw_client`` and ``fw_word`` are 0, the frequency words from the second
+  rising edge of ``core_clk`` after it falls and the payload ports from the
+  third, and the client bus, the framer
   inputs and the demapper inputs are ignored. AHB accesses to core-side
   registers get an ERROR response.
 * After ``core_rst_n`` rises, core-side AHB accesses are held with wait

@@ -58,6 +58,13 @@ module ttt_mapper (
 );
 
     wire         core_sync_rst_n;
+    wire         frm_rst_n;
+    wire         tgen_rst_n;
+    wire         slotmap_rst_n;
+    wire         regs_rst_n;
+    wire         dmp_rst_n;
+    wire         lpf_rst_n;
+    wire         fw_rst_n;
     wire         ahb_sync_rst_n;
 
     wire         frm_word_q;
@@ -151,6 +158,8 @@ module ttt_mapper (
     wire         pay0_valid_d;
     wire [79:0]  pay0_data_d;
     wire [80:0]  pay0_mid;
+    wire         pay0_rst_mid;
+    wire         pay0_rst_n;
 
     wire [104:0] cli1_q;
     wire [65:0]  sch1_mid;
@@ -163,6 +172,8 @@ module ttt_mapper (
     wire         pay1_valid_d;
     wire [79:0]  pay1_data_d;
     wire [80:0]  pay1_mid;
+    wire         pay1_rst_mid;
+    wire         pay1_rst_n;
 
     wire [104:0] cli2_q;
     wire [65:0]  sch2_mid;
@@ -175,6 +186,8 @@ module ttt_mapper (
     wire         pay2_valid_d;
     wire [79:0]  pay2_data_d;
     wire [80:0]  pay2_mid;
+    wire         pay2_rst_mid;
+    wire         pay2_rst_n;
 
     wire [104:0] cli3_q;
     wire [65:0]  sch3_mid;
@@ -187,6 +200,8 @@ module ttt_mapper (
     wire         pay3_valid_d;
     wire [79:0]  pay3_data_d;
     wire [80:0]  pay3_mid;
+    wire         pay3_rst_mid;
+    wire         pay3_rst_n;
 
     // resets
     ttt_reset_sync u_core_rst_sync (
@@ -203,10 +218,61 @@ module ttt_mapper (
         .rst_out_n (ahb_sync_rst_n)
     );
 
+    // Each unit of the strip takes the core reset from a register of its own, one cycle after
+    // the synchronizer as the slices do, so that no single register drives every reset.
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_frm_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (frm_rst_n)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_tgen_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (tgen_rst_n)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_slotmap_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (slotmap_rst_n)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_regs_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (regs_rst_n)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_dmp_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (dmp_rst_n)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_lpf_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (lpf_rst_n)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_fw_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (fw_rst_n)
+    );
+
     // framer port
     ttt_pipe #(.WIDTH(10), .RESET(1)) u_frm_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (frm_rst_n),
         .d     ({frm_word, frm_mfs, frm_oh, frm_ts}),
         .q     ({frm_word_q, frm_mfs_q, frm_oh_q, frm_ts_q})
     );
@@ -214,7 +280,7 @@ module ttt_mapper (
     // timing generator and slot maps
     ttt_tgen u_tgen (
         .clk           (core_clk),
-        .rst_n         (core_sync_rst_n),
+        .rst_n         (tgen_rst_n),
         .mf_length     (mf_length),
         .configured    (configured),
         .frm_word      (frm_word_q),
@@ -238,7 +304,7 @@ module ttt_mapper (
 
     ttt_slotmap u_slotmap (
         .clk             (core_clk),
-        .rst_n           (core_sync_rst_n),
+        .rst_n           (slotmap_rst_n),
         .scan_en         (scan_en),
         .slot_wr_valid   (slot_wr_valid),
         .slot_wr_slice   (slot_wr_slice),
@@ -290,7 +356,7 @@ module ttt_mapper (
         .ahb_hrdata       (ahb_hrdata),
         .ahb_irq          (ahb_irq),
         .core_clk         (core_clk),
-        .core_rst_n       (core_sync_rst_n),
+        .core_rst_n       (regs_rst_n),
         .mf_length        (mf_length),
         .lpf_kp           (lpf_kp),
         .lpf_ki           (lpf_ki),
@@ -341,14 +407,14 @@ module ttt_mapper (
     // loop filter and its state
     ttt_pipe #(.WIDTH(31), .RESET(1)) u_dmp_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (dmp_rst_n),
         .d     ({dmp_valid, dmp_client, dmp_cm, dmp_cnd}),
         .q     ({dmp_valid_q, dmp_client_q, dmp_cm_q, dmp_cnd_q})
     );
 
     ttt_lpf u_lpf (
         .core_clk      (core_clk),
-        .rst_n         (core_sync_rst_n),
+        .rst_n         (lpf_rst_n),
         .scan_en       (scan_en),
         .dmp_valid     (dmp_valid_q),
         .dmp_client    (dmp_client_q),
@@ -400,7 +466,7 @@ module ttt_mapper (
 
     ttt_pipe #(.WIDTH(39), .RESET(1)) u_fw_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (fw_rst_n),
         .d     (fw_mid),
         .q     ({fw_valid, fw_client, fw_word})
     );
@@ -508,9 +574,24 @@ module ttt_mapper (
         .q     (pay0_mid)
     );
 
+    // the synchronous reset of the payload port comes from a pipe of its own at the east edge
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay0_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (pay0_rst_mid)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay0_rst_port (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (pay0_rst_mid),
+        .q     (pay0_rst_n)
+    );
+
     ttt_pipe #(.WIDTH(81), .RESET(1)) u_pay0_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (pay0_rst_n),
         .d     (pay0_mid),
         .q     ({pay0_valid, pay0_data})
     );
@@ -615,9 +696,24 @@ module ttt_mapper (
         .q     (pay1_mid)
     );
 
+    // the synchronous reset of the payload port comes from a pipe of its own at the east edge
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay1_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (pay1_rst_mid)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay1_rst_port (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (pay1_rst_mid),
+        .q     (pay1_rst_n)
+    );
+
     ttt_pipe #(.WIDTH(81), .RESET(1)) u_pay1_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (pay1_rst_n),
         .d     (pay1_mid),
         .q     ({pay1_valid, pay1_data})
     );
@@ -722,9 +818,24 @@ module ttt_mapper (
         .q     (pay2_mid)
     );
 
+    // the synchronous reset of the payload port comes from a pipe of its own at the east edge
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay2_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (pay2_rst_mid)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay2_rst_port (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (pay2_rst_mid),
+        .q     (pay2_rst_n)
+    );
+
     ttt_pipe #(.WIDTH(81), .RESET(1)) u_pay2_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (pay2_rst_n),
         .d     (pay2_mid),
         .q     ({pay2_valid, pay2_data})
     );
@@ -829,9 +940,24 @@ module ttt_mapper (
         .q     (pay3_mid)
     );
 
+    // the synchronous reset of the payload port comes from a pipe of its own at the east edge
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay3_rst_pipe (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_sync_rst_n),
+        .q     (pay3_rst_mid)
+    );
+
+    ttt_pipe #(.WIDTH(1), .RESET(0)) u_pay3_rst_port (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (pay3_rst_mid),
+        .q     (pay3_rst_n)
+    );
+
     ttt_pipe #(.WIDTH(81), .RESET(1)) u_pay3_port (
         .clk   (core_clk),
-        .rst_n (core_sync_rst_n),
+        .rst_n (pay3_rst_n),
         .d     (pay3_mid),
         .q     ({pay3_valid, pay3_data})
     );
