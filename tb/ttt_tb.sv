@@ -10,7 +10,9 @@ module ttt_tb;
 
   reg         core_clk = 1'b0;
   reg         ahb_clk = 1'b0;
-  reg         core_rst_n = 1'b0;
+  // Both resets start high and fall at time 0, so that the reset synchronizers see the edge
+  // that clears them whatever state they start in.
+  reg         core_rst_n = 1'b1;
   wire        ahb_rst_n;
 
   wire        cli_valid [SLICES];

@@ -1,6 +1,6 @@
 module ttt_tb_ahb_master (
   input  wire        ahb_clk,
-  output reg         ahb_rst_n,
+  output reg         ahb_rst_n = 1'b1,
   output reg         ahb_hsel,
   output reg  [15:0] ahb_haddr,
   output reg  [1:0]  ahb_htrans,
