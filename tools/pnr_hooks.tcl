@@ -12,3 +12,16 @@ proc hook_after_read {} {
 proc hook_report_4_place {} {
     report_failing_paths -format tsv -max_count 100 -file $::out_dir/4_place_failing.tsv
 }
+
+# after the detailed route: repair on extracted wires, routing each round again, then mend the
+# markers that remain
+proc hook_routed {} {
+    repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+    puts "route: [finish_route] markers left after the repair"
+}
+
+# the router's check of a routed database, with no routing
+proc hook_route_check {} {
+    detailed_route -check_only -output_drc $::out_dir/6_route_check_drc.rpt
+}
