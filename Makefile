@@ -54,6 +54,7 @@ SEPARATE := env -u MAKEFLAGS -u MFLAGS
 
 include tools/tools.mk
 -include flow/flow.mk
+include tools/sim_checks.mk
 
 # bench, as design.json gives it
 BENCH_TOP := $(call json_value,design.json,["bench"]["top"])
@@ -126,8 +127,8 @@ lint-%: FORCE
 # top's runs read the slice's abstract and timing views, so that paths into the slices count.
 EARLY_ttt_slice ?= $(FLOW_OUT)/ttt_slice/4_place.def
 EARLY_ttt_mapper ?= $(FLOW_OUT)/ttt_mapper/4_place.def
-EQCHECK_NETLIST_ttt_slice ?= $(FLOW_OUT)/ttt_slice/5_route.v
-EQCHECK_NETLIST_ttt_mapper ?= $(FLOW_OUT)/ttt_mapper/5_route.v
+EQCHECK_NETLIST_ttt_slice ?= $(FLOW_OUT)/ttt_slice/6_final.v
+EQCHECK_NETLIST_ttt_mapper ?= $(FLOW_OUT)/ttt_mapper/6_final.v
 SIGNOFF_VIEWS_ttt_slice :=
 SIGNOFF_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(SLICE_TIMING_VIEWS)
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -141,9 +142,8 @@ early-%: $$(EARLY_$$*) $$(SIGNOFF_VIEWS_$$*) FORCE
 function-%: FORCE
 	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(CI_CHECKS) --out build/signoff/$*.function
 
-# The trial route stands in for the final layout in these checks until the flow goes further.
-layout-%: $(FLOW_OUT)/%/5_route.def $$(SIGNOFF_VIEWS_$$*) FORCE
-	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*.toml -D layout=$(FLOW_OUT)/$*/5_route --only $(LAYOUT_CHECKS) --out build/signoff/$*.layout
+layout-%: $(FLOW_OUT)/%/6_final.def $(FLOW_OUT)/%/6_final.gds $$(SIGNOFF_VIEWS_$$*) FORCE
+	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(LAYOUT_CHECKS) --out build/signoff/$*.layout
 
 eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
 
@@ -161,22 +161,23 @@ own_check = if $(2); then \
     elif $(call pending_row,$(1)); then :; \
     else echo "$(1) fails"; exit 1; fi
 
-# router markers and nets without wires in the last route of each level
+# router markers and nets without wires in the final route of each level
 route-check: $(foreach level,$(LEVELS),route-check-$(level))
-route-check-%: $(FLOW_OUT)/%/5_route.odb FORCE
-	@markers=$$(sed -n 's/^route: \([0-9]*\) markers in all$$/\1/p' $(FLOW_OUT)/$*/5_route.log); \
-	unrouted=$$(sed -n 's/^route: \([0-9]*\) nets without wires$$/\1/p' $(FLOW_OUT)/$*/5_route.log); \
-	[ -n "$$markers" ] && [ -n "$$unrouted" ] || { echo "$(FLOW_OUT)/$*/5_route.log has no counts"; exit 1; }; \
+route-check-%: $(FLOW_OUT)/%/6_route_check.log FORCE
+	@markers=$$(sed -n 's/^route: \([0-9]*\) markers in all$$/\1/p' $(FLOW_OUT)/$*/6_route_check.log); \
+	unrouted=$$(sed -n 's/^route: \([0-9]*\) nets without wires$$/\1/p' $(FLOW_OUT)/$*/6_route_check.log); \
+	[ -n "$$markers" ] && [ -n "$$unrouted" ] || { echo "$(FLOW_OUT)/$*/6_route_check.log has no counts"; exit 1; }; \
 	echo "$*: $$markers router markers, $$unrouted nets without wires"; \
 	$(call own_check,$*_router_drc,[ "$$markers" = 0 ]); \
 	$(call own_check,$*_unrouted,[ "$$unrouted" = 0 ])
 
 # continuous integration
 # .ci/run calls make -k -j 3 ci with four threads a step, twelve in all. The top's function
-# checks take longest, mostly in mutants, so they come first, and the layout chain next.
+# checks take longest, mostly in mutants, so they come first, and the layout chain next: the
+# top's layout starts from the routed slice's views.
 ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(level)) function-ttt_slice \
     $(foreach level,$(LEVELS),layout-$(level) early-$(level) eqcheck-$(level)) \
-    check-floorplan check-floorplan-fails lint model-check
+    check-floorplan check-floorplan-fails lint model-check sim-checks sim-checks-fails
 
 clean:
 	rm -rf build/synth build/sim build/lint build/eqcheck build/signoff

@@ -7,18 +7,16 @@ OPENROAD ?= openroad
 NETLIST_ttt_slice := build/synth/ttt_slice/synth.v
 NETLIST_ttt_mapper := build/synth/ttt_mapper/synth.v
 ACCESS_DEPTH := 0.15
+FINAL_VIEWS_ttt_slice :=
+FINAL_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice_FF.lib
 FLOW_VIEWS_ttt_slice := $(FLOW_OUT)/views/fakeram_256x128.lef $(FLOW_OUT)/views/fakeregfile_128x64.lef
-FLOW_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib $(FLOW_OUT)/views/fakeram7_256x32.lef $(FLOW_OUT)/views/fakeram7_128x64.lef
+FLOW_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib $(FLOW_OUT)/views/fakeram7_256x32.lef
 FLOW_RUN = LEVEL=$* OUT_DIR=$(FLOW_OUT)/$* NETLIST=$(NETLIST_$*) SDC=constraints/$*_func.sdc PNR_HOOKS=$(PNR_HOOKS)
 
-.PHONY: flow ci-flow check-floorplan check-floorplan-fails pictures
+.PHONY: flow check-floorplan check-floorplan-fails pictures
 flow: $(foreach level,$(LEVELS),flow-$(level))
-flow-%: $(FLOW_OUT)/%/5_route.odb $(FLOW_OUT)/%/4_place.png ;
+flow-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/4_place.png $(FLOW_OUT)/%/6_final.png ;
 
-# what CI runs at every landing: each level placed and globally routed, the placed DEF for the
-# early sign-off run, and the floorplan check, which must also fail on a layout broken on purpose
-ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level))
-ci-flow-%: $(FLOW_OUT)/%/5_groute.odb check-floorplan-% check-floorplan-fails-% ;
 EARLY_ttt_slice := $(FLOW_OUT)/ttt_slice/4_place.def
 EARLY_ttt_mapper := $(FLOW_OUT)/ttt_mapper/4_place.def
 
@@ -32,12 +30,17 @@ $(FLOW_OUT)/%/scan.sha: FORCE
 $(FLOW_OUT)/%/place.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
 	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
-$(FLOW_OUT)/%/groute.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/groute.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
-$(FLOW_OUT)/%/route.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/route_trial.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+$(FLOW_OUT)/%/cts.sha: FORCE
+	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/$*/clock.tcl flow/cts.tcl \
+	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
+$(FLOW_OUT)/%/final_route.sha: FORCE
+	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+$(FLOW_OUT)/%/eco.sha: FORCE
+	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/eco.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+$(FLOW_OUT)/%/finish.sha: FORCE
+	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/views.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/abstract.tcl constraints/$*_func.sdc constraints/$*_common.sdc,$(PNR))
+	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/abstract.tcl constraints/$*_func.sdc constraints/$*_common.sdc,$(PNR))
 
 # stages
 $(FLOW_OUT)/%/1_floorplan.odb: $(FLOW_OUT)/%/floorplan.sha
@@ -59,16 +62,35 @@ $(FLOW_OUT)/%/4_place.odb: $(FLOW_OUT)/%/place.sha $(FLOW_OUT)/%/2_scan.odb
 # again on every call, so the DEF follows the database instead.
 $(FLOW_OUT)/%/4_place.def: $(FLOW_OUT)/%/4_place.odb ;
 
-$(FLOW_OUT)/%/5_groute.odb: $(FLOW_OUT)/%/groute.sha $(FLOW_OUT)/%/4_place.odb
-	$(FLOW_RUN) THREADS=$(FLOW_THREADS) $(PNR) -no_splash -exit flow/groute.tcl > $(@D)/5_groute.log 2>&1 \
-	    || { grep -m 5 'ERROR\|Error' $(@D)/5_groute.log; exit 1; }
-	grep -h '^groute' $(@D)/5_groute.log
 
-$(FLOW_OUT)/%/5_route.odb: $(FLOW_OUT)/%/route.sha $(FLOW_OUT)/%/5_groute.odb
-	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit flow/route_trial.tcl > $(@D)/5_route.log 2>&1 \
-	    || { grep -m 5 'ERROR\|Error' $(@D)/5_route.log; exit 1; }
-	grep -h '^route' $(@D)/5_route.log
-$(FLOW_OUT)/%/5_route.def $(FLOW_OUT)/%/5_route.v: $(FLOW_OUT)/%/5_route.odb ;
+# the closing stages: clock tree with setup and hold repair at both corners, the final route with
+# repair on extracted wires, then fillers, extraction and the final netlist
+$(FLOW_OUT)/%/5_cts.odb: $(FLOW_OUT)/%/cts.sha $(FLOW_OUT)/%/4_place.odb $$(FINAL_VIEWS_$$*)
+	$(FLOW_RUN) THREADS=$(FLOW_THREADS) $(PNR) -no_splash -exit flow/cts.tcl > $(@D)/5_cts.log 2>&1 \
+	    || { grep -m 5 'ERROR\|Error' $(@D)/5_cts.log; exit 1; }
+	grep -h '^5_cts' $(@D)/5_cts.log
+
+$(FLOW_OUT)/%/6_route.odb: $(FLOW_OUT)/%/final_route.sha $(FLOW_OUT)/%/5_cts.odb
+	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit flow/route.tcl > $(@D)/6_route.log 2>&1 \
+	    || { grep -m 5 'ERROR\|Error' $(@D)/6_route.log; exit 1; }
+	grep -h '^6_groute\|^route' $(@D)/6_route.log
+
+$(FLOW_OUT)/%/6_route_check.log: $(FLOW_OUT)/%/6_route.odb flow/route_check.tcl
+	$(FLOW_RUN) THREADS=$(FLOW_THREADS) $(PNR) -no_splash -exit flow/route_check.tcl > $@.next 2>&1 \
+	    || { grep -m 5 'ERROR\|Error' $@.next; exit 1; }
+	mv $@.next $@
+
+# changes on the routed database that the sign-off run called for
+$(FLOW_OUT)/%/6_eco.odb: $(FLOW_OUT)/%/eco.sha $(FLOW_OUT)/%/6_route.odb
+	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit flow/eco.tcl > $(@D)/6_eco.log 2>&1 \
+	    || { grep -m 5 'ERROR\|Error' $(@D)/6_eco.log; exit 1; }
+	grep -h '^eco' $(@D)/6_eco.log
+
+$(FLOW_OUT)/%/6_final.odb: $(FLOW_OUT)/%/finish.sha $(FLOW_OUT)/%/6_eco.odb
+	$(FLOW_RUN) THREADS=$(FLOW_THREADS) $(PNR) -no_splash -exit flow/finish.tcl > $(@D)/6_final.log 2>&1 \
+	    || { grep -m 5 'ERROR\|Error' $(@D)/6_final.log; exit 1; }
+	grep -h '^6_final' $(@D)/6_final.log
+$(FLOW_OUT)/%/6_final.def $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef: $(FLOW_OUT)/%/6_final.odb ;
 
 # views of the turned macros in which the router can reach every pin
 $(FLOW_OUT)/views/depth.sha: FORCE
@@ -81,10 +103,21 @@ SLICE_TIMING_VIEWS := $(foreach corner,SS TT FF,$(FLOW_OUT)/ttt_slice/ttt_slice_
 slice_view = LEVEL=ttt_slice OUT_DIR=$(FLOW_OUT)/ttt_slice SDC=constraints/ttt_slice_func.sdc PNR_HOOKS=$(PNR_HOOKS) \
     THREADS=$(FLOW_THREADS) CORNER=$(1) $(PNR) -no_splash -exit flow/abstract.tcl > $(FLOW_OUT)/ttt_slice/views_$(1).log 2>&1 \
     || { grep -m 5 'ERROR\|Error' $(FLOW_OUT)/ttt_slice/views_$(1).log; exit 1; }
-$(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib &: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OUT)/ttt_slice/4_place.odb
+$(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib &: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OUT)/ttt_slice/6_final.odb
 	$(call slice_view,SS)
-$(FLOW_OUT)/ttt_slice/ttt_slice_%.lib: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OUT)/ttt_slice/4_place.odb
+$(FLOW_OUT)/ttt_slice/ttt_slice_%.lib: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OUT)/ttt_slice/6_final.odb
 	$(call slice_view,$*)
+
+# GDS: the final DEF streamed through the kit's cell layouts, and at the top the slices' GDS
+GDS_CELLS_ttt_slice := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_CELLS_ttt_mapper := $(GDS_CELLS_ttt_slice) $(FLOW_OUT)/ttt_slice/6_final.gds
+GDS_LEFS_ttt_slice := $(TECH_LEF) $(filter-out $(TECH_LEF),$(VIEW_LEFS))
+GDS_LEFS_ttt_mapper := $(GDS_LEFS_ttt_slice) $(FLOW_OUT)/ttt_slice/ttt_slice.lef
+$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(filter $(FLOW_OUT)/%,$$(GDS_CELLS_$$*))
+	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$* GDS_TECH=$(ASAP7)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS_$*)" \
+	    GDS_CELLS="$(GDS_CELLS_$*)" GDS_ALLOW_EMPTY='^fake' $(PYTHON_EXE) flow/gds.py \
+	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
+	tail -1 $(@D)/6_final_gds.log
 
 # pictures, drawn by the open GUI from the DEF
 # the GUI leaves out cells under about a pixel, so the top is drawn wider
@@ -93,7 +126,10 @@ PICTURE_WIDTH_ttt_mapper := 4000
 $(FLOW_OUT)/%/4_place.png: $(FLOW_OUT)/%/4_place.def flow/picture.tcl
 	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS) $(FLOW_VIEWS_$*))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture.log 2>&1
-pictures: $(foreach level,$(LEVELS),$(FLOW_OUT)/$(level)/4_place.png)
+$(FLOW_OUT)/%/6_final.png: $(FLOW_OUT)/%/6_final.def flow/picture.tcl
+	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS) $(FLOW_VIEWS_$*))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
+pictures: $(foreach level,$(LEVELS),$(FLOW_OUT)/$(level)/4_place.png $(FLOW_OUT)/$(level)/6_final.png)
 
 # the placed design against the floorplan and scan targets
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))

@@ -1,8 +1,9 @@
 set hardened_blocks {ttt_slice}
+# the upright SRAM keeps the kit's abstract, whose pins the router reaches along M4; only the
+# turned one needs a view with its obstructions held back from the pins
 set block_views {
     ttt_slice {lef build/flow/ttt_slice/ttt_slice.lef lib build/flow/ttt_slice/ttt_slice_SS.lib}
     fakeram7_256x32 {lef build/flow/views/fakeram7_256x32.lef}
-    fakeram7_128x64 {lef build/flow/views/fakeram7_128x64.lef}
 }
 
 # floorplan: the slices stacked north of the top strip, between the edge columns
@@ -98,11 +99,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set top_routing_layer M7
-set trial_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The slices' views come from a placement without a tree, whose clock net delay the tree builder
-# would otherwise pad every top register to.
-set trial_clock_options {-no_insertion_delay}
-set macro_reach 5.0
 
 # checks
 set utilization_floorplan {0 100}

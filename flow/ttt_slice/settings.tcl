@@ -73,17 +73,11 @@ set wire_limit 100
 set depth_limit 16
 set fanout_limit 32
 
-# views for the top, from the placed slice until the slice is routed
-set abstract_stage 4_place
-
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
 set top_routing_layer M6
-set trial_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set trial_clock_options {}
-set macro_reach 5.0
 
 # checks on a floorplan (cells unplaced) and on a placed slice
 set utilization_floorplan {53.5 54.5}

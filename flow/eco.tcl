@@ -1,0 +1,43 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/$level/closing.tcl
+
+# changes to the routed database that the sign-off run called for
+read_stage_corners 6_route 1
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+# a buffer on each input port whose net meets logic directly, so that every input sees one
+# known load
+set buffered 0
+foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set meets_logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^BUF} [$master getName]]} {
+            continue
+        }
+        set meets_logic 1
+    }
+    if {!$meets_logic} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_$name -net_name port_buffer_$name
+    puts "eco: buffer on input [$bterm getName]"
+    incr buffered
+}
+puts "eco: $buffered input ports buffered"
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+stage_hook eco
+write_stage 6_eco
