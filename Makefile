@@ -68,7 +68,7 @@ VERILATOR_THREADS ?= 4
 VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: FORCE all synth bench model-check lint ci early signoff eqcheck clean
+.PHONY: FORCE all feed-points synth bench model-check lint ci early signoff eqcheck clean
 all: synth
 
 # synthesis
@@ -178,6 +178,11 @@ route-check-%: $(FLOW_OUT)/%/6_route_check.log FORCE
 ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(level)) function-ttt_slice \
     $(foreach level,$(LEVELS),layout-$(level) early-$(level) eqcheck-$(level)) \
     check-floorplan check-floorplan-fails lint model-check sim-checks sim-checks-fails
+
+# the top's supply feed points for sign-off, at the chip's bump pitch on the M9 straps
+FEED_PITCH_UM := 43.2
+feed-points: $(FLOW_OUT)/ttt_mapper/1_floorplan.odb
+	scripts/feed_points $(FLOW_OUT)/ttt_mapper/1_floorplan.def M9 $(FEED_PITCH_UM) signoff/ttt_mapper_feeds.toml
 
 clean:
 	rm -rf build/synth build/sim build/lint build/eqcheck build/signoff

@@ -1,9 +1,9 @@
-include = "signoff/ttt_mapper.limits.toml"
+include = ["signoff/ttt_mapper.limits.toml", "signoff/ttt_mapper_feeds.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/flow/ttt_mapper/final"
+layout = "build/flow/ttt_mapper/6_final"
 
 [files]
 synth = "build/synth/ttt_mapper/synth.v"
@@ -37,7 +37,7 @@ output_pct = [0, 30]
 [[macro]]
 name = "ttt_slice"
 lef = "build/flow/ttt_slice/ttt_slice.lef"
-gds = "build/flow/ttt_slice/final.gds"
+gds = "build/flow/ttt_slice/6_final.gds"
 lib = { slow = "build/flow/ttt_slice/ttt_slice_SS.lib", typical = "build/flow/ttt_slice/ttt_slice_TT.lib", fast = "build/flow/ttt_slice/ttt_slice_FF.lib" }
 report = "build/signoff/ttt_slice/report.json"
 

@@ -3,7 +3,7 @@ design = "designs/ttt_slice.json"
 patience = 3
 
 [vars]
-layout = "build/flow/ttt_slice/final"
+layout = "build/flow/ttt_slice/6_final"
 
 [files]
 synth = "build/synth/ttt_slice/synth.v"
@@ -57,3 +57,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the layout flow after synthesis, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_err[12]", "stat_err[13]", "stat_err[14]", "stat_err[15]", "stat_ovf[12]", "stat_ovf[13]", "stat_ovf[14]", "stat_ovf[15]", "stat_ufl[12]", "stat_ufl[13]", "stat_ufl[14]", "stat_ufl[15]"]
+reason = "the status ports carry the 16 channels of the register map; with CHANNELS = 12 the bits of channels 12 to 15 are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "a flag clear carries a mask of the register map's 16 channels on cfg_data; with CHANNELS = 12 the bits of channels 12 to 15 clear nothing"
