@@ -76,9 +76,22 @@ module ttt_ebuf_queue #(
     assign head_data = head_entry;
 
     // the depth is half the channels plus one, which the bank alternation never exceeds
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n && reset_seen)
             assert (!(push && !pop && count == ENTRIES));
     end
+`endif
 
 endmodule

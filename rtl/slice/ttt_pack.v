@@ -436,10 +436,23 @@ module ttt_pack #(
 
     // window check
     // a take never overfills the 192-bit window, so no cycle completes two words
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge core_clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge core_clk) begin
-        if (rst_n && take)
+        if (rst_n && reset_seen && take)
             assert (take_total <= 8'd192);
     end
+`endif
 
     // overrun check
     // a buffer write never lands on a superblock that is waiting, or on a block of it that the
@@ -459,12 +472,14 @@ module ttt_pack #(
         end
     end
 
+`ifndef SYNTHESIS
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(xb0_we && overrun0));
             assert (!(xb1_we && overrun1));
             assert (!(done_valid && refill));
         end
     end
+`endif
 
 endmodule

@@ -285,12 +285,25 @@ module ttt_pack_schedule #(
         end
     endgenerate
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge core_clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!pick_valid || (win != {CHANNELS{1'b0}} && (win & (win - CHANNEL_ONE)) == {CHANNELS{1'b0}}));
             assert (!(take && ahead != {CHANNELS{1'b0}}));
             assert (stray == {CHANNELS{1'b0}});
         end
     end
+`endif
 
 endmodule

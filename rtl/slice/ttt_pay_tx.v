@@ -85,10 +85,23 @@ module ttt_pay_tx #(
         end
     endgenerate
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge core_clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge core_clk) begin
-        if (rst_n)
+        if (rst_n && reset_seen)
             assert (!(word_valid && !level[6] && level >= 7'd32));
     end
+`endif
 
     // announcements, copied at the request for word 512
     wire        announce_clk;

@@ -292,12 +292,25 @@ module ttt_lpf (
     assign fw_client = fw_client_q;
     assign fw_word = fw_word_q;
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge core_clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(pop && busy));
             assert ((step[7:0] & (step[7:0] - 8'd1)) == 8'd0);
             assert ((step[10:3] & (step[10:3] - 8'd1)) == 8'd0);
         end
     end
+`endif
 
 endmodule

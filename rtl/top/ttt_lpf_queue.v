@@ -80,11 +80,24 @@ module ttt_lpf_queue (
 
     assign dropped = dropped_count;
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge core_clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(pop && count == 7'd0));
             assert (count <= 7'd64);
         end
     end
+`endif
 
 endmodule

@@ -196,10 +196,23 @@ module ttt_regs_core (
         end
     end
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge core_clk)
+        if (!core_rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge core_clk) begin
-        if (core_rst_n) begin
+        if (core_rst_n && reset_seen) begin
             assert (!(request_start && cross_ack));
         end
     end
+`endif
 
 endmodule

@@ -309,12 +309,25 @@ module ttt_slotmap_table (
         jc_channel <= jc_entry[3:0];
     end
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n && wr_valid)
+        if (rst_n && reset_seen && wr_valid)
             assert (wr_index < SLOTS);
-        if (rst_n)
+        if (rst_n && reset_seen)
             assert (group_page == {GROUPS{active ^ armed}});
     end
+`endif
 
     assign sch_valid = out_valid;
     assign sch_first = out_first;

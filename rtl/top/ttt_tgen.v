@@ -211,13 +211,26 @@ module ttt_tgen (
         end
     end
 
+`ifndef SYNTHESIS
+    // The assertions start once a reset has been seen, because registers hold their
+    // power-up values until the first clock edge.
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (outstanding <= AHEAD);
             assert (request_at_zero == (request_index == 17'd0));
             assert (request_at_latch == (request_index == LATCH_WORD));
         end
     end
+`endif
 
     assign req_word = decode_word;
     assign req_oh = decode_oh;
