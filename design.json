@@ -53,7 +53,8 @@
       "+test=jc",
       "+test=lpf",
       "+test=ahb",
-      "+test=codes"
+      "+test=codes",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

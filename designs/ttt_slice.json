@@ -48,7 +48,8 @@
       "+test=jc",
       "+test=lpf",
       "+test=ahb",
-      "+test=codes"
+      "+test=codes",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,8 +78,25 @@ from = ["core_rst_n", "ahb_rst_n"]
 modes = ["func"]
 reason = "both raw resets assert asynchronously and are released through a reset synchronizer in their own domain, and core_rst_n also reaches the AHB side through a two-stage synchronizer as core_up"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in shift mode; in func scan_en is 0, so the slices' scan inputs reach no flip-flop, which their timing views cannot show"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave treats SEQ and NONSEQ transfers alike, so only HTRANS[1], which marks a transfer, is read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the layout flow after synthesis, and scan_out is tied low in the RTL"
+
+# coverage bars
+[limits]
+lines_percent = 90
+branches_percent = 90

@@ -67,3 +67,8 @@ reason = "the status ports carry the 16 channels of the register map; with CHANN
 what = "unread_input"
 names = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "a flag clear carries a mask of the register map's 16 channels on cfg_data; with CHANNELS = 12 the bits of channels 12 to 15 clear nothing"
+
+# coverage bars
+[limits]
+lines_percent = 90
+branches_percent = 90

@@ -261,6 +261,33 @@ module ttt_tb;
     end
   endtask
 
+  // every kept slot map entry of both pages of every slice against the bench's copy, read back to back
+  task automatic check_kept_pages(string what);
+    ttt_ahb_transfer batch [$];
+    logic [31:0] expected;
+    int wrong;
+    for (int k = 0; k < SLICES; k++)
+      for (int s = 0; s < SLOTS; s++) begin
+        batch.push_back(transfer_of(1'b0, slot_address(k, s), 2, 32'h0));
+        batch.push_back(transfer_of(1'b0, slot_active_address(k, s), 2, 32'h0));
+      end
+    foreach (batch[i])
+      ahb_queue.push_back(batch[i]);
+    while (!batch[batch.size() - 1].done)
+      @(negedge ahb_clk);
+    wrong = 0;
+    foreach (batch[i]) begin
+      ahb_check(batch[i], 1'b0);
+      expected = (i % 2 == 0) ? maps[i / (2 * SLOTS)].standby().entry((i / 2) % SLOTS) : maps[i / (2 * SLOTS)].active().entry((i / 2) % SLOTS);
+      if (batch[i].rdata != expected) begin
+        wrong++;
+        fail($sformatf("%s: %s%0d,%0d reads 0x%02h, expected 0x%02h", what, (i % 2 == 0) ? "SLOT" : "SLOT_ACTIVE",
+                       i / (2 * SLOTS), (i / 2) % SLOTS, batch[i].rdata, expected));
+      end
+    end
+    note($sformatf("%s: %0d kept slot entries read, %0d wrong", what, batch.size(), wrong));
+  endtask
+
   task automatic write_formats(int slice);
     for (int c = 0; c < TB_CHANNELS; c++)
       if (client_sdi[slice][c])
@@ -620,6 +647,18 @@ module ttt_tb;
     lpf_settle();
     if (lpf_first_words != first_before + 8)
       fail($sformatf("%0d first updates after the core reset, expected 8", lpf_first_words - first_before));
+
+    // F saturates at both ends: the largest sample after a small one, then zeros, with shifts of 1
+    ahb_write(REG_LPF_GAIN, 32'h0000_0101);
+    wait_cycles(80);
+    gain_kp = 1;
+    gain_ki = 1;
+    push_update(51, 1, 0, 10);
+    for (int i = 0; i < 4; i++)
+      push_update(51, 16383, 1023, 10);
+    for (int i = 0; i < 5; i++)
+      push_update(51, 0, 0, 10);
+    lpf_settle();
   endtask
 
   task automatic run_jc();
@@ -849,20 +888,47 @@ module ttt_tb;
         rx[slice][c].error_flag = 1'b0;
   endtask
 
-  // one group at one word position, alone in its flag window
-  task automatic code_window(int slice, int channel, logic [9:0] group, bit group_rd, int position, bit flagged);
+  // one group at one word position, alone in its flag window, on channels 0 and 1 of every slice
+  task automatic code_window(bit [1:0] used, logic [9:0] groups [2], bit group_rds [2], int position);
     logic [9:0] tests [$];
     bit rds [$];
     int positions [$];
-    clear_errors(slice);
-    tests.push_back(group);
-    rds.push_back(group_rd);
-    positions.push_back(position);
+    logic [15:0] expected;
+    logic [31:0] value;
+    // the exact flags read after the window show that the clear took
+    for (int k = 0; k < SLICES; k++) begin
+      ahb_write(REG_SLICE_CLEAR + 4 * k, 32'hFFFF);
+      for (int c = 0; c < TB_CHANNELS; c++)
+        if (rx[k][c] != null)
+          rx[k][c].error_flag = 1'b0;
+    end
     @(negedge core_clk);
-    tx[slice][channel].queue_tests(tests, rds, positions);
-    expect_errors(slice, $sformatf("group %010b at RD%s in word position %0d", group, group_rd ? "+" : "-", position));
-    if (rx[slice][channel].error_flag != flagged)
-      fail($sformatf("model: group %010b at RD%s flags %0d", group, group_rd ? "+" : "-", rx[slice][channel].error_flag));
+    for (int c = 0; c < 2; c++) begin
+      if (!used[c])
+        continue;
+      tests = '{groups[c]};
+      rds = '{group_rds[c]};
+      positions = '{position};
+      for (int k = 0; k < SLICES; k++)
+        tx[k][c].queue_tests(tests, rds, positions);
+    end
+    for (int k = 0; k < SLICES; k++)
+      for (int c = 0; c < 2; c++)
+        while (tx[k][c].script.size() > 0)
+          @(negedge core_clk);
+    wait_cycles(30);
+    for (int k = 0; k < SLICES; k++) begin
+      expected = '0;
+      for (int c = 0; c < TB_CHANNELS; c++)
+        if (rx[k][c] != null && rx[k][c].error_flag)
+          expected[c] = 1'b1;
+      if (expected[1:0] != used)
+        fail($sformatf("model: groups %010b and %010b at word position %0d flag %b", groups[0], groups[1], position, expected[1:0]));
+      ahb_read(REG_SLICE_ERRORS + 4 * k, value);
+      if (value != {16'h0, expected})
+        fail($sformatf("SLICE_ERRORS%0d is 0x%08h after groups %010b and %010b at word position %0d, expected 0x%08h",
+                       k, value, groups[0], groups[1], position, {16'h0, expected}));
+    end
   endtask
 
   task automatic run_codes();
@@ -875,18 +941,30 @@ module ttt_tb;
     int positions [$];
     longint sent;
     start_up(1024);
-    channels = '{0, 1, 2};
-    sizes = '{56, 16, 8};
-    sdi = '{1'b0, 1'b0, 1'b1};
-    plan_slice(1, channels, sizes, sdi, 0.9, 71);
-    for (int c = 0; c < 3; c++)
-      tx[1][c].control_every = 0;
+    // slice 1 takes the sweep of every code group on a channel of 56 slots; every slice takes the
+    // tests by word position
+    for (int k = 0; k < SLICES; k++) begin
+      if (k == 1) begin
+        channels = '{0, 1, 2};
+        sizes = '{56, 16, 8};
+        sdi = '{1'b0, 1'b0, 1'b1};
+      end else begin
+        channels = '{0, 1};
+        sizes = '{16, 8};
+        sdi = '{1'b0, 1'b0};
+      end
+      plan_slice(k, channels, sizes, sdi, 0.9, 71 + k, 1'b1);
+      for (int c = 0; c < channels.size(); c++)
+        tx[k][c].control_every = 0;
+    end
     start_traffic();
-    write_page(1, planned_pages[1]);
-    commit(4'b0010, effective);
-    finish_commit(4'b0010, effective);
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
     wait_framer(effective + 1, 100);
-    ahb_expect(REG_SLICE_ERRORS + 4, 32'h0);
+    for (int k = 0; k < SLICES; k++)
+      ahb_expect(REG_SLICE_ERRORS + 4 * k, 32'h0);
 
     // every code group at both disparities, one in a block, checked in the payload
     for (int value = 0; value < 1024; value++)
@@ -903,7 +981,8 @@ module ttt_tb;
 
     // K28.5 in every word position is no error; K28.2, which differs from it only in the
     // 3b/4b sub-block, is one
-    clear_errors(1);
+    for (int k = 0; k < SLICES; k++)
+      clear_errors(k);
     tests.delete();
     rds.delete();
     positions.delete();
@@ -916,22 +995,24 @@ module ttt_tb;
       positions.push_back(position);
     end
     @(negedge core_clk);
-    tx[1][0].queue_tests(tests, rds, positions);
-    expect_errors(1, "K28.5 in every word position");
-    if (rx[1][0].error_flag)
-      fail("model: a lone K28.5 flags a code error");
-    for (int position = 0; position < 10; position++) begin
-      code_window(1, 0, 10'b001111_0101, 1'b0, position, 1'b1);
-      code_window(1, 0, 10'b110000_1010, 1'b1, position, 1'b1);
+    for (int k = 0; k < SLICES; k++)
+      tx[k][0].queue_tests(tests, rds, positions);
+    for (int k = 0; k < SLICES; k++) begin
+      expect_errors(k, "K28.5 in every word position");
+      if (rx[k][0].error_flag)
+        fail("model: a lone K28.5 flags a code error");
     end
+    for (int position = 0; position < 10; position++)
+      code_window(2'b11, '{10'b001111_0101, 10'b110000_1010}, '{1'b0, 1'b1}, position);
 
     // a code error on one channel sets only that channel's flag
-    for (int c = 1; c >= 0; c--)
-      code_window(1, c, 10'b111111_0000, 1'b0, -1, 1'b1);
+    code_window(2'b10, '{10'b0, 10'b111111_0000}, '{1'b0, 1'b0}, -1);
+    code_window(2'b01, '{10'b111111_0000, 10'b0}, '{1'b0, 1'b0}, -1);
 
     // the payload of the sweep is checked once it has been mapped
     wait_framer(framer_mf + 2, 100);
-    check_flags(1);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
   endtask
 
   task automatic run_slotmap();
@@ -987,6 +1068,108 @@ module ttt_tb;
     wait_framer(effective + 2, 5);
     check_flags(0);
     check_flags(3);
+    check_kept_pages("after the switches");
+  endtask
+
+  // every CHAN_CFG of every slice written again with the format it has
+  task automatic rewrite_formats();
+    for (int k = 0; k < SLICES; k++)
+      for (int c = 0; c < CHANNEL_SPAN; c++)
+        ahb_write(chan_cfg_address(k, c), (c < TB_CHANNELS && client_run[k][c] && client_sdi[k][c]) ? 32'h1 : 32'h0);
+  endtask
+
+  task automatic run_restart();
+    // ts of channels 0 to 11, rotated by slice; the channels that change format hold few slots
+    int base_sizes [TB_CHANNELS] = '{10, 4, 8, 3, 6, 5, 10, 4, 8, 6, 6, 10};
+    bit base_sdi [TB_CHANNELS] = '{0, 1, 0, 0, 1, 0, 0, 1, 1, 0, 0, 1};
+    int changing [4] = '{1, 3, 5, 7};
+    int stalled [SLICES];
+    int channels [$];
+    int sizes [$];
+    bit sdi [$];
+    longint effective;
+    int size;
+    bit format;
+    int realigned;
+    start_up(1024);
+    for (int k = 0; k < SLICES; k++) begin
+      channels.delete();
+      sizes.delete();
+      sdi.delete();
+      for (int c = 0; c < TB_CHANNELS; c++) begin
+        channels.push_back(c);
+        sizes.push_back(base_sizes[(c + 2 * k) % TB_CHANNELS]);
+        sdi.push_back(base_sdi[(c + k) % TB_CHANNELS]);
+      end
+      plan_slice(k, channels, sizes, sdi, 0.9, 81 + k, 1'b1);
+      // the SDI channel of most slots stops later
+      stalled[k] = 0;
+      for (int c = 0; c < TB_CHANNELS; c++)
+        if (sdi[c] && (!sdi[stalled[k]] || sizes[c] > sizes[stalled[k]]))
+          stalled[k] = c;
+      for (int c = 0; c < TB_CHANNELS; c += 3)
+        client_burst[k][c] = 3;
+    end
+    start_traffic();
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
+    wait_framer(effective + 1, 100);
+    realigned = realignments[0] + realignments[1] + realignments[2] + realignments[3];
+
+    // the same formats written again, in service: nothing may move
+    rewrite_formats();
+    if (realignments[0] + realignments[1] + realignments[2] + realignments[3] != realigned)
+      fail("writes of the formats that the channels already have disturbed the mapping");
+
+    // format changes in service, one channel at a time, with the other channels on the bus
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < SLICES; k++) begin
+        int c;
+        c = (changing[i] + k) % TB_CHANNELS;
+        size = planned_pages[k].ts(c);
+        format = !client_sdi[k][c];
+        client_run[k][c] = 1'b0;
+        wait_cycles(8);
+        ahb_write(chan_cfg_address(k, c), {31'h0, format});
+        wait_cycles(40);
+        change_format(k, c, format, slot_rate(size, format, 0.9));
+        client_run[k][c] = 1'b1;
+      end
+    rewrite_formats();
+    wait_framer(framer_mf + 1, 100);
+    if (realignments[0] + realignments[1] + realignments[2] + realignments[3] != realigned)
+      fail("a format change disturbed the mapping");
+    for (int k = 0; k < SLICES; k++) begin
+      check_flags(k);
+      ahb_expect(REG_SLICE_ERRORS + 4 * k, 32'h0);
+    end
+
+    // one client of each slice stops in mid-superblock for longer than a fill time can count,
+    // then comes back in bursts: its channel runs dry and flags underflow, and maps again
+    for (int k = 0; k < SLICES; k++)
+      client_run[k][stalled[k]] = 1'b0;
+    wait_cycles(8);
+    for (int k = 0; k < SLICES; k++) begin
+      stop_limit[k][stalled[k]] = packed_bytes(k, stalled[k]);
+      client_drained[k][stalled[k]] = 1'b0;
+      client_stopped[k][stalled[k]] = 1'b1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      while (!client_drained[k][stalled[k]])
+        @(negedge core_clk);
+      client_stopped[k][stalled[k]] = 1'b0;
+      client_burst[k][stalled[k]] = 5;
+      client_run[k][stalled[k]] = 1'b1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      ahb_expect(REG_SLICE_FLAGS + 4 * k, 32'h1 << (16 + stalled[k]));
+      ahb_write(REG_SLICE_CLEAR + 4 * k, 32'h1 << stalled[k]);
+    end
+    wait_framer(framer_mf + 2, 100);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
   endtask
 
   task automatic run_resets();
@@ -1012,6 +1195,16 @@ module ttt_tb;
     sizes = '{4, 4};
     sdi = '{1'b0, 1'b0};
     plan_slice(1, channels, sizes, sdi, 0.95, 62);
+    // slices 2 and 3 are mapped from the commit after the AHB reset on, so that their active page
+    // is the second one when the core reset comes and the replay writes the page select
+    channels = '{0, 3, 6, 7, 11};
+    sizes = '{6, 3, 1, 4, 5};
+    sdi = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    plan_slice(2, channels, sizes, sdi, 0.95, 65);
+    channels = '{2, 5, 9};
+    sizes = '{4, 6, 3};
+    sdi = '{1'b1, 1'b0, 1'b0};
+    plan_slice(3, channels, sizes, sdi, 0.95, 66);
     start_traffic();
     write_page(0, planned_pages[0]);
     write_page(1, planned_pages[1]);
@@ -1043,8 +1236,7 @@ module ttt_tb;
     end
     ahb_expect(REG_MF_LENGTH, FULL_MF_LENGTH);
     ahb_expect(chan_cfg_address(0, 1), 32'h0);
-    ahb_expect(slot_address(0, 10), 32'h0);
-    ahb_expect(slot_active_address(0, 10), 32'h0);
+    check_kept_pages("after the AHB reset");
     ahb_expect(REG_SCRATCH, 32'h0);
     ahb_expect(REG_IRQ_ENABLE, 32'h0);
     ahb_expect(REG_STATUS, 32'h7, 32'hF07);
@@ -1064,8 +1256,10 @@ module ttt_tb;
         ahb_write(chan_cfg_address(k, c), (c < TB_CHANNELS && client_run[k][c] && client_sdi[k][c]) ? 32'h1 : 32'h0);
     write_page(0, maps[0].page_for(framer_mf));
     write_page(1, maps[1].page_for(framer_mf));
-    commit(4'b0011, effective);
-    finish_commit(4'b0011, effective);
+    write_page(2, planned_pages[2]);
+    write_page(3, planned_pages[3]);
+    commit(4'b1111, effective);
+    finish_commit(4'b1111, effective);
     wait_framer(effective + 1, 5);
     if (realignments[0] + realignments[1] != realigned)
       fail("the AHB reset disturbed the mapping");
@@ -1087,7 +1281,10 @@ module ttt_tb;
     commit(4'b0010, effective);
     wait_framer(framer_mf, 380);
 
-    // core reset in mid-traffic
+    // core reset in mid-traffic; the client of slice 2 channel 6, on one slot, stays silent until
+    // the configuration is back, so that its buffer has taken less than 16 words when the first
+    // real Cm is computed
+    client_run[2][6] = 1'b0;
     ahb_write(REG_IRQ_STATUS, 32'hFF);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -1135,6 +1332,7 @@ module ttt_tb;
     if (!status[1] && transfer.waits == 0)
       fail("core-side read during the replay took no wait states");
     wait_status(1, 1'b1);
+    start_channel(2, 6, 1'b1, slot_rate(1, 1'b1, 0.95), 1, 0);
     if (second.error) begin
       ahb_expect(REG_LPF_GAIN, 32'h0000_0C05);
     end else begin
@@ -1162,8 +1360,9 @@ module ttt_tb;
     commit(4'b0011, effective);
     finish_commit(4'b0011, effective);
     wait_framer(effective + 2, 5);
-    check_flags(0);
-    check_flags(1);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
+    check_kept_pages("after both resets");
   endtask
 
   task automatic run_ahb();
@@ -1343,6 +1542,8 @@ module ttt_tb;
       unchecked_words[k] = 0;
       jc_words[k] = 0;
       early_jc_words[k] = 0;
+      fill_checks[k] = 0;
+      fill_exact[k] = 0;
       for (int c = 0; c < TB_CHANNELS; c++) begin
         client_run[k][c] = 1'b0;
         generation[k][c] = 0;
@@ -1364,6 +1565,7 @@ module ttt_tb;
       "disparity": run_disparity();
       "codes": run_codes();
       "slotmap": run_slotmap();
+      "restart": run_restart();
       "jc": run_jc();
       "lpf": run_lpf();
       "ahb": run_ahb();
@@ -1394,6 +1596,7 @@ module ttt_tb;
       $display("slice %0d: words %0d (unchecked %0d), JC words %0d (outside the window %0d), client data bytes %0d, stuff bytes %0d, unowned bytes %0d, re-alignments %0d, bus words %0d",
                k, words_checked[k], unchecked_words[k], jc_words[k], early_jc_words[k], data_bytes[k], stuff_bytes[k],
                idle_bytes[k], realignments[k], client_words[k]);
+      $display("slice %0d: %0d announcements held against the fill, %0d of them leaving one fill", k, fill_checks[k], fill_exact[k]);
       if (figure_mfs[k] > 0) begin
         figure = real'(figure_bytes[k]) / real'(figure_cycles[k]);
         $display("slice %0d: %0d whole mapped multiframes, %0d payload bytes matched in %0d payload request cycles, %0.4f bytes a cycle",

@@ -50,6 +50,32 @@ module ttt_tb_payload_checker #(
   bit       mf_mapped;
   int       mf_errors;
   int       slice_errors = 0;
+  bit       mf_locked;
+  bit       previous_locked;
+
+  // Fill and offered words at the set word, held against the announced Cm and CnD. Between two
+  // set words with Cm above 0 no word is trimmed, so F(n) = F(n-1) + 16 W(n) - d(n), with d(n)
+  // the byte positions taken in between, and T(n) = 16 W(n) + floor(F(n) / 2) - 128 - floor(M / 8)
+  // = Cm M + CnD. The fills that fit every multiframe so far are kept; F can never exceed the
+  // bytes that the packer has completed less those already mapped.
+  longint   taken [CHANNEL_SPAN];
+  longint   set_taken [CHANNEL_SPAN];
+  longint   set_taken_before [CHANNEL_SPAN];
+  longint   set_bound [CHANNEL_SPAN];
+  bit       interval_clean [CHANNEL_SPAN];
+  bit       interval_ok [CHANNEL_SPAN];
+  longint   set_mf = -1000;
+  longint   set_mf_before = -1000;
+  int       cnd_now [CHANNEL_SPAN];
+  int       cm_before [CHANNEL_SPAN];
+  int       cm_earlier [CHANNEL_SPAN];
+  bit       cm_known_before [CHANNEL_SPAN];
+  bit       fill_known [CHANNEL_SPAN];
+  int       fills [CHANNEL_SPAN][$];
+  // multiframes in a row that left a sending client with slots at Cm 0
+  int       dry [CHANNEL_SPAN];
+  bit       resized [CHANNEL_SPAN];
+  bit       dry_reported [CHANNEL_SPAN];
 
   function automatic void mismatch(string message);
     slice_errors++;
@@ -72,7 +98,22 @@ module ttt_tb_payload_checker #(
       may_realign[c] = 1'b1;
       align_reported[c] = 1'b0;
       previous_ts[c] = 0;
+      dry[c] = 0;
+      dry_reported[c] = 1'b0;
+      taken[c] = 0;
+      set_taken[c] = 0;
+      set_taken_before[c] = 0;
+      set_bound[c] = -1;
+      interval_clean[c] = 1'b0;
+      interval_ok[c] = 1'b0;
+      cnd_now[c] = 0;
+      cm_before[c] = 0;
+      cm_earlier[c] = 0;
+      cm_known_before[c] = 1'b0;
+      fill_known[c] = 1'b0;
     end
+    mf_locked = 1'b0;
+    previous_locked = 1'b0;
     for (int s = 0; s <= SLOTS; s++)
       last_jc_known[s] = 1'b0;
     window_open = 1'b0;
@@ -100,14 +141,23 @@ module ttt_tb_payload_checker #(
     rounds = mf_length / ROUND_WORDS;
     for (int c = 0; c < TB_CHANNELS; c++) begin
       ts_now[c] = page.ts(c);
+      resized[c] = ts_now[c] != previous_ts[c];
+      cm_earlier[c] = cm_before[c];
+      cm_before[c] = cm_now[c];
+      cm_known_before[c] = cm_known[c];
       if (ts_now[c] > 0 && previous_ts[c] == 0)
         unsync(c);
       previous_ts[c] = ts_now[c];
       cm_known[c] = follows && (next_seen[c] || ts_now[c] == 0);
       cm_now[c] = next_seen[c] ? cm_next[c] : 0;
-      if (!follows)
+      cnd_now[c] = next_seen[c] ? cnd_next[c] : 0;
+      if (!follows) begin
         cm_now[c] = 0;
+        cnd_now[c] = 0;
+      end
       gmp[c].start(cm_now[c], rounds);
+      judge_dry(c, follows);
+      judge_fill(c, mf);
       if (ts_now[c] > 0 && cm_known[c])
         cm_log[SLICE][c].push_back(cm_now[c]);
       // the first locked multiframe announces the real Cm of every running client, once the
@@ -115,8 +165,14 @@ module ttt_tb_payload_checker #(
       if (mf == lock_gained_mf + 1 && lock_gained_configured && ts_now[c] > 0 && client_run[SLICE][c] && previous_ts[c] > 0 && cm_known[c] && cm_now[c] == 0)
         mismatch($sformatf("slice %0d channel %0d: the first locked multiframe announced Cm 0", SLICE, c));
       next_seen[c] = 1'b0;
+      if (client_stopped[SLICE][c] && !client_drained[SLICE][c] && ts_now[c] > 0 && cm_known[c] && cm_now[c] == 0) begin
+        client_drained[SLICE][c] = 1'b1;
+        unsync(c);
+      end
       trim(c);
     end
+    previous_locked = mf_locked && follows;
+    mf_locked = 1'b1;
     window_open = 1'b0;
     mf_words = 0;
     mf_cycles = 0;
@@ -124,6 +180,93 @@ module ttt_tb_payload_checker #(
     mf_clean = 1'b1;
     mf_mapped = 1'b0;
     mf_errors = slice_errors;
+  endfunction
+
+  // A client that sends into a channel with slots gets a real Cm from the second multiframe that
+  // is computed locked and configured, so three such multiframes in a row at Cm 0 mean that its
+  // words never reach the buffer.
+  function automatic void judge_dry(int channel, bit follows);
+    if (!(follows && mf_locked && previous_locked && configured_seen && !core_guard() && !client_pause)
+        || ts_now[channel] == 0 || !cm_known[channel] || !client_run[SLICE][channel] || rx[SLICE][channel] == null
+        || resized[channel]) begin
+      dry[channel] = 0;
+    end else if (cm_now[channel] != 0) begin
+      dry[channel] = 0;
+    end else begin
+      dry[channel]++;
+      if (dry[channel] >= 3 && !dry_reported[channel]) begin
+        dry_reported[channel] = 1'b1;
+        mismatch($sformatf("slice %0d channel %0d: Cm 0 in %0d locked multiframes in a row while its client sends (%0d bytes)",
+                           SLICE, channel, dry[channel], rx[SLICE][channel].stream.total()));
+      end
+    end
+  endfunction
+
+  function automatic longint half_down(longint value);
+    return (value >= 0) ? value / 2 : -((1 - value) / 2);
+  endfunction
+
+  // the set word of multiframe mf - 1 against the Cm and CnD that mf uses
+  function automatic void judge_fill(int channel, longint mf);
+    longint total;
+    longint limit;
+    longint step;
+    longint excess;
+    longint fill;
+    longint moved;
+    int bound;
+    int size;
+    int next [$];
+    size = ts_now[channel];
+    // T is exact unless Cm is 0 or P with CnD 0
+    // the set word's interval runs through multiframes mf - 2 and mf - 1, which trim nothing at Cm above 0
+    if (!(set_mf == mf - 1 && set_mf_before == mf - 2 && interval_ok[channel] && cm_known[channel] && cm_known_before[channel]
+          && size > 0 && cm_before[channel] > 0 && cm_earlier[channel] > 0
+          && (cnd_now[channel] > 0 || (cm_now[channel] > 0 && cm_now[channel] < rounds)))) begin
+      fill_known[channel] = 1'b0;
+      return;
+    end
+    if (!fill_known[channel]) begin
+      fills[channel].delete();
+      for (int f = 0; f < 1024; f++)
+        fills[channel].push_back(f);
+    end
+    total = longint'(cm_now[channel]) * size + cnd_now[channel] + 128 + size / 8;
+    moved = set_taken[channel] - set_taken_before[channel];
+    limit = set_bound[channel];
+    foreach (fills[channel][i]) begin
+      excess = total - half_down(fills[channel][i] - moved);
+      if (excess < 0 || excess % 24 != 0)
+        continue;
+      fill = fills[channel][i] + 16 * (excess / 24) - moved;
+      if (fill >= 0 && fill < 1024 && (limit < 0 || fill <= limit))
+        next.push_back(int'(fill));
+    end
+    fills[channel] = next;
+    fill_checks[SLICE]++;
+    if (next.size() == 1)
+      fill_exact[SLICE]++;
+    if (next.size() == 0) begin
+      mismatch($sformatf("slice %0d channel %0d: Cm %0d CnD %0d (ts %0d) announced in multiframe %0d fit no fill and offered-word count (%0d positions taken since the previous set word, fill at most %0d)",
+                         SLICE, channel, cm_now[channel], cnd_now[channel], size, mf - 1, moved, limit));
+      fill_known[channel] = 1'b0;
+    end else begin
+      fill_known[channel] = 1'b1;
+    end
+  endfunction
+
+  function automatic void set_word_seen();
+    for (int c = 0; c < TB_CHANNELS; c++) begin
+      set_taken_before[c] = set_taken[c];
+      set_taken[c] = taken[c];
+      interval_ok[c] = interval_clean[c];
+      interval_clean[c] = 1'b1;
+      set_bound[c] = -1;
+      if (rx[SLICE][c] != null && synced[c] && generation_seen[c] == generation[SLICE][c])
+        set_bound[c] = packed_bytes(SLICE, c) - pointer[c];
+    end
+    set_mf_before = set_mf;
+    set_mf = current_mf;
   endfunction
 
   function automatic void trim(int channel);
@@ -196,6 +339,13 @@ module ttt_tb_payload_checker #(
       unsync(channel);
     end
     stream = rx[SLICE][channel].stream;
+    if (client_stopped[SLICE][channel] && synced[channel] && pointer[channel] >= stop_limit[SLICE][channel]) begin
+      if (got != 8'h00)
+        mismatch($sformatf("slice %0d channel %0d: word %0d lane %0d carries %02h after the last byte of a stopped client",
+                           SLICE, channel, word, lane, got));
+      return;
+    end
+    taken[channel]++;
     if (!synced[channel]) begin
       pending[channel].push_back(got);
       if (pending[channel].size() == ALIGN_BYTES)
@@ -230,6 +380,8 @@ module ttt_tb_payload_checker #(
     logic [7:0] got;
     if (request.mf != current_mf)
       start_mf(request.mf);
+    if (request.word == SET_WORD)
+      set_word_seen();
     if (request.word % ROUND_WORDS == 0 && request.word < mf_length)
       for (int c = 0; c < TB_CHANNELS; c++)
         data_round[c] = (ts_now[c] > 0) ? gmp[c].step() : 1'b0;
@@ -239,6 +391,9 @@ module ttt_tb_payload_checker #(
     if (request.unchecked) begin
       unchecked_words[SLICE]++;
       mf_clean = 1'b0;
+      mf_locked = 1'b0;
+      for (int c = 0; c < TB_CHANNELS; c++)
+        interval_clean[c] = 1'b0;
       for (int c = 0; c < TB_CHANNELS; c++)
         if (ts_now[c] > 0)
           unsync(c);
@@ -246,6 +401,9 @@ module ttt_tb_payload_checker #(
     end
     if (!request.locked) begin
       mf_clean = 1'b0;
+      mf_locked = 1'b0;
+      for (int c = 0; c < TB_CHANNELS; c++)
+        interval_clean[c] = 1'b0;
       if (pay_data != 80'h0)
         mismatch($sformatf("slice %0d: word %0d out of lock carries %020h, not stuff", SLICE, request.word, pay_data));
       for (int c = 0; c < TB_CHANNELS; c++)
@@ -266,6 +424,7 @@ module ttt_tb_payload_checker #(
       end
       channel = page.owner[slot];
       if (!cm_known[channel]) begin
+        interval_clean[channel] = 1'b0;
         mf_clean = 1'b0;
         unsync(channel);
         continue;
@@ -346,9 +505,12 @@ module ttt_tb_payload_checker #(
     if (core_reset_active) begin
       if (cycle > core_assert_cycle + RESET_SETTLE && (pay_valid !== 1'b0 || pay_data !== 80'h0))
         mismatch($sformatf("slice %0d: payload not zero in core reset", SLICE));
-      for (int c = 0; c < TB_CHANNELS; c++)
+      for (int c = 0; c < TB_CHANNELS; c++) begin
         unsync(c);
+        interval_clean[c] = 1'b0;
+      end
       window_open = 1'b0;
+      mf_locked = 1'b0;
     end else if (cycle >= LAT) begin
       request = requests[(cycle - LAT) % RING];
       if (pay_valid !== 1'b1 && pay_data !== 80'h0)

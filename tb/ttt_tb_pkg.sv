@@ -163,6 +163,13 @@ package ttt_tb_pkg;
   real           client_foreign_rate = 0.0;
   bit            client_junk = 1'b0;
   longint        client_words [SLICES];
+  // first byte of the stream since the channel's last format change
+  longint        client_origin [SLICES][CHANNEL_SPAN];
+  // A client that stops sending: its channel maps what the packer has completed, then its data
+  // lanes carry 0x00 and take no byte position, until a multiframe at Cm 0 lets it go.
+  bit            client_stopped [SLICES][CHANNEL_SPAN];
+  bit            client_drained [SLICES][CHANNEL_SPAN];
+  longint        stop_limit [SLICES][CHANNEL_SPAN];
 
   // JC requests that fit into the window of a multiframe of the given length
   function automatic int jc_capacity(int length);
@@ -185,7 +192,42 @@ package ttt_tb_pkg;
     generation[slice][channel]++;
     tx[slice][channel] = new(1000 * slice + 37 * channel + 7919 * generation[slice][channel], sdi, control);
     rx[slice][channel] = new(sdi);
+    client_origin[slice][channel] = 0;
     client_run[slice][channel] = 1'b1;
+  endfunction
+
+  // bytes of the channel's stream that have left the packer in whole words
+  function automatic longint packed_bytes(int slice, int channel);
+    ttt_byte_stream stream;
+    longint bits;
+    int unit;
+    stream = rx[slice][channel].stream;
+    bits = 8 * (stream.total() - client_origin[slice][channel]) + stream.partial_bits;
+    unit = client_sdi[slice][channel] ? 512 : 128;
+    return client_origin[slice][channel] + (bits / unit) * (unit / 8);
+  endfunction
+
+  // A format change restarts the channel: superblocks completed before it are still packed, the
+  // packer residue is cleared and the new format's stream follows in the next word. The client
+  // sends nothing of the channel around the change, so the stream that the far end sees is the old
+  // one cut to its last whole word, then the new one.
+  function automatic void change_format(int slice, int channel, bit sdi, real rate);
+    ttt_byte_stream stream;
+    longint keep;
+    stream = rx[slice][channel].stream;
+    keep = packed_bytes(slice, channel);
+    while (stream.total() > keep && stream.data.size() > 0)
+      void'(stream.data.pop_back());
+    stream.partial = '0;
+    stream.partial_bits = 0;
+    client_origin[slice][channel] = keep;
+    client_sdi[slice][channel] = sdi;
+    client_rate[slice][channel] = rate;
+    client_rate_odd[slice][channel] = rate;
+    tx[slice][channel] = new(1000 * slice + 37 * channel + 7919 * generation[slice][channel] + int'(keep), sdi,
+                             client_control[slice][channel]);
+    rx[slice][channel].restart(sdi);
+    rx[slice][channel].stream = stream;
   endfunction
 
   // both ends of every running channel start again, as after a reset
@@ -196,6 +238,7 @@ package ttt_tb_pkg;
           generation[s][c]++;
           tx[s][c] = new(1000 * s + 37 * c + 7919 * generation[s][c], client_sdi[s][c], client_control[s][c]);
           rx[s][c] = new(client_sdi[s][c]);
+          client_origin[s][c] = 0;
         end
   endfunction
 
@@ -211,6 +254,8 @@ package ttt_tb_pkg;
   longint unchecked_words [SLICES];
   longint jc_words [SLICES];
   longint early_jc_words [SLICES];
+  longint fill_checks [SLICES];
+  longint fill_exact [SLICES];
   int     cm_log [SLICES][CHANNEL_SPAN][$];
 
   // requests, kept by the cycle in which they were driven
