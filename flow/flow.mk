@@ -109,13 +109,14 @@ $(FLOW_OUT)/ttt_slice/ttt_slice_%.lib: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OU
 	$(call slice_view,$*)
 
 # GDS: the final DEF streamed through the kit's cell layouts, and at the top the slices' GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_CELLS_ttt_slice := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)
 GDS_CELLS_ttt_mapper := $(GDS_CELLS_ttt_slice) $(FLOW_OUT)/ttt_slice/6_final.gds
 GDS_LEFS_ttt_slice := $(TECH_LEF) $(filter-out $(TECH_LEF),$(VIEW_LEFS))
 GDS_LEFS_ttt_mapper := $(GDS_LEFS_ttt_slice) $(FLOW_OUT)/ttt_slice/ttt_slice.lef
 $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(filter $(FLOW_OUT)/%,$$(GDS_CELLS_$$*))
 	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$* GDS_TECH=$(ASAP7)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS_$*)" \
-	    GDS_CELLS="$(GDS_CELLS_$*)" GDS_ALLOW_EMPTY='^fake' $(PYTHON_EXE) flow/gds.py \
+	    GDS_CELLS="$(GDS_CELLS_$*)" GDS_ALLOW_EMPTY='^fake' $(KLAYOUT_PYTHON) flow/gds.py \
 	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
 	tail -1 $(@D)/6_final_gds.log
 
