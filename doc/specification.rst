@@ -747,14 +747,32 @@ Clock tree and scan
 -------------------
 
 ``core_clk`` enters at the middle of the south edge. The top builds a trunk up
-the centre of the die on M7, with buffers in the channels and one tap at each
-slice's clock pin. The four taps have equal delay, the lower ones padded,
-because the slices are identical and every top register on a port path must
-lie within 5% of the period of the mean arrival. Every top register is
-balanced to one target: the tap delay plus the slice's internal latency,
-taken from the routed slice. The slice's timing views are written from an
-SDC without a driving cell on the clock. Skew, insertion delay and flat
-timing across the hierarchy are measured by the project's own scripts.
+the centre of the die, with a repeater in each channel and one tap buffer in
+the channel under each slice's clock pin. The four taps have equal delay, the
+lower ones padded, because the slices are identical and every top register on
+a port path must lie within 5% of the period of the mean arrival. Pads stand
+between a tap and its slice, so that padding one tap leaves the trunk's loads
+and the other taps as they were. Every top register is balanced to one
+target: the tap delay plus the slice's internal latency, which the routed
+slice's timing view gives as its clock tree path. The top's registers hang on
+a root buffer of their own beside the clock port, so that the trunk and their
+tree part at the port, and a chain of delay cells ahead of that root, or ahead
+of the trunk where the top's tree is the later one, makes up the difference.
+The branches to the port registers in the edge columns run up to 330 um, so
+the top's tree buffers its wires at most every 40 um. Their delay is then
+mostly cells, which scale from SS to FF as the strip's do; with longer wires
+the edge columns arrived up to 158 ps after the mean at FF while they met it
+at SS. The slice's tree is built from its clock pin at the middle of its south
+edge. The slice's timing views are written from an SDC without a driving cell
+on the clock, one corner a session. Skew, insertion delay and flat timing
+across the hierarchy are measured by the project's own scripts.
+
+Hold is repaired after the tree at SS and FF together, with a margin of 4 ps
+for the few picoseconds that flat timing reads worse than a partition alone,
+then on the scan shift paths, which the functional constraints hold off with
+``scan_en`` at 0. A partition's port registers and every register on a short
+path take hold buffers, because at FF a clock-to-output of about 20 ps stands
+against 8 ps of uncertainty, the tree's skew and the 5% derate.
 
 A slice has 8 scan chains, and the top 4 in ``core_clk`` and 2 in
 ``ahb_clk``. Flip-flops are swapped for scan flip-flops after the floorplan,
@@ -773,7 +791,10 @@ The self-checking testbench of ``ttt_mapper`` is written from this
 specification and the interface manual, with a reference model that predicts
 every client byte stream, every payload word from the Cm that the JC words
 announce, every JC word and every frequency word. The payload checker works as
-the far-end demapper. The slices are tested where they stand. The runs are:
+the far-end demapper. It also fails a channel whose client sends while its
+slots carry Cm = 0 for three locked multiframes, and an announced Cm and ΣCnD
+that no fill and offered-word count can give under the rule of *Cm and ΣCnD*.
+The slices are tested where they stand. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -808,6 +829,11 @@ the far-end demapper. The slices are tested where they stand. The runs are:
    * - ``ahb``
      - Transfers of every size, back to back, wait states and every ERROR
        case
+   * - ``restart``
+     - Every channel configuration written again in service with its own
+       format, sixteen format changes between FC and SDI checked byte for byte,
+       then one client a slice stopped until its channel runs dry, its
+       underflow flag, and the channel mapping again
 
 ``FIGURE payload_bytes_per_cycle`` is the lowest over the four slices of the
 payload bytes delivered and matched against the model, divided by the cycles
@@ -819,3 +845,47 @@ The reference model's rate check (``make model-check``) runs worst-case
 traffic through the packer's take rule over every offset from 0 to 127 and
 through the bank alternation of the elastic buffers, and fails when either
 rule is broken on purpose.
+
+The sign-off command judges both levels. The checks that it does not make are
+the project's own, and each has a twin target that runs it on a broken input
+and must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Limit
+   * - Every scan chain flushes a pattern in ``shift`` mode, on both levels'
+       final netlists
+     - ``scan-flush``
+     - every scan flip-flop on a chain of one clock, chain lengths as traced
+   * - No control output is unknown after reset, in four states, and the
+       outputs hold their reset values (interface manual, *Clocks and resets*)
+     - ``reset-sim``
+     - 16 outputs
+   * - Request-to-word latency of every payload and JC request
+     - ``request-latency``
+     - 12 cycles
+   * - Placed design against the floorplan and scan targets
+     - ``check-floorplan``
+     - utilization, keep-outs, pin sides, macro orientation, chains, layers
+   * - Partition utilization and channel widths of the final layouts
+     - ``check-partitions``
+     - 54% (58% in the second revision), channels at most 12 um
+   * - SLVT share of each level and of the whole block
+     - ``slvt-share``
+     - 32% of cells
+   * - Clock skew and insertion delay at each level, SS and FF; the four
+       slice taps and the spread of the top's port registers
+     - ``clock-skew``
+     - taps within 10 ps, port registers within 5% of the period of the mean
+   * - Flat timing across the hierarchy, SS and FF, ``func`` and ``shift``
+     - ``flat-timing``
+     - no negative slack
+   * - Pins of two layouts of the top on the west, east and south edges
+     - ``compare-pins``
+     - no pin moved; none on the north edge
+   * - Router markers and nets without wires in the final route
+     - ``route-check``
+     - 0

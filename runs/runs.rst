@@ -70,3 +70,21 @@ number. Slack figures are at SS with 5% OCV unless the record says otherwise.
      - --
      - --
      - bench, coverage pass at both levels; mutants pass at the slice, open at the top
+   * - r05
+     - slice
+     - GDS; whole sign-off
+     - +51.0 (sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 154 (global route; detailed route clean)
+     - 0 (DRC); 1,949 router markers at the SRAM pins against the kit's abstracts
+     - 15,571 cells + 3,371 macros; 62.4% utilization
+   * - r05
+     - top
+     - GDS; whole sign-off, stopped by lack of memory after its timing checks
+     - met in func (sign-off)
+     - 0
+     - -63 (shift, SS, 4 endpoints from ``scan_in[1]``)
+     - 57 (global route; detailed route clean)
+     - 0 router markers against the trimmed abstracts
+     - die 509.1 x 329.4 um

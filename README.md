@@ -8,42 +8,53 @@ tributary slots of its ODU4, and a top level (`ttt_mapper`) with the ODU4
 timing generator, the slot maps, an AHB-Lite register file and the egress clock
 regeneration loop filter. It is built in ASAP7 for a 1,399.68 MHz core clock.
 
-![Placed top level: the top strip at the south, four slices above it](runs/r03_ttt_mapper_place.png)
+![Routed top level: the top strip at the south, four slices above it](runs/r05_ttt_mapper_final.png)
 
-**The design is not signed off.** Both levels are synthesized at full size and
-placed; the bench, its coverage and the equivalence of the synthesized netlists
-pass; clock trees, routing to GDS and a whole sign-off run are not done yet.
-Open items stand in `signoff/pending`.
+**The design is not signed off.** Both levels have been taken once from
+synthesis through the clock trees, the final route, an ECO, fill and GDS,
+and through a whole sign-off run (run r05). The misses stand in
+`signoff/pending` with their figures; the largest are the SRAM pins, which
+the router reached through trimmed abstracts (see below).
+
+The RTL is frozen at commit 165d8f1. From there on an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup WNS at SS with 5% OCV | 714.449 ps, WNS >= -36 ps at placement | slice +15.9 ps, top +5.1 ps (estimated wires, ideal clock) | r03, netlists of 7f976f5 |
-| Fabric clock | 2.000 ns | constrained; not yet timed after placement | -- |
-| Size | about 310,000 cells, 18 SRAMs | 307,293 cells (4 x 66,273 + 42,201), 18 SRAMs, `CHANNELS` = 12 | r03, netlists of 7f976f5 |
-| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | bench at commit 7f976f5 |
-| Request-to-word latency | at most 12 cycles | 10 cycles at every request, bench assertion | bench |
-| SLVT share | at most 32% of cells | slice 8.9%, top 14.8% | r03, netlists of 7f976f5 |
-| Partition utilization | 54% | 54% at the floorplan, 55.5% placed | r03, netlists of 7f976f5 |
-| Channels between partitions | at most 12 um | 10.08 to 10.16 um | r03, netlists of 7f976f5 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | set in the flow; trial routes held to them; 0 router markers against trimmed SRAM abstracts, but sign-off's routing check finds 41 M4 shorts at the SRAM pins in the slice and 18 in the top | r03, netlists of 7f976f5 |
-| Outline | 1.55 wide as tall | 509.1 by 329.4 um (1.545); slice 493.0 by 63.18 um | r03, netlists of 7f976f5 |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | not run | -- |
-| Hold at FF | met | not run (no clock tree yet) | -- |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; function checks below | -- |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | slice +51.0 ps (sign-off); top met in func at SS, TT and FF (sign-off, first whole run) | r05 |
+| Hold at SS, TT and FF | met | slice +11.0 ps (sign-off); top: 4 to 6 scan-shift endpoints from `scan_in[1]` miss by up to 63 ps | r05 |
+| Fabric clock | 2.000 ns | met at the top (sign-off) | r05 |
+| Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs; `CHANNELS` = 12 | r05 |
+| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | bench, ten runs |
+| Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | r05 |
+| SLVT share | at most 32% of cells | slice 8.9%, top 12.8% at placement | r05 |
+| Partition utilization | 54% | 62.4% in the routed slice (54% at the floorplan); hold repair added 20,400 cells | r05 |
+| Channels between partitions | at most 12 um | 10.08 to 10.16 um | r05 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice, all on M4 at the SRAM pins | r05 |
+| Outline | 1.55 wide as tall | 509.1 by 329.4 um (1.545); slice 493.0 by 63.18 um | r05 |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.954% | r05 |
+| Power | -- | slice 68.8 mW at TT with the workload's activity | r05 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.5%, slice 99.4% and 99.2% | r05 |
+| Mutants | sign-off's bars | top 30 of 30 and 17 of 20 in control; slice 26 of 30 and 16 of 20 | r05 |
+| Sign-off | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | r05 |
 
-`signoff run --only lock,design,bench,coverage` passes at both levels, and the
-slice's mutant draw passes (26 of 30, and 16 of 20 in control logic). The
-top's draw over all modules passes, and its draw in control logic caught 12 of
-20 against 70% needed; it stands in `signoff/pending` until the bench answers
-its survivors (run r04). CI runs these checks, the layout of both levels
-through the trial route, the floorplan check, the early sign-off runs and the
-equivalence checks of the routed netlists (both proved equal to the RTL); a
-run from a clean clone (`.ci/run`, three steps at a time) took 40 minutes,
-most of it the top's mutant draw, and ended with exit 0. Sign-off's routing
-check is not yet part of CI; run by hand on the trial routes it finds the
-SRAM pin shorts above.
+The outline that 54% utilization gives with the routed slice's cell area
+(19,021 um² of cells, taps and macros over a core of 30,482 um², run r05) is a
+slice core of 35,224 um². Solved as before for a 1.55 aspect ratio with 10 um
+channels, 8 um edge columns and the 36 um top strip, that is a die of 542.2 by
+349.8 um (189,700 um²) and a slice of 526.2 by 68.3 um. The current floorplan
+is still the one derived from the synthesized area (509.1 by 329.4 um), so the
+routed slice stands at 62.4%.
+
+The router reached the pins of the SRAMs through run-time abstracts whose M4
+obstructions stand 0.15 um back from the pins, because the turned
+`fakeram_256x128` has no reachable pin in the kit's abstract. Sign-off's
+routing check, which reads the kit's abstracts, finds M4 shorts and spacing
+markers at those pins, and LVS one short group. A turned SRAM is not legal in
+a FinFET process, and the fix, interlocking slice shapes, needs a design review
+of its own (design review R16).
 
 ## Layout of the repository
 
@@ -63,12 +74,17 @@ SRAM pin shorts above.
 
 ```
 make ci          # the test command: lint, model check, sign-off function checks, synthesis,
-                 # layout of both levels, floorplan check, early sign-off, equivalence
-make bench       # the eight bench runs in Verilator
+                 # layout of both levels to GDS, route and floorplan checks, early sign-off,
+                 # equivalence, and the simulation checks
+make bench       # the ten bench runs in Verilator
 make model-check # the reference model's rate check
 make synth       # synthesis of both levels
+make flow        # both levels to GDS, with the slice's views for the top
+make signoff     # the whole sign-off run of the slice, then of the top, and the project's
+                 # own measurements
 ```
 
 The build folder is `build/`. The project needs the installed design tools
 listed in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts,
-Verilator 5, and the `signoff` command, which is the project's sign-off.
+Verilator 5, KLayout's Python module, and the `signoff` command, which is the
+project's sign-off.
