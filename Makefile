@@ -55,6 +55,7 @@ SEPARATE := env -u MAKEFLAGS -u MFLAGS
 include tools/tools.mk
 -include flow/flow.mk
 include tools/sim_checks.mk
+include flow/checks.mk
 
 # bench, as design.json gives it
 BENCH_TOP := $(call json_value,design.json,["bench"]["top"])
@@ -147,7 +148,10 @@ layout-%: $(FLOW_OUT)/%/6_final.def $(FLOW_OUT)/%/6_final.gds $$(SIGNOFF_VIEWS_$
 
 eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
 
+# the whole sign-off run of each level, one at a time, then the project's own checks on their
+# outputs; a failing step fails the target, and every step runs
 signoff: signoff-ttt_mapper
+	$(MAKE) -k sim-checks measurements
 signoff-ttt_mapper: signoff-ttt_slice
 signoff-%: flow-% FORCE
 	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*.toml
@@ -185,6 +189,6 @@ feed-points: $(FLOW_OUT)/ttt_mapper/1_floorplan.odb
 	scripts/feed_points $(FLOW_OUT)/ttt_mapper/1_floorplan.def M9 $(FEED_PITCH_UM) signoff/ttt_mapper_feeds.toml
 
 clean:
-	rm -rf build/synth build/sim build/lint build/eqcheck build/signoff
+	rm -rf build/synth build/sim build/lint build/eqcheck build/signoff build/checks
 
 FORCE:

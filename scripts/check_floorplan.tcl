@@ -1,8 +1,12 @@
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
+set partition_def [expr {[info exists ::env(CHECK_PARTITION_DEF)] ? $::env(CHECK_PARTITION_DEF) : ""}]
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $root/flow/$level/settings.tcl
+if {$partition_def ne "" && [llength $hardened_blocks] == 0} {
+    error "$level holds no partition, so it takes no partition layout"
+}
 
 # every threshold's cells, every macro the settings name, and the level's hardened blocks
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,7 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 set misses 0
 proc figure {name value limit ok} {
     global misses
-    puts [format "check %-28s %-24s %-28s %s" $name $value $limit [expr {$ok ? "ok" : "MISS"}]]
+    puts [format "check %-34s %-24s %-28s %s" $name $value $limit [expr {$ok ? "ok" : "MISS"}]]
     if {!$ok} {
         incr misses
     }
@@ -37,16 +41,44 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # utilization: cells, taps and macros over the core
-set used 0.0
+# A layout is held to the placement limits once most of its cells are placed. Fillers and decaps
+# are spacers and do not count.
+proc utilization {name layout placed_limits floorplan_limits} {
+    set used 0.0
+    set cells 0
+    set placed 0
+    foreach inst [$layout getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+            incr cells
+            incr placed [$inst isPlaced]
+        }
+    }
+    set core [$layout getCoreArea]
+    set percent [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+    if {$placed > $cells / 2} {
+        lassign $placed_limits low high
+        set stage placed
+    } else {
+        lassign $floorplan_limits low high
+        set stage floorplan
+    }
+    figure "$name ($stage)" [format %.2f $percent] "$low to $high" [expr {$percent >= $low && $percent <= $high}]
+}
+utilization utilization_pct $block $utilization_placed $utilization_floorplan
+figure die_um [format "%.3f x %.3f" $die_width $die_height] "" 1
+
 set macros {}
 set taps {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -61,16 +93,6 @@ foreach inst $cells {
         incr placed
     }
 }
-set percent [expr {100.0 * $used / $core_area}]
-if {$placed > [llength $cells] / 2} {
-    lassign $utilization_placed low high
-    set stage placed
-} else {
-    lassign $utilization_floorplan low high
-    set stage floorplan
-}
-figure "utilization_pct ($stage)" [format %.2f $percent] "$low to $high" [expr {$percent >= $low && $percent <= $high}]
-figure die_um [format "%.3f x %.3f" $die_width $die_height] "" 1
 
 # macros: turned or unturned as planned, pins facing their side, inside the core
 proc pins_face {inst} {
@@ -464,6 +486,40 @@ if {[llength $hardened_blocks] > 0} {
         figure "columns beside [$inst getName]" [format "%.3f, %.3f um" $west $east] "at least $edge_column" \
             [expr {$west >= $edge_column && $east >= $edge_column}]
         set below [um [$box yMax]]
+    }
+
+    # each partition's utilization, from the partition's own layout, whose outline must be the block's
+    if {$partition_def ne ""} {
+        set partition_level [[[lindex $blocks 0] getMaster] getName]
+        set settings [interp create]
+        $settings eval [list source $root/flow/$partition_level/settings.tcl]
+        set partition_db [odb::dbDatabase_create]
+        odb::read_lef $partition_db $platform/lef/asap7_tech_1x_201209.lef
+        foreach vt {L R SL} {
+            odb::read_lef $partition_db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        set viewed {}
+        dict for {master views} [$settings eval {set block_views}] {
+            odb::read_lef $partition_db [file join $root [dict get $views lef]]
+            lappend viewed $master
+        }
+        foreach lef [glob $platform/lef/fakeram*.lef $platform/lef/fakeregfile*.lef] {
+            if {[file rootname [file tail $lef]] ni $viewed} {
+                odb::read_lef $partition_db $lef
+            }
+        }
+        set partition [[odb::read_def [$partition_db getTech] $partition_def] getBlock]
+        set outline [$partition getDieArea]
+        set scale [$partition getDbUnitsPerMicron]
+        foreach inst $blocks {
+            set master [$inst getMaster]
+            set size [format "%.3f x %.3f" [um [$master getWidth]] [um [$master getHeight]]]
+            set drawn [format "%.3f x %.3f" [expr {double([$outline dx]) / $scale}] [expr {double([$outline dy]) / $scale}]]
+            figure "outline [$inst getName]" $drawn $size [expr {[$partition getName] eq [$master getName] && $drawn eq $size}]
+            utilization "utilization_pct [$inst getName]" $partition [$settings eval {set utilization_placed}] \
+                [$settings eval {set utilization_floorplan}]
+        }
+        interp delete $settings
     }
 
     # the strip between the columns, now and with the second revision's strip_give_up taken off

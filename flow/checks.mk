@@ -1,0 +1,152 @@
+# layout measurements of the project's own
+
+CHECK_LEVELS := ttt_slice ttt_mapper
+CHECK_CORNERS ?= SS FF
+CHECK_MODES ?= func shift
+CHECK_THREADS ?= 2
+CHECKS_OUT ?= build/checks
+CHECK_OPENROAD ?= openroad
+CHECK_STA ?= sta
+
+# inputs: the sign-off run's layout, netlist and parasitics of each level
+SIGNOFF_OUT_ttt_slice ?= build/signoff/ttt_slice
+SIGNOFF_OUT_ttt_mapper ?= build/signoff/ttt_mapper
+FINAL_DEF_ttt_slice ?= $(SIGNOFF_OUT_ttt_slice)/layout/final.def
+FINAL_DEF_ttt_mapper ?= $(SIGNOFF_OUT_ttt_mapper)/layout/final.def
+FINAL_NETLIST_ttt_slice ?= $(SIGNOFF_OUT_ttt_slice)/layout/final.v
+FINAL_NETLIST_ttt_mapper ?= $(SIGNOFF_OUT_ttt_mapper)/layout/final.v
+PARASITICS_ttt_slice ?= $(SIGNOFF_OUT_ttt_slice)/parasitics
+PARASITICS_ttt_mapper ?= $(SIGNOFF_OUT_ttt_mapper)/parasitics
+SLICE_VIEWS ?= build/flow/ttt_slice
+
+# The trunk builds the four slice taps to equal delay. 10 ps keeps them well inside the 35.7 ps
+# around the mean arrival that the port registers must hold.
+SLVT_LIMIT_PCT ?= 32
+TAP_LIMIT_PS ?= 10
+
+# the second revision's layout of the top, for the pin comparison
+PINS_BASE_DEF ?= $(FINAL_DEF_ttt_mapper)
+PINS_OTHER_DEF ?=
+
+.PHONY: measurements measurements-fails check-partitions check-partitions-fails slvt-share slvt-share-fails \
+    clock-skew clock-skew-fails flat-timing flat-timing-fails compare-pins compare-pins-fails
+measurements: check-partitions slvt-share clock-skew flat-timing
+measurements-fails: check-partitions-fails slvt-share-fails clock-skew-fails flat-timing-fails compare-pins-fails
+
+# A script's log must end on its count of misses, or the script did not finish. A measurement that
+# misses passes while signoff/pending lists its key; the broken copies never do.
+finished = grep -q "^$(2): [0-9]* [a-z]*$$" $(1) || { tail -5 $(1); echo "$(2) did not finish"; exit 1; }
+run_part = $(word $(1),$(subst -, ,$(2)))
+
+# partition utilization and channel widths, from the floorplan check of each level; only these
+# lines decide here
+partition_lines_ttt_slice := ^check utilization_pct [(]
+partition_lines_ttt_mapper := ^check (utilization_pct u_|outline |channel under )
+check-partitions: $(FINAL_DEF_ttt_slice) $(FINAL_DEF_ttt_mapper) FORCE
+	mkdir -p $(CHECKS_OUT)
+	OPENROAD=$(CHECK_OPENROAD) scripts/check_floorplan ttt_slice $(FINAL_DEF_ttt_slice) > $(CHECKS_OUT)/partitions_ttt_slice.log 2>&1 || true
+	OPENROAD=$(CHECK_OPENROAD) scripts/check_floorplan ttt_mapper $(FINAL_DEF_ttt_mapper) $(FINAL_DEF_ttt_slice) \
+	    > $(CHECKS_OUT)/partitions_ttt_mapper.log 2>&1 || true
+	rm -f $(CHECKS_OUT)/partitions.txt
+	$(foreach level,$(CHECK_LEVELS),$(call finished,$(CHECKS_OUT)/partitions_$(level).log,check_floorplan $(level)); \
+	    grep -E '$(partition_lines_$(level))' $(CHECKS_OUT)/partitions_$(level).log | sed 's/^/$(level) /' >> $(CHECKS_OUT)/partitions.txt;)
+	cat $(CHECKS_OUT)/partitions.txt
+	grep -q 'channel under ' $(CHECKS_OUT)/partitions.txt && grep -q 'utilization_pct u_slice' $(CHECKS_OUT)/partitions.txt
+	$(call own_check,partition_utilization,! grep -q '\(utilization_pct\|outline\) .*MISS$$' $(CHECKS_OUT)/partitions.txt)
+	$(call own_check,partition_channels,! grep -q 'channel under .*MISS$$' $(CHECKS_OUT)/partitions.txt)
+
+# a slice over its limit with cells added, and a top whose u_slice1 stands 3 um higher
+check-partitions-fails: $(FINAL_DEF_ttt_slice) $(FINAL_DEF_ttt_mapper) FORCE
+	mkdir -p $(CHECKS_OUT)/broken
+	tclsh scripts/break_def.tcl $(FINAL_DEF_ttt_slice) $(CHECKS_OUT)/broken/slice_full.def add_cells BUFx24_ASAP7_75t_L 12000 1.08 1.08
+	tclsh scripts/break_def.tcl $(FINAL_DEF_ttt_mapper) $(CHECKS_OUT)/broken/channel_wide.def move_component u_slice1 0 3.0
+	! OPENROAD=$(CHECK_OPENROAD) scripts/check_floorplan ttt_slice $(CHECKS_OUT)/broken/slice_full.def > $(CHECKS_OUT)/broken/slice_full.log 2>&1
+	! OPENROAD=$(CHECK_OPENROAD) scripts/check_floorplan ttt_mapper $(CHECKS_OUT)/broken/channel_wide.def $(FINAL_DEF_ttt_slice) \
+	    > $(CHECKS_OUT)/broken/channel_wide.log 2>&1
+	grep '^check utilization_pct .*MISS$$' $(CHECKS_OUT)/broken/slice_full.log
+	grep '^check channel under u_slice1 .*MISS$$' $(CHECKS_OUT)/broken/channel_wide.log
+	@echo "check-partitions-fails: the over-full slice and the wide channel fail, as they must"
+
+# SLVT share of each level and of the whole chip
+slvt-share: $(FINAL_NETLIST_ttt_mapper) $(FINAL_NETLIST_ttt_slice) FORCE
+	mkdir -p $(CHECKS_OUT)
+	tclsh scripts/slvt_share.tcl ttt_mapper $(SLVT_LIMIT_PCT) $(FINAL_NETLIST_ttt_mapper) $(FINAL_NETLIST_ttt_slice) \
+	    > $(CHECKS_OUT)/slvt_share.log 2>&1 || status=$$?; \
+	cat $(CHECKS_OUT)/slvt_share.log; \
+	$(call finished,$(CHECKS_OUT)/slvt_share.log,slvt_share ttt_mapper); \
+	$(call own_check,slvt_share,[ $${status:-0} = 0 ])
+
+# the slice with every LVT cell turned SLVT
+slvt-share-fails: $(FINAL_NETLIST_ttt_mapper) $(FINAL_NETLIST_ttt_slice) FORCE
+	mkdir -p $(CHECKS_OUT)/broken
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/' $(FINAL_NETLIST_ttt_slice) > $(CHECKS_OUT)/broken/slice_slvt.v
+	! tclsh scripts/slvt_share.tcl ttt_mapper $(SLVT_LIMIT_PCT) $(FINAL_NETLIST_ttt_mapper) $(CHECKS_OUT)/broken/slice_slvt.v \
+	    > $(CHECKS_OUT)/broken/slice_slvt.log 2>&1
+	grep '^ttt_slice (own) .*MISS' $(CHECKS_OUT)/broken/slice_slvt.log
+	@echo "slvt-share-fails: a slice of SLVT cells fails, as it must"
+
+# clock skew and insertion delay of each level at each corner (clock-skew-LEVEL-CORNER)
+skew_run = SKEW_LEVEL=$(1) SKEW_DEF=$(2) SKEW_CORNER=$(3) SKEW_PARASITICS=$(4) SKEW_TAP_LIMIT=$(TAP_LIMIT_PS) \
+    SKEW_BLOCK_LIB=$(SLICE_VIEWS)/ttt_slice_$(3).lib THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) -no_splash -exit scripts/clock_skew.tcl
+clock-skew: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),clock-skew-$(level)-$(corner)))
+clock-skew-%: $$(FINAL_DEF_$$(call run_part,1,$$*)) $$(PARASITICS_$$(call run_part,1,$$*))/$$(call run_part,2,$$*).spef FORCE
+	mkdir -p $(CHECKS_OUT)
+	$(call skew_run,$(call run_part,1,$*),$(word 1,$^),$(call run_part,2,$*),$(word 2,$^)) > $(CHECKS_OUT)/skew_$*.log 2>&1 \
+	    || status=$$?; \
+	sed -n '/^skew /,$$p' $(CHECKS_OUT)/skew_$*.log; \
+	$(call finished,$(CHECKS_OUT)/skew_$*.log,clock_skew $(call run_part,1,$*) $(call run_part,2,$*)); \
+	$(call own_check,$(call run_part,1,$*)_clock_skew_$(call run_part,2,$*),[ $${status:-0} = 0 ])
+
+# the top with the buffer in front of u_slice3's clock pin swapped for a delay cell
+clock-skew-fails: $(FINAL_DEF_ttt_mapper) $(PARASITICS_ttt_mapper)/SS.spef FORCE
+	mkdir -p $(CHECKS_OUT)/broken
+	tclsh scripts/break_def.tcl $(FINAL_DEF_ttt_mapper) $(CHECKS_OUT)/broken/tap_late.def swap_driver u_slice3 core_clk HB4xp67_ASAP7_75t_L
+	! $(call skew_run,ttt_mapper,$(CHECKS_OUT)/broken/tap_late.def,SS,$(PARASITICS_ttt_mapper)/SS.spef) \
+	    > $(CHECKS_OUT)/broken/tap_late.log 2>&1
+	grep '^tap \|^check tap_spread_ps .*MISS$$' $(CHECKS_OUT)/broken/tap_late.log
+	grep -q '^check tap_spread_ps .*MISS$$' $(CHECKS_OUT)/broken/tap_late.log
+	@echo "clock-skew-fails: a late tap at u_slice3 fails, as it must"
+
+# flat timing of the top with every slice copy, in each mode at each corner (flat-timing-MODE-CORNER)
+flat_run = FLAT_TOP_NETLIST=$(FINAL_NETLIST_ttt_mapper) FLAT_TOP_SPEF=$(PARASITICS_ttt_mapper)/$(3).spef \
+    FLAT_BLOCK_NETLIST=$(FINAL_NETLIST_ttt_slice) FLAT_BLOCK_SPEF=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+    FLAT_REPORT=$(4) THREADS=$(CHECK_THREADS) $(CHECK_STA) -no_splash -exit scripts/flat_timing.tcl
+flat-timing: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),flat-timing-$(mode)-$(corner)))
+flat-timing-%: $(FINAL_NETLIST_ttt_mapper) $(FINAL_NETLIST_ttt_slice) $$(PARASITICS_ttt_slice)/$$(call run_part,2,$$*).spef \
+    $$(PARASITICS_ttt_mapper)/$$(call run_part,2,$$*).spef FORCE
+	mkdir -p $(CHECKS_OUT)
+	$(call flat_run,$(word 3,$^),$(call run_part,1,$*),$(call run_part,2,$*),$(CHECKS_OUT)/flat_$*.rpt) \
+	    > $(CHECKS_OUT)/flat_$*.log 2>&1 || status=$$?; \
+	sed -n '/^flat /,$$p' $(CHECKS_OUT)/flat_$*.log; \
+	$(call finished,$(CHECKS_OUT)/flat_$*.log,flat_timing $(call run_part,1,$*) $(call run_part,2,$*)); \
+	$(call own_check,flat_timing_$(call run_part,1,$*)_$(call run_part,2,$*),[ $${status:-0} = 0 ])
+
+# the slices' wire capacitance a hundred times too large, in shift mode at the slow corner
+flat-timing-fails: $(FINAL_NETLIST_ttt_mapper) $(FINAL_NETLIST_ttt_slice) $(PARASITICS_ttt_slice)/SS.spef $(PARASITICS_ttt_mapper)/SS.spef FORCE
+	mkdir -p $(CHECKS_OUT)/broken
+	awk '/^\*D_NET/ { $$3 *= 100 } /^\*CAP/ { cap = 1; print; next } /^\*(RES|CONN|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 100 } { print }' \
+	    $(PARASITICS_ttt_slice)/SS.spef > $(CHECKS_OUT)/broken/slice_heavy.spef
+	! $(call flat_run,$(CHECKS_OUT)/broken/slice_heavy.spef,shift,SS,$(CHECKS_OUT)/broken/slice_heavy.rpt) \
+	    > $(CHECKS_OUT)/broken/slice_heavy.log 2>&1
+	grep '^check setup_wns_ps .*MISS$$' $(CHECKS_OUT)/broken/slice_heavy.log
+	@echo "flat-timing-fails: slices with heavy wires fail, as they must"
+
+# west, east and south pins of two layouts of the top
+compare-pins: $(PINS_BASE_DEF) FORCE
+	@[ -n "$(PINS_OTHER_DEF)" ] || { echo "compare-pins: PINS_OTHER_DEF must name the second revision's DEF of ttt_mapper"; exit 1; }
+	mkdir -p $(CHECKS_OUT)
+	tclsh scripts/compare_pins.tcl $(PINS_BASE_DEF) $(PINS_OTHER_DEF) > $(CHECKS_OUT)/pins.log 2>&1 || status=$$?; \
+	cat $(CHECKS_OUT)/pins.log; \
+	$(call finished,$(CHECKS_OUT)/pins.log,compare_pins); \
+	$(call own_check,pin_comparison,[ $${status:-0} = 0 ])
+
+# one west pin moved by a track, and one south pin put on the north edge
+compare-pins-fails: $(PINS_BASE_DEF) FORCE
+	mkdir -p $(CHECKS_OUT)/broken
+	tclsh scripts/break_def.tcl $(PINS_BASE_DEF) $(CHECKS_OUT)/broken/pin_moved.def move_pin 'cli0_data[0]' 0 0.128
+	tclsh scripts/break_def.tcl $(PINS_BASE_DEF) $(CHECKS_OUT)/broken/pin_north.def mirror_pin ahb_clk
+	! tclsh scripts/compare_pins.tcl $(PINS_BASE_DEF) $(CHECKS_OUT)/broken/pin_moved.def > $(CHECKS_OUT)/broken/pin_moved.log
+	! tclsh scripts/compare_pins.tcl $(PINS_BASE_DEF) $(CHECKS_OUT)/broken/pin_north.def > $(CHECKS_OUT)/broken/pin_north.log
+	grep -F '  cli0_data[0]: ' $(CHECKS_OUT)/broken/pin_moved.log
+	grep -F '  ahb_clk: on the north edge' $(CHECKS_OUT)/broken/pin_north.log
+	@echo "compare-pins-fails: a moved pin and a north pin fail, as they must"

@@ -1,0 +1,121 @@
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set block_netlist $::env(FLAT_BLOCK_NETLIST)
+set block_spef $::env(FLAT_BLOCK_SPEF)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+set top ttt_mapper
+set block ttt_slice
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/kit_views.tcl
+if {[info exists ::env(THREADS)]} {
+    sta::set_thread_count $::env(THREADS)
+}
+foreach path [list $top_netlist $top_spef $block_netlist $block_spef] {
+    if {![file exists $path]} {
+        error "no file $path"
+    }
+}
+
+# cells of both levels at this corner and every SRAM of either; the partition itself is read as
+# its netlist, never as its timing view
+set vts [lsort -unique [concat [kit_thresholds $top_netlist] [kit_thresholds $block_netlist]]]
+read_kit_liberty $vts $corner
+set srams {}
+foreach path [list $top_netlist $block_netlist] {
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*((?:fakeram|fakeregfile)[A-Za-z0-9_]*)\s} $line -> master]} {
+            dict set srams $master 1
+        }
+    }
+    close $handle
+}
+foreach master [lsort [dict keys $srams]] {
+    read_liberty [macro_liberty $master]
+}
+read_verilog $block_netlist
+read_verilog $top_netlist
+link_design $top
+
+# every copy of the partition linked to its netlist
+set copies [lsort [lmap cell [get_cells *] {
+    expr {[get_property $cell ref_name] eq $block ? [get_full_name $cell] : [continue]}
+}]]
+if {[llength $copies] == 0} {
+    error "no instance of $block in $top"
+}
+foreach copy $copies {
+    if {![get_property [get_cells $copy] is_hierarchical]} {
+        error "$copy is not linked to the netlist of $block"
+    }
+}
+puts "flat $mode $corner: $top with [llength $copies] copies of $block ([join $copies {, }])"
+
+# parasitics of the top, and of each copy under its own path
+read_spef $top_spef
+foreach copy $copies {
+    read_spef -path $copy $block_spef
+}
+
+# The top's constraints are read with the clock tree built, so that the port delays count from the
+# mean arrival at the registers of every level.
+set ::clock_tree_built 1
+read_sdc $root/constraints/${top}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Pins that the constraints name inside a copy are module pins in a flat run, which the timer
+# accepts, but which the top's own run sees as the partition's pins.
+set written [file rootname $report].sdc
+write_sdc -no_timestamp $written
+set handle [open $written]
+set module_pins {}
+foreach {match name} [regexp -all -inline {get_pins \{([^\}]+)\}} [read $handle]] {
+    foreach pin [get_pins -quiet $name] {
+        if {[get_property $pin is_hierarchical]} {
+            lappend module_pins [get_full_name $pin]
+        }
+    }
+}
+close $handle
+set module_pins [lsort -unique $module_pins]
+puts "flat $mode $corner: constraints name [llength $module_pins] module pins[expr {[llength $module_pins] ? \
+    " ([join [lrange $module_pins 0 3] {, }][expr {[llength $module_pins] > 4 ? ", ..." : ""}])" : ""}]"
+
+# The partition's SRAMs have a typical view only. The partition's own constraints derate them, but
+# the top's name only its own SRAMs, so the same derate is set here.
+set block_srams [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram_256x128}]
+if {[llength $block_srams] > 0} {
+    set_timing_derate -cell_delay -early 0.90 $block_srams
+    set_timing_derate -cell_delay -late 1.10 $block_srams
+}
+
+# results
+set misses 0
+proc figure {name value limit ok} {
+    global misses
+    puts [format "check %-28s %-14s %-14s %s" $name $value $limit [expr {$ok ? "ok" : "MISS"}]]
+    if {!$ok} {
+        incr misses
+    }
+}
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+figure "timed_paths $mode $corner" [expr {abs($setup_wns) < 1e20 && abs($hold_wns) < 1e20 ? "setup and hold" : "none"}] \
+    "setup and hold" [expr {abs($setup_wns) < 1e20 && abs($hold_wns) < 1e20}]
+figure "setup_wns_ps $mode $corner" [format %.1f $setup_wns] "at least 0" [expr {$setup_wns >= 0}]
+figure "setup_tns_ps $mode $corner" [format %.1f $setup_tns] "0" [expr {$setup_tns >= 0}]
+figure "hold_wns_ps $mode $corner" [format %.1f $hold_wns] "at least 0" [expr {$hold_wns >= 0}]
+figure "hold_tns_ps $mode $corner" [format %.1f $hold_tns] "0" [expr {$hold_tns >= 0}]
+
+# worst endpoints of each group, then the worst paths in full
+report_checks -path_delay max -group_path_count 20 -format end > $report
+report_checks -path_delay min -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance input_pins} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance input_pins} -digits 1 >> $report
+
+puts "flat_timing $mode $corner: $misses misses"
+exit [expr {$misses > 0}]
