@@ -44,7 +44,8 @@ under *Resets*. The short form for a user of the ports is:
   registers get an ERROR response.
 * After ``core_rst_n`` rises, core-side AHB accesses are held with wait
   states until the register file has written its kept configuration into
-  the core again. No mapping takes place until the timing generator has
+  the core again. The framer's requests are taken from the fourth rising edge
+  of ``core_clk`` after ``core_rst_n`` rises. No mapping takes place until the timing generator has
   locked again and the core is configured.
 * While the AHB side is in reset, the slave accepts no transfer: it drives
   ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_irq`` = 0. The core keeps
