@@ -762,8 +762,12 @@ The branches to the port registers in the edge columns run up to 330 um, so
 the top's tree buffers its wires at most every 40 um. Their delay is then
 mostly cells, which scale from SS to FF as the strip's do; with longer wires
 the edge columns arrived up to 158 ps after the mean at FF while they met it
-at SS. The slice's tree is built from its clock pin at the middle of its south
-edge. The slice's timing views are written from an SDC without a driving cell
+at SS. The pads and the delay chain are sized at the tree stage, on estimated
+wires. On the routed top of run r05 the taps came out 55.8 ps apart at SS and
+the top's registers about 95 ps early against the slices', so the balance must
+be repeated on extracted wires after the route; that is open in the sign-off
+configuration's pending list. The slice's tree is built from its clock pin at
+the middle of its south edge. The slice's timing views are written from an SDC without a driving cell
 on the clock, one corner a session. Skew, insertion delay and flat timing
 across the hierarchy are measured by the project's own scripts.
 
