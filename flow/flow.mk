@@ -13,7 +13,7 @@ FLOW_VIEWS_ttt_slice := $(FLOW_OUT)/views/fakeram_256x128.lef $(FLOW_OUT)/views/
 FLOW_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib $(FLOW_OUT)/views/fakeram7_256x32.lef
 FLOW_RUN = LEVEL=$* OUT_DIR=$(FLOW_OUT)/$* NETLIST=$(NETLIST_$*) SDC=constraints/$*_func.sdc PNR_HOOKS=$(PNR_HOOKS)
 
-.PHONY: flow check-floorplan check-floorplan-fails pictures
+.PHONY: flow handoff check-floorplan check-floorplan-fails pictures
 flow: $(foreach level,$(LEVELS),flow-$(level))
 flow-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/4_place.png $(FLOW_OUT)/%/6_final.png ;
 
@@ -119,6 +119,30 @@ $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(filter $(FLO
 	    GDS_CELLS="$(GDS_CELLS_$*)" GDS_ALLOW_EMPTY='^fake' $(KLAYOUT_PYTHON) flow/gds.py \
 	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
 	tail -1 $(@D)/6_final_gds.log
+
+# the top's own views for chip integration, like the slice's
+TOP_VIEWS := $(FLOW_OUT)/ttt_mapper/ttt_mapper.lef $(foreach corner,SS TT FF,$(FLOW_OUT)/ttt_mapper/ttt_mapper_$(corner).lib)
+top_view = LEVEL=ttt_mapper OUT_DIR=$(FLOW_OUT)/ttt_mapper SDC=constraints/ttt_mapper_func.sdc PNR_HOOKS=$(PNR_HOOKS) \
+    THREADS=$(FLOW_THREADS) CORNER=$(1) $(PNR) -no_splash -exit flow/abstract.tcl > $(FLOW_OUT)/ttt_mapper/views_$(1).log 2>&1 \
+    || { grep -m 5 'ERROR\|Error' $(FLOW_OUT)/ttt_mapper/views_$(1).log; exit 1; }
+$(FLOW_OUT)/ttt_mapper/ttt_mapper.lef $(FLOW_OUT)/ttt_mapper/ttt_mapper_SS.lib &: $(FLOW_OUT)/ttt_mapper/views.sha $(FLOW_OUT)/ttt_mapper/6_final.odb
+	$(call top_view,SS)
+$(FLOW_OUT)/ttt_mapper/ttt_mapper_%.lib: $(FLOW_OUT)/ttt_mapper/views.sha $(FLOW_OUT)/ttt_mapper/6_final.odb
+	$(call top_view,$*)
+
+# hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+# each mode
+HANDOFF_VIEWS_ttt_slice := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(SLICE_TIMING_VIEWS)
+HANDOFF_VIEWS_ttt_mapper := $(TOP_VIEWS)
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef $$(HANDOFF_VIEWS_$$*) FORCE
+	rm -rf build/handoff/$* && mkdir -p build/handoff/$*
+	cp $(FLOW_OUT)/$*/6_final.gds build/handoff/$*/$*.gds
+	cp $(FLOW_OUT)/$*/6_final.v build/handoff/$*/$*.v
+	cp $(FLOW_OUT)/$*/6_final.spef build/handoff/$*/$*.spef
+	cp $(HANDOFF_VIEWS_$*) build/handoff/$*/
+	cp constraints/$*_common.sdc constraints/$*_func.sdc constraints/$*_shift.sdc build/handoff/$*/
+	ls build/handoff/$*
 
 # pictures, drawn by the open GUI from the DEF
 # the GUI leaves out cells under about a pixel, so the top is drawn wider

@@ -39,3 +39,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # ECO on the routed database
 set port_buffer BUFx4_ASAP7_75t_L
+
+# hand-off views come from the final layout with its extracted parasitics
+set abstract_stage 6_final
