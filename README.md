@@ -25,15 +25,18 @@ reason from a report, a review finding or a failing test.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | slice +51.0 ps (sign-off); top met in func at SS, TT and FF (sign-off, first whole run) | r05 |
 | Hold at SS, TT and FF | met | slice +11.0 ps (sign-off); top: 4 to 6 scan-shift endpoints from `scan_in[1]` miss by up to 63 ps | r05 |
+| Flat timing across the hierarchy | met | func at SS: setup -95.0 ps on the client and demapper port registers, hold +22.0 ps (flow's final layouts; see `signoff/pending`) | r05 |
+| Clock skew | top registers on port paths within 5% of the period of the mean | slice 17.6 ps of skew, port registers within 7.3 ps; top's four slice taps 55.8 ps apart at SS | r05 |
 | Fabric clock | 2.000 ns | met at the top (sign-off) | r05 |
 | Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs; `CHANNELS` = 12 | r05 |
 | Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | bench, ten runs |
 | Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | r05 |
-| SLVT share | at most 32% of cells | slice 8.9%, top 12.8% at placement | r05 |
+| SLVT share | at most 32% of cells | slice 10.4%, top 14.6%, whole block 11.1% of 465,599 cells | r05 |
 | Partition utilization | 54% | 62.4% in the routed slice (54% at the floorplan); hold repair added 20,400 cells | r05 |
 | Channels between partitions | at most 12 um | 10.08 to 10.16 um | r05 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice, all on M4 at the SRAM pins | r05 |
 | Outline | 1.55 wide as tall | 509.1 by 329.4 um (1.545); slice 493.0 by 63.18 um | r05 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | `make handoff`, both levels | r05 |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.954% | r05 |
 | Power | -- | slice 68.8 mW at TT with the workload's activity | r05 |
 | Coverage, lines and branches | 90% | top 99.7% and 99.5%, slice 99.4% and 99.2% | r05 |
@@ -80,6 +83,7 @@ make bench       # the ten bench runs in Verilator
 make model-check # the reference model's rate check
 make synth       # synthesis of both levels
 make flow        # both levels to GDS, with the slice's views for the top
+make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
 make signoff     # the whole sign-off run of the slice, then of the top, and the project's
                  # own measurements
 ```
