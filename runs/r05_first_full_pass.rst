@@ -172,3 +172,49 @@ and a second sign-off run and CI ran beside it. Its checks up to then::
 HTRANS[0] and the slices' scan inputs are now listed with their reasons, and
 the mutants' row is gone. Setup passed in both modes at SS, TT and FF, and
 the AHB clock too.
+
+The second whole run (``signoff run signoff/ttt_mapper.toml --record``, run
+alone for its first half) reached these verdicts before this record was
+written; the routing and DRC checks were still running::
+
+   PASS  lock, size, structure, design, bench, equiv, crossings, coverage, gatesim
+   PASS  grid, rtl, placement, parasitics, corners, mutants, macros
+   OPEN  electrical   10 of 13 (the scan enable's slew, scan_in[1] and scan_out[0])
+   OPEN  slack        39 of 42 (hold in shift from scan_in[1], 4 to 6 endpoints)
+   ERROR power, ir    the slice's report was missing
+   FAIL  lvs          one short group, VDD to VSS to two signal nets
+
+The slice's third whole run, started for the RTL of commit 165d8f1 so that
+the top could count its power, was stopped by the kernel for lack of memory
+after 45 minutes, beside the top's run and CI; its report is missing, so the
+top's power and IR drop were not measured.
+
+The project's measurements on the sign-off runs' layouts and parasitics
+(``make check-partitions slvt-share clock-skew flat-timing-func-SS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Partitions and channels
+     - slice 62.40% (MISS, 58% at most); channels 10.080 to 10.164 um; outlines as planned
+   * - SLVT share
+     - slice 10.39%, top 14.63%, block 11.05% of 465,599 cells
+   * - Slice clock, SS and FF
+     - port registers within 7.3 and 2.8 ps of the mean
+   * - Top clock, SS
+     - taps 302.3, 276.2, 267.7, 246.9 ps (55.5 ps apart, MISS); port registers within 28.0 ps of the mean
+   * - Flat timing, func at SS
+     - see ``build/checks/flat_func-SS.log``; on the flow's own final layouts it read setup -95.0 ps and hold +22.0 ps
+
+Flat timing in shift mode and at FF was not run on the sign-off outputs:
+with the sign-off runs beside it a flat run of 6.5 GB could not be held in
+memory, and it was stopped twice.
+
+CI from a clean clone of commit 3cd5d5b (``.ci/run``) took 99 minutes and
+failed on the request-to-word latency check alone, whose judge took the
+framer's requests one edge too early after a core reset (mended in commit
+2a224f6). The flows of both levels, their route checks, the layout and early
+sign-off runs, the function checks, equivalence of both final netlists
+(EQUIVALENT), the floorplan checks and the other simulation checks passed.
