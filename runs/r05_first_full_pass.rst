@@ -175,10 +175,11 @@ the AHB clock too.
 
 The second whole run (``signoff run signoff/ttt_mapper.toml --record``, run
 alone for its first half) reached these verdicts before this record was
-written; the routing and DRC checks were still running::
+written; the routing, DRC and level checks were still running::
 
    PASS  lock, size, structure, design, bench, equiv, crossings, coverage, gatesim
    PASS  grid, rtl, placement, parasitics, corners, mutants, macros
+   PASS  exceptions, clocks (16 of 16), constrained, sdc
    OPEN  electrical   10 of 13 (the scan enable's slew, scan_in[1] and scan_out[0])
    OPEN  slack        39 of 42 (hold in shift from scan_in[1], 4 to 6 endpoints)
    ERROR power, ir    the slice's report was missing
@@ -206,7 +207,7 @@ The project's measurements on the sign-off runs' layouts and parasitics
    * - Top clock, SS
      - taps 302.3, 276.2, 267.7, 246.9 ps (55.5 ps apart, MISS); port registers within 28.0 ps of the mean
    * - Flat timing, func at SS
-     - see ``build/checks/flat_func-SS.log``; on the flow's own final layouts it read setup -95.0 ps and hold +22.0 ps
+     - setup -91.6 ps (TNS -20,160 ps) on the client and demapper port registers, hold +21.3 ps (MISS); on the flow's own final layouts it read -95.0 ps and +22.0 ps
 
 Flat timing in shift mode and at FF was not run on the sign-off outputs:
 with the sign-off runs beside it a flat run of 6.5 GB could not be held in

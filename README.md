@@ -25,7 +25,7 @@ reason from a report, a review finding or a failing test.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | slice +51.0 ps (sign-off); top met in func at SS, TT and FF (sign-off, first whole run) | r05 |
 | Hold at SS, TT and FF | met | slice +11.0 ps (sign-off); top: 4 to 6 scan-shift endpoints from `scan_in[1]` miss by up to 63 ps | r05 |
-| Flat timing across the hierarchy | met | func at SS: setup -95.0 ps on the client and demapper port registers, hold +22.0 ps (flow's final layouts; see `signoff/pending`) | r05 |
+| Flat timing across the hierarchy | met | func at SS: setup -91.6 ps on the client and demapper port registers, hold +21.3 ps (sign-off's layouts and parasitics); shift and FF not run on them | r05 |
 | Clock skew | top registers on port paths within 5% of the period of the mean | slice 17.6 ps of skew, port registers within 7.3 ps; top's four slice taps 55.8 ps apart at SS | r05 |
 | Fabric clock | 2.000 ns | met at the top (sign-off) | r05 |
 | Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs; `CHANNELS` = 12 | r05 |
