@@ -175,7 +175,7 @@ the AHB clock too.
 
 The second whole run (``signoff run signoff/ttt_mapper.toml --record``, run
 alone for its first half) reached these verdicts before this record was
-written; the routing, DRC and level checks were still running::
+written; the DRC and level checks were still running::
 
    PASS  lock, size, structure, design, bench, equiv, crossings, coverage, gatesim
    PASS  grid, rtl, placement, parasitics, corners, mutants, macros
@@ -184,6 +184,9 @@ written; the routing, DRC and level checks were still running::
    OPEN  slack        39 of 42 (hold in shift from scan_in[1], 4 to 6 endpoints)
    ERROR power, ir    the slice's report was missing
    FAIL  lvs          one short group, VDD to VSS to two signal nets
+   FAIL  routing      311 M4 markers and 6 supply-to-signal shorts, all at the turned
+                      fakeram7_256x32; none at the upright fakeram7_128x64, now routed
+                      against the kit's abstract
 
 The slice's third whole run, started for the RTL of commit 165d8f1 so that
 the top could count its power, was stopped by the kernel for lack of memory

@@ -34,7 +34,7 @@ reason from a report, a review finding or a failing test.
 | SLVT share | at most 32% of cells | slice 10.4%, top 14.6%, whole block 11.1% of 465,599 cells | r05 |
 | Partition utilization | 54% | 62.4% in the routed slice (54% at the floorplan); hold repair added 20,400 cells | r05 |
 | Channels between partitions | at most 12 um | 10.08 to 10.16 um | r05 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice, all on M4 at the SRAM pins | r05 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice and 311 in the top, all on M4 at the SRAM pins (none at the top's upright SRAM, routed against the kit's abstract) | r05 |
 | Outline | 1.55 wide as tall | 509.1 by 329.4 um (1.545); slice 493.0 by 63.18 um | r05 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | `make handoff`, both levels | r05 |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.954% | r05 |
