@@ -20,6 +20,12 @@ flow-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/4_place.png $(FLOW_OUT)/%/6_fina
 EARLY_ttt_slice := $(FLOW_OUT)/ttt_slice/4_place.def
 EARLY_ttt_mapper := $(FLOW_OUT)/ttt_mapper/4_place.def
 
+# the tree and ECO stages: a level's own script where it has one, else the common one, and the
+# level's clock trim where it has one
+cts_script = $(or $(wildcard flow/$(1)/cts.tcl),flow/cts.tcl)
+eco_script = $(or $(wildcard flow/$(1)/eco.tcl),flow/eco.tcl)
+clock_trim = $(wildcard flow/$(1)/clock_trim.tcl)
+
 # stamps: a stage runs again when the contents of its scripts, settings or inputs change, never
 # on new dates alone, so a netlist or view rewritten with the same text leaves the layout as it is
 $(FLOW_OUT)/%/floorplan.sha: FORCE | $$(NETLIST_$$*) $$(FLOW_VIEWS_$$*)
@@ -31,12 +37,12 @@ $(FLOW_OUT)/%/place.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
 	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/cts.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/$*/clock.tcl flow/cts.tcl \
+	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/$*/clock.tcl $(call cts_script,$*) $(call clock_trim,$*) \
 	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/final_route.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/eco.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/eco.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl $(call eco_script,$*) $(call clock_trim,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/finish.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/views.sha: FORCE
@@ -66,7 +72,7 @@ $(FLOW_OUT)/%/4_place.def: $(FLOW_OUT)/%/4_place.odb ;
 # the closing stages: clock tree with setup and hold repair at both corners, the final route with
 # repair on extracted wires, then fillers, extraction and the final netlist
 $(FLOW_OUT)/%/5_cts.odb: $(FLOW_OUT)/%/cts.sha $(FLOW_OUT)/%/4_place.odb $$(FINAL_VIEWS_$$*)
-	$(FLOW_RUN) THREADS=$(FLOW_THREADS) $(PNR) -no_splash -exit flow/cts.tcl > $(@D)/5_cts.log 2>&1 \
+	$(FLOW_RUN) THREADS=$(FLOW_THREADS) $(PNR) -no_splash -exit $(call cts_script,$*) > $(@D)/5_cts.log 2>&1 \
 	    || { grep -m 5 'ERROR\|Error' $(@D)/5_cts.log; exit 1; }
 	grep -h '^5_cts' $(@D)/5_cts.log
 
@@ -82,7 +88,7 @@ $(FLOW_OUT)/%/6_route_check.log: $(FLOW_OUT)/%/6_route.odb flow/route_check.tcl
 
 # changes on the routed database that the sign-off run called for
 $(FLOW_OUT)/%/6_eco.odb: $(FLOW_OUT)/%/eco.sha $(FLOW_OUT)/%/6_route.odb
-	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit flow/eco.tcl > $(@D)/6_eco.log 2>&1 \
+	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit $(call eco_script,$*) > $(@D)/6_eco.log 2>&1 \
 	    || { grep -m 5 'ERROR\|Error' $(@D)/6_eco.log; exit 1; }
 	grep -h '^eco' $(@D)/6_eco.log
 

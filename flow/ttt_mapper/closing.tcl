@@ -7,6 +7,9 @@ set fine_pad_buffer BUFx2_ASAP7_75t_L
 set pad_step 30.0
 set pad_tolerance 8.0
 set pad_limit 12
+# balance taps and top registers on a global route of the tree stage rather than on placement's
+# estimates
+set balance_on_routes 1
 
 # the top's own registers: one tree a clock, balanced against the trunk and the slices' latency
 set clock_root_buffer BUFx12f_ASAP7_75t_L
