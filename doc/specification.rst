@@ -762,11 +762,20 @@ The branches to the port registers in the edge columns run up to 330 um, so
 the top's tree buffers its wires at most every 40 um. Their delay is then
 mostly cells, which scale from SS to FF as the strip's do; with longer wires
 the edge columns arrived up to 158 ps after the mean at FF while they met it
-at SS. The pads and the delay chain are sized at the tree stage, on estimated
-wires. On the routed top of run r05 the taps came out 55.8 ps apart at SS and
-the top's registers about 95 ps early against the slices', so the balance must
-be repeated on extracted wires after the route; that is open in the sign-off
-configuration's pending list. The slice's tree is built from its clock pin at
+at SS. The tree stage builds the trees, the trunk and the taps, then routes
+the top globally and balances on those parasitics, since placement's
+estimates put the top's registers 121 ps and the taps about 45 ps later than
+the extracted routes of run r05 did. A trim cell goes in right after each
+early tap, and one ahead of the top's root or of the trunk; each is timed as
+each buffer and delay cell of the kit between about 18 and 90 ps, and the one
+nearest the goal that does not pass it stays. Setup and hold are then
+repaired on the same parasitics, so that the paths between the top and the
+slices are repaired against the clock as it will be routed. The ECO stage
+times the clock again on the extracted routes and trims once more. In run
+r06 the taps lay 4.6 ps apart after the tree stage and 8.1 ps apart on the
+extracted routes, and the ECO put one BUFx4 ahead of the top's root to bring
+the top's registers from 33.4 ps early to within 2 ps of the taps plus the
+slice's latency. The slice's tree is built from its clock pin at
 the middle of its south edge. The slice's timing views are written from an SDC without a driving cell
 on the clock, one corner a session. Skew, insertion delay and flat timing
 across the hierarchy are measured by the project's own scripts.
@@ -774,9 +783,12 @@ across the hierarchy are measured by the project's own scripts.
 Hold is repaired after the tree at SS and FF together, with a margin of 4 ps
 for the few picoseconds that flat timing reads worse than a partition alone,
 then on the scan shift paths, which the functional constraints hold off with
-``scan_en`` at 0. A partition's port registers and every register on a short
-path take hold buffers, because at FF a clock-to-output of about 20 ps stands
-against 8 ps of uncertainty, the tree's skew and the 5% derate.
+``scan_en`` at 0. The paths from the scan inputs and to the scan outputs are
+false in the functional constraints, so the top's ECO stage repairs shift
+hold with those exceptions taken back. A partition's port registers and every
+register on a short path take hold buffers, because at FF a clock-to-output of
+about 20 ps stands against 8 ps of uncertainty, the tree's skew and the 5%
+derate.
 
 A slice has 8 scan chains, and the top 4 in ``core_clk`` and 2 in
 ``ahb_clk``. Flip-flops are swapped for scan flip-flops after the floorplan,

@@ -28,10 +28,10 @@ TAP_LIMIT_PS ?= 10
 PINS_BASE_DEF ?= $(FINAL_DEF_ttt_mapper)
 PINS_OTHER_DEF ?=
 
-.PHONY: measurements measurements-fails check-partitions check-partitions-fails slvt-share slvt-share-fails \
+.PHONY: measurements measurements-fails check-partitions check-partitions-fails slvt-share slvt-share-fails ir-top ir-top-fails \
     clock-skew clock-skew-fails flat-timing flat-timing-fails compare-pins compare-pins-fails
-measurements: check-partitions slvt-share clock-skew flat-timing
-measurements-fails: check-partitions-fails slvt-share-fails clock-skew-fails flat-timing-fails compare-pins-fails
+measurements: check-partitions slvt-share clock-skew flat-timing ir-top
+measurements-fails: check-partitions-fails slvt-share-fails clock-skew-fails flat-timing-fails compare-pins-fails ir-top-fails
 
 # A script's log must end on its count of misses, or the script did not finish. A measurement that
 # misses passes while signoff/pending lists its key; the broken copies never do.
@@ -150,3 +150,40 @@ compare-pins-fails: $(PINS_BASE_DEF) FORCE
 	grep -F '  cli0_data[0]: ' $(CHECKS_OUT)/broken/pin_moved.log
 	grep -F '  ahb_clk: on the north edge' $(CHECKS_OUT)/broken/pin_north.log
 	@echo "compare-pins-fails: a moved pin and a north pin fail, as they must"
+
+# The top's static IR drop with each slice's power drawn along its M6 pins (ir-top-NET), where
+# sign-off draws it at one point of the slice. Inputs: the top's sign-off layout and instance
+# powers, the slice's own run's power and the SRAMs' estimates from the configurations.
+IR_TOP_LIMIT_PCT ?= 2.0
+IR_VOLTS ?= 0.7
+IR_LOAD_PITCH ?= 10.8
+IR_FEEDS ?= signoff/ttt_mapper_feeds.toml
+slice_power_mw = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT_ttt_slice)/report.json'))['figures']['power_mw'])")
+top_macro_mw = $(shell sed -n 's/^macro_mw = { *\(.*\) *}/\1/p' signoff/ttt_mapper.limits.toml | sed 's/ *= */=/g; s/,/ /g')
+ir_run = IR_ODB=$(SIGNOFF_OUT_ttt_mapper)/layout/final.odb IR_POWER=$(SIGNOFF_OUT_ttt_mapper)/power/instances.tsv \
+    IR_SLICE_MW=$(slice_power_mw) IR_MACRO_MW="$(top_macro_mw)" IR_FEEDS=$(2) IR_NET=$(1) IR_VOLTS=$(IR_VOLTS) \
+    IR_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) IR_SLICE_MASTER=ttt_slice IR_SLICE_MODEL=$(3) IR_LOAD_PITCH=$(IR_LOAD_PITCH) IR_OUT=$(4) \
+    $(CHECK_OPENROAD) -no_splash -exit scripts/ir_distributed.tcl
+ir-top: ir-top-VDD ir-top-VSS
+ir-top-%: $(SIGNOFF_OUT_ttt_mapper)/layout/final.odb $(SIGNOFF_OUT_ttt_mapper)/power/instances.tsv $(SIGNOFF_OUT_ttt_slice)/report.json FORCE
+	mkdir -p $(CHECKS_OUT)/ir
+	$(call ir_run,$*,$(IR_FEEDS),pins,$(CHECKS_OUT)/ir) > $(CHECKS_OUT)/ir_top_$*.log 2>&1 || status=$$?; \
+	grep '^ir_distributed \|^check ' $(CHECKS_OUT)/ir_top_$*.log; \
+	$(call finished,$(CHECKS_OUT)/ir_top_$*.log,ir_distributed $*); \
+	$(call own_check,ttt_mapper_ir_$*,[ $${status:-0} = 0 ])
+
+# the same solve with the slices' power at one point, as sign-off draws it, for comparison
+ir-top-point-%: $(SIGNOFF_OUT_ttt_mapper)/layout/final.odb $(SIGNOFF_OUT_ttt_mapper)/power/instances.tsv $(SIGNOFF_OUT_ttt_slice)/report.json FORCE
+	mkdir -p $(CHECKS_OUT)/ir
+	$(call ir_run,$*,$(IR_FEEDS),point,$(CHECKS_OUT)/ir) > $(CHECKS_OUT)/ir_top_point_$*.log 2>&1 || true
+	grep '^ir_distributed \|^check ' $(CHECKS_OUT)/ir_top_point_$*.log
+	$(call finished,$(CHECKS_OUT)/ir_top_point_$*.log,ir_distributed $*)
+
+# VDD fed at one bump only
+ir-top-fails: $(SIGNOFF_OUT_ttt_mapper)/layout/final.odb $(SIGNOFF_OUT_ttt_mapper)/power/instances.tsv $(SIGNOFF_OUT_ttt_slice)/report.json FORCE
+	mkdir -p $(CHECKS_OUT)/broken/ir
+	sed 's/^\(sources.VDD = \[\[[^]]*\]\).*/\1]/' $(IR_FEEDS) > $(CHECKS_OUT)/broken/one_bump.toml
+	grep -q '^sources.VDD = \[\["M9", [0-9.]*, [0-9.]*\]\]$$' $(CHECKS_OUT)/broken/one_bump.toml
+	! $(call ir_run,VDD,$(CHECKS_OUT)/broken/one_bump.toml,pins,$(CHECKS_OUT)/broken/ir) > $(CHECKS_OUT)/broken/one_bump.log 2>&1
+	grep '^check ir_drop_pct VDD .*MISS$$' $(CHECKS_OUT)/broken/one_bump.log
+	@echo "ir-top-fails: VDD fed at one bump fails, as it must"
