@@ -91,3 +91,21 @@ check compares later runs with them.
      - 57 (global route; detailed route clean)
      - 0 router markers against the trimmed abstracts
      - die 509.1 x 329.4 um
+   * - r06
+     - slice
+     - whole sign-off again, same layout as r05
+     - +51.0 (sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 154 (global route; detailed route clean)
+     - 0 (DRC); 1,949 router markers at the SRAM pins against the kit's abstracts
+     - 15,571 cells + 3,371 macros; 62.4% utilization
+   * - r06
+     - top
+     - new tree stage and ECO; GDS; whole sign-off
+     - +48.8 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 81 (final global route; detailed route clean)
+     - 261 DRC markers on the turned SRAMs' M4 pins; 291 router markers at the strip's turned SRAM
+     - die 509.1 x 329.4 um; 12,844 hold buffers (17,349 in r05)

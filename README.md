@@ -8,13 +8,16 @@ tributary slots of its ODU4, and a top level (`ttt_mapper`) with the ODU4
 timing generator, the slot maps, an AHB-Lite register file and the egress clock
 regeneration loop filter. It is built in ASAP7 for a 1,399.68 MHz core clock.
 
-![Routed top level: the top strip at the south, four slices above it](runs/r05_ttt_mapper_final.png)
+![Routed top level: the top strip at the south, four slices above it](runs/r06_ttt_mapper_final.png)
 
-**The design is not signed off.** Both levels have been taken once from
+**The design is not signed off.** Both levels have been taken from
 synthesis through the clock trees, the final route, an ECO, fill and GDS,
-and through a whole sign-off run (run r05). The misses stand in
-`signoff/pending` with their figures; the largest are the SRAM pins, which
-the router reached through trimmed abstracts (see below).
+and through whole sign-off runs (runs r05 and r06). In r06 setup, hold,
+electrical rules, clocks, power and flat timing across the hierarchy are met
+at both levels. The misses stand in `signoff/pending` with their figures: the
+SRAM pins, which the router reached through trimmed abstracts (routing and
+LVS, see below), the turned SRAMs' M4 pins (DRC at the top), the top's static
+IR drop, and the slice's utilization.
 
 The RTL is frozen at commit 165d8f1. From there on an RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -23,25 +26,25 @@ reason from a report, a review finding or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | slice +51.0 ps (sign-off); top met in func at SS, TT and FF (sign-off, first whole run) | r05 |
-| Hold at SS, TT and FF | met | slice +11.0 ps (sign-off); top: 4 to 6 scan-shift endpoints from `scan_in[1]` miss by up to 63 ps | r05 |
-| Flat timing across the hierarchy | met | func at SS: setup -91.6 ps on the client and demapper port registers, hold +21.3 ps (sign-off's layouts and parasitics); shift and FF not run on them | r05 |
-| Clock skew | top registers on port paths within 5% of the period of the mean | slice 17.6 ps of skew, port registers within 7.3 ps; top's four slice taps 55.8 ps apart at SS | r05 |
-| Fabric clock | 2.000 ns | met at the top (sign-off) | r05 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | slice +51.0 ps, top +48.8 ps (sign-off, func) | r06 |
+| Hold at SS, TT and FF | met | slice +11.0 ps, top +9.8 ps at FF (sign-off, both modes) | r06 |
+| Flat timing across the hierarchy | met | func: setup +35.8 ps (SS) and +181.2 ps (FF), hold +26.9 and +9.8 ps; shift: setup +393.3 and +550.1 ps, hold +26.9 and +9.8 ps (sign-off's layouts and parasitics) | r06 |
+| Clock skew | top registers on port paths within 5% of the period of the mean | slice: port registers within 7.3 ps of the mean; top: four slice taps 7.5 ps apart at SS and 8.9 ps at FF, port registers within 30.0 ps of the mean at SS | r06 |
+| Fabric clock | 2.000 ns | met at the top (sign-off) | r06 |
 | Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs; `CHANNELS` = 12 | r05 |
 | Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | bench, ten runs |
 | Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | r05 |
-| SLVT share | at most 32% of cells | slice 10.4%, top 14.6%, whole block 11.1% of 465,599 cells | r05 |
+| SLVT share | at most 32% of cells | slice 10.4%, top 17.6%, whole block 11.5% of 460,460 cells | r06 |
 | Partition utilization | 54% | 62.4% in the routed slice (54% at the floorplan); hold repair added 20,400 cells | r05 |
-| Channels between partitions | at most 12 um | 10.08 to 10.16 um | r05 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice and 311 in the top, all on M4 at the SRAM pins (none at the top's upright SRAM, routed against the kit's abstract) | r05 |
+| Channels between partitions | at most 12 um | 10.08 to 10.16 um | r06 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice and 291 in the top, all on M4 at the SRAM pins (none at the top's upright SRAM, routed against the kit's abstract) | r06 |
 | Outline | 1.55 wide as tall | 509.1 by 329.4 um (1.545); slice 493.0 by 63.18 um | r05 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | `make handoff`, both levels | r05 |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.954% | r05 |
-| Power | -- | slice 68.8 mW at TT with the workload's activity | r05 |
-| Coverage, lines and branches | 90% | top 99.7% and 99.5%, slice 99.4% and 99.2% | r05 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | `make handoff`, both levels | r06 |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.954%; top 4.16% (VDD) and 4.67% (VSS) by the project's own solve with each slice's power along its pins; sign-off's check reads 15.9% and 13.2% (see below) | r06 |
+| Power | -- | slice 68.8 mW, top 312.6 mW at TT with the workload's activity (each slice at its own run's power) | r06 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.5%, slice 99.4% and 99.2% | r06 |
 | Mutants | sign-off's bars | top 30 of 30 and 17 of 20 in control; slice 26 of 30 and 16 of 20 | r05 |
-| Sign-off | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | r05 |
+| Sign-off | SIGNOFF PASS at both levels | not reached: slice OPEN (routing, lvs); top FAIL (ir, drc; open routing, lvs, levels); see `signoff/pending` | r06 |
 
 The outline that 54% utilization gives with the routed slice's cell area
 (19,021 um² of cells, taps and macros over a core of 30,482 um², run r05) is a
@@ -58,6 +61,16 @@ routing check, which reads the kit's abstracts, finds M4 shorts and spacing
 markers at those pins, and LVS one short group. A turned SRAM is not legal in
 a FinFET process, and the fix, interlocking slice shapes, needs a design review
 of its own (design review R16).
+
+Sign-off's IR-drop check of the top draws each slice's power at one terminal
+at the slice's centre, so that the slice's whole current (98 mA) runs along
+its thin M6 pin strips to that point; it reads 15.9% on VDD. That item stands
+open in `signoff/pending` under a row whose reason starts with `tool:`, and
+the project's own solve stands in (`make ir-top`, `scripts/ir_distributed.tcl`):
+the same layout, grid, feed points and powers with each slice's power drawn
+along its M6 pins. It reads 4.16% on VDD and 4.67% on VSS, a miss of its own
+that the pending list carries; the same solve with the power at one point
+reads 15.85%, as sign-off does.
 
 ## Layout of the repository
 
