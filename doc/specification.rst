@@ -902,6 +902,10 @@ and must fail:
    * - Pins of two layouts of the top on the west, east and south edges
      - ``compare-pins``
      - no pin moved; none on the north edge
+   * - Static IR drop of the top on each rail, with each slice's power drawn
+       along its M6 pins (sign-off draws it at one point of the slice)
+     - ``ir-top``
+     - 2.0% of the supply
    * - Router markers and nets without wires in the final route
      - ``route-check``
      - 0

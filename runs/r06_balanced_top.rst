@@ -206,3 +206,13 @@ lie about 20 um below the nearest VDD bumps and 43 um below the nearest VSS
 bumps. A trial with each bump drawn as the points of a 16 um pad over its
 strap (not the configuration) read 2.49% on VDD. The grid and the bumps'
 landing need a redesign; both rows stand in the pending list.
+
+CI
+--
+
+CI from a clean clone of commit 38c92d1 (``.ci/run`` with an empty HOME)
+passed in 64 minutes, beside the top's DRC. It builds both layouts at four
+threads a stage, so its layouts are not the sign-off layouts above, which
+were built at eight (``make FLOW_THREADS=8 ROUTE_THREADS=8``); its top passed
+sign-off's slack, grid and macros checks without the pending rows that r05
+needed.
