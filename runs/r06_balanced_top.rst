@@ -203,9 +203,12 @@ and the resistances; the second is the top's drop as the layout has it, and it
 misses the 2.0% that the top may take. The worst places are the SRAMs, whose
 1 mW each is also drawn at one point, and the rows along the south edge, which
 lie about 20 um below the nearest VDD bumps and 43 um below the nearest VSS
-bumps. A trial with each bump drawn as the points of a 16 um pad over its
-strap (not the configuration) read 2.49% on VDD. The grid and the bumps'
-landing need a redesign; both rows stand in the pending list.
+bumps. Two trials on VDD, neither of them the configuration: each bump drawn
+as the points of a 16 um pad over its strap read 2.49%; bumps every 21.6 um
+on each rail read 3.51% at the SRAM, 3.06% at the strip's south rows and 1.70%
+at the slices' pins. The drop beside the SRAMs therefore lies in the strip's
+own grid more than in the bump pitch, and that grid needs a redesign; both
+rails stand in the pending list.
 
 CI
 --
