@@ -101,6 +101,11 @@ make signoff     # the whole sign-off run of the slice, then of the top, and the
                  # own measurements
 ```
 
+The sign-off layouts of runs r05 and r06 were built with
+`make FLOW_THREADS=8 ROUTE_THREADS=8 flow`. Each layout stage repeats exactly
+at a fixed thread count, and another count gives another layout; CI builds at
+four threads a stage.
+
 The build folder is `build/`. The project needs the installed design tools
 listed in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts,
 Verilator 5, KLayout's Python module, and the `signoff` command, which is the
