@@ -123,7 +123,8 @@ The DRC markers lie on the M4 pin shapes of the turned SRAMs, which run north
 to south: the ``fakeram7_256x32`` in the strip and, inside each slice, the
 ``fakeram_256x128`` pair, drawn from their LEF pins since they have no
 layout; M4 may be no wider than 480 nm across its tracks. The deck drew 337
-of the die's 1,683 windows. The slice's own run passed DRC on its windows.
+of the die's 1,683 windows. The slice's own run passed DRC on the 70 of its
+350 windows that it drew and reported none of these.
 
 .. list-table::
    :header-rows: 1
