@@ -210,7 +210,9 @@ on each rail read 3.51% at the SRAM, 3.06% at the strip's south rows and 1.70%
 at the slices' pins. The drop beside the SRAMs therefore lies in the strip's
 own grid more than in the bump pitch: the worst cells stand in the 4.3 um slot
 between the two SRAMs (x 266.9 to 271.2 um, below y 8.9 um), narrower than the
-5.4 um pitch of the strip's M5 straps. Both rails stand in the pending list.
+5.4 um pitch of the strip's M5 straps. The slot is the hold band that the
+floorplan keeps at the upright SRAM's east-facing pins. Both rails stand in
+the pending list.
 
 CI
 --
