@@ -209,10 +209,11 @@ as the points of a 16 um pad over its strap read 2.49%; bumps every 21.6 um
 on each rail read 3.51% at the SRAM, 3.06% at the strip's south rows and 1.70%
 at the slices' pins. The drop beside the SRAMs therefore lies in the strip's
 own grid more than in the bump pitch: the worst cells stand in the 4.3 um slot
-between the two SRAMs (x 266.9 to 271.2 um, below y 8.9 um), narrower than the
-5.4 um pitch of the strip's M5 straps. The slot is the hold band that the
-floorplan keeps at the upright SRAM's east-facing pins. Both rails stand in
-the pending list.
+between the two SRAMs (x 266.9 to 271.2 um, below y 8.9 um), the hold band
+that the floorplan keeps at the upright SRAM's east-facing pins. One M5 strap
+of each rail runs in the slot, and M6 and M7 straps with their vias cross it,
+so the cause lies closer to the cells; it was not traced further. Both rails
+stand in the pending list.
 
 CI
 --
