@@ -74,3 +74,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_payload_bytes_per_cycle"
 min = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 196000.0
