@@ -7,13 +7,16 @@ sim-checks: scan-flush reset-sim request-latency
 sim-checks-fails: scan-flush-fails reset-sim-fails request-latency-fails
 
 # scan shift, on the final netlist of each level, where the chains are stitched
-SCAN_NETLIST_ttt_slice ?= $(FLOW_OUT)/ttt_slice/6_final.v
+SCAN_NETLIST_ttt_slice_lower ?= $(FLOW_OUT)/ttt_slice_lower/6_final.v
+SCAN_NETLIST_ttt_slice_upper ?= $(FLOW_OUT)/ttt_slice_upper/6_final.v
 SCAN_NETLIST_ttt_mapper ?= $(FLOW_OUT)/ttt_mapper/6_final.v
-SCAN_DESIGN_ttt_slice := designs/ttt_slice.json
+SCAN_DESIGN_ttt_slice_lower := designs/ttt_slice_lower.json
+SCAN_DESIGN_ttt_slice_upper := designs/ttt_slice_upper.json
 SCAN_DESIGN_ttt_mapper := design.json
-# the top's chains 6 to 37 run through the slices
-SCAN_FILES_ttt_slice = $(SCAN_NETLIST_ttt_slice)
-SCAN_FILES_ttt_mapper = $(SCAN_NETLIST_ttt_mapper) $(SCAN_NETLIST_ttt_slice)
+# the top's chains 6 to 37 run through the slices, both masters
+SCAN_FILES_ttt_slice_lower = $(SCAN_NETLIST_ttt_slice_lower)
+SCAN_FILES_ttt_slice_upper = $(SCAN_NETLIST_ttt_slice_upper)
+SCAN_FILES_ttt_mapper = $(SCAN_NETLIST_ttt_mapper) $(SCAN_NETLIST_ttt_slice_lower) $(SCAN_NETLIST_ttt_slice_upper)
 # the kit's models without their path delays and timing checks
 SCAN_SIM = $(SIM_CHECK) --top scan_flush_tb -nospecify
 
@@ -52,7 +55,7 @@ RESET_SIM = $(SIM_CHECK) --top ttt_reset_tb
 RESET_BREAK_FILE ?= rtl/top/ttt_regs_ahb.v
 RESET_BREAK_REGISTER ?= ready_q
 
-reset-sim: FORCE
+reset-sim: $(SLICE_MASTER_FILES) FORCE
 	mkdir -p $(SIM_CHECKS_OUT)/reset
 	$(RESET_SIM) $(RESET_SIM_FILES) +payload_reset_edges=$(PAYLOAD_RESET_EDGES) +fw_reset_edges=$(FW_RESET_EDGES) +period_ns=$(PERIOD_NS) > $(SIM_CHECKS_OUT)/reset/sim.log 2>&1 \
 	    || { tail -5 $(SIM_CHECKS_OUT)/reset/sim.log; exit 1; }
@@ -60,7 +63,7 @@ reset-sim: FORCE
 
 # The simulation of the broken copy may also stop on an assertion of the RTL, so its exit
 # status is not read; the judgement must fail on the outputs alone.
-reset-sim-fails: FORCE
+reset-sim-fails: $(SLICE_MASTER_FILES) FORCE
 	rm -rf $(SIM_CHECKS_OUT)/reset_fails && mkdir -p $(SIM_CHECKS_OUT)/reset_fails
 	scripts/reset_sim break $(RESET_BREAK_FILE) $(RESET_BREAK_REGISTER) $(SIM_CHECKS_OUT)/reset_fails/$(notdir $(RESET_BREAK_FILE))
 	$(RESET_SIM) $(filter-out $(RESET_BREAK_FILE),$(RESET_SIM_FILES)) $(SIM_CHECKS_OUT)/reset_fails/$(notdir $(RESET_BREAK_FILE)) \
@@ -75,7 +78,7 @@ LATENCY_TESTS ?= workload jc markers resets slotmap
 LATENCY_FILES = $(RTL_ttt_mapper) $(MODEL_FILES) $(BENCH_FILES) tb/ttt_latency_monitor.sv
 LATENCY_LOGS = $(foreach test,$(LATENCY_TESTS),$(SIM_CHECKS_OUT)/latency/$(test).log)
 
-$(SIM_CHECKS_OUT)/latency/%.log: FORCE
+$(SIM_CHECKS_OUT)/latency/%.log: $(SLICE_MASTER_FILES) FORCE
 	mkdir -p $(@D)
 	$(SIM_CHECK) --top $(BENCH_TOP) $(addprefix -I,$(BENCH_INC)) $(LATENCY_FILES) +test=$* +period_ns=$(PERIOD_NS) > $@.next 2>&1 \
 	    || { tail -5 $@.next; exit 1; }

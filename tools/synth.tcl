@@ -36,7 +36,7 @@ foreach module $::env(BLACKBOXES) {
     lappend boxes -blackbox $module
 }
 read_rtl -top $top {*}$boxes {*}$sources
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 write_netlist $out/synth.v

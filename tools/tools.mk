@@ -8,13 +8,14 @@ SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
 
 # synthesis
+# Each slice master is synthesized on its own from the same RTL and the slice's constraints.
 build/synth/%/inputs.sha: FORCE
-	$(call content_stamp,tools/synth.tcl $(RTL_$*) constraints/$*_func.sdc constraints/$*_common.sdc,$(SYNTH) $(BLACKBOXES_$*) $(CELL_LIBS_LVT) $(CELL_LIBS_SLVT) $(MACRO_LIBS))
+	$(call content_stamp,tools/synth.tcl $(RTL_$*) constraints/$(CONSTRAINTS_$*)_func.sdc constraints/$(CONSTRAINTS_$*)_common.sdc,$(SYNTH) $(BLACKBOXES_$*) $(CELL_LIBS_LVT) $(CELL_LIBS_SLVT) $(MACRO_LIBS))
 
 build/synth/%/synth.v: build/synth/%/inputs.sha
 	rm -rf $(@D)/stages
 	CELL_LIBS="$(CELL_LIBS_LVT) $(CELL_LIBS_SLVT)" MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF="$(TECH_LEF)" VIEW_LEFS="$(VIEW_LEFS)" \
-	    BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	    BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_SDC=constraints/$(CONSTRAINTS_$*)_func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	    $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(RTL_$*) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(@D)/synth.log
@@ -47,7 +48,7 @@ eqcheck-%: build/eqcheck/%/in/ref.v build/synth/%/synth.v $$(EQCHECK_NETLIST_$$*
 
 # four-state simulation
 # Every run of the bench also runs in four states, where an unknown value after reset shows.
-bench-poppy: FORCE
+bench-poppy: $(SLICE_MASTER_FILES) FORCE
 	mkdir -p build/sim/poppy
 	runs='$(BENCH_RUNS)'; IFS=';'; for run in $$runs; do \
 	    name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g' | tr -c 'A-Za-z0-9=,\n' '_'); log=build/sim/poppy/run.$$name.log; \
