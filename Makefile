@@ -4,14 +4,27 @@ SHELL := /bin/bash
 .SECONDARY:
 .SECONDEXPANSION:
 
-LEVELS := ttt_slice ttt_mapper
+LEVELS := ttt_slice_lower ttt_slice_upper ttt_mapper
+
+# The slices are hardened in two shapes, and a layout holds one outline per cell name, so each
+# shape is a master of its own, generated from ttt_slice.v under another module name.
+SLICE_MASTERS := ttt_slice_lower ttt_slice_upper
+SLICE_MASTER_FILES := $(foreach master,$(SLICE_MASTERS),rtl/slice/$(master).v)
 
 # sources of each level, as its design JSON lists them
 json_value = $(shell python3 -c 'import json; value = json.load(open("$(1)"))$(2); print(" ".join(value) if isinstance(value, list) else value)')
-RTL_ttt_slice := $(wildcard $(call json_value,designs/ttt_slice.json,["files"]))
+RTL_ttt_slice_lower := $(wildcard $(call json_value,designs/ttt_slice_lower.json,["files"]))
+RTL_ttt_slice_upper := $(wildcard $(call json_value,designs/ttt_slice_upper.json,["files"]))
 RTL_ttt_mapper := $(wildcard $(call json_value,design.json,["files"]))
-BLACKBOXES_ttt_slice :=
-BLACKBOXES_ttt_mapper := ttt_slice
+BLACKBOXES_ttt_slice_lower :=
+BLACKBOXES_ttt_slice_upper :=
+BLACKBOXES_ttt_mapper := $(SLICE_MASTERS)
+
+# constraint files of each level by name, the slice's for both masters
+CONSTRAINTS_ttt_slice_lower := ttt_slice
+CONSTRAINTS_ttt_slice_upper := ttt_slice
+CONSTRAINTS_ttt_mapper := ttt_mapper
+
 MACROS := fakeregfile_128x64 fakeram_256x128 fakeram7_128x64 fakeram7_256x32
 MODEL_FILES := $(sort $(wildcard sim/macros/*.v sim/cells/*.v))
 
@@ -69,8 +82,18 @@ VERILATOR_THREADS ?= 4
 VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: FORCE all feed-points synth bench model-check lint ci early signoff eqcheck clean
+.PHONY: FORCE all slice-masters feed-points synth bench model-check lint ci early signoff eqcheck clean
 all: synth
+
+# slice masters
+slice-masters: $(SLICE_MASTER_FILES)
+$(SLICE_MASTER_FILES): rtl/slice/%.v: rtl/slice/ttt_slice.v
+	{ echo '// generated from ttt_slice.v by make slice-masters'; sed '1s/^module ttt_slice #(/module $* #(/' $<; } > $@.next
+	sed -n 2p $@.next | grep -qx 'module $* #(' || { rm $@.next; echo "$<: the module header is not on its first line"; exit 1; }
+	mv $@.next $@
+
+# every step that reads the RTL takes the masters as ttt_slice.v now gives them
+$(foreach level,$(LEVELS),build/synth/$(level)/inputs.sha lint-$(level)) build/sim/bench/inputs.sha: $(SLICE_MASTER_FILES)
 
 # synthesis
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
@@ -125,13 +148,17 @@ lint-%: FORCE
 
 # sign-off
 # A level's early run judges its placed DEF, and the equivalence check its last netlist. The
-# top's runs read the slice's abstract and timing views, so that paths into the slices count.
-EARLY_ttt_slice ?= $(FLOW_OUT)/ttt_slice/4_place.def
+# top's runs read both masters' abstracts and timing views, so that paths into the slices count.
+EARLY_ttt_slice_lower ?= $(FLOW_OUT)/ttt_slice_lower/4_place.def
+EARLY_ttt_slice_upper ?= $(FLOW_OUT)/ttt_slice_upper/4_place.def
 EARLY_ttt_mapper ?= $(FLOW_OUT)/ttt_mapper/4_place.def
-EQCHECK_NETLIST_ttt_slice ?= $(FLOW_OUT)/ttt_slice/6_final.v
+EQCHECK_NETLIST_ttt_slice_lower ?= $(FLOW_OUT)/ttt_slice_lower/6_final.v
+EQCHECK_NETLIST_ttt_slice_upper ?= $(FLOW_OUT)/ttt_slice_upper/6_final.v
 EQCHECK_NETLIST_ttt_mapper ?= $(FLOW_OUT)/ttt_mapper/6_final.v
-SIGNOFF_VIEWS_ttt_slice :=
-SIGNOFF_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(SLICE_TIMING_VIEWS)
+SIGNOFF_VIEWS_ttt_slice_lower :=
+SIGNOFF_VIEWS_ttt_slice_upper :=
+SIGNOFF_VIEWS_ttt_mapper := $(foreach master,$(SLICE_MASTERS),$(FLOW_OUT)/$(master)/$(master).lef \
+    $(foreach corner,SS TT FF,$(FLOW_OUT)/$(master)/$(master)_$(corner).lib))
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= macros,grid,slack
 SIGNOFF_CORES ?= 4
@@ -152,7 +179,8 @@ eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
 # outputs; a failing step fails the target, and every step runs
 signoff: signoff-ttt_mapper
 	$(MAKE) -k sim-checks measurements
-signoff-ttt_mapper: signoff-ttt_slice
+signoff-ttt_slice_upper: signoff-ttt_slice_lower
+signoff-ttt_mapper: signoff-ttt_slice_lower signoff-ttt_slice_upper
 signoff-%: flow-% FORCE
 	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*.toml
 
@@ -178,8 +206,8 @@ route-check-%: $(FLOW_OUT)/%/6_route_check.log FORCE
 # continuous integration
 # .ci/run calls make -k -j 3 ci with four threads a step, twelve in all. The top's function
 # checks take longest, mostly in mutants, so they come first, and the layout chain next: the
-# top's layout starts from the routed slice's views.
-ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(level)) function-ttt_slice \
+# top's layout starts from both routed masters' views.
+ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(level)) $(foreach master,$(SLICE_MASTERS),function-$(master)) \
     $(foreach level,$(LEVELS),layout-$(level) early-$(level) eqcheck-$(level)) \
     check-floorplan check-floorplan-fails lint model-check sim-checks sim-checks-fails
 

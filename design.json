@@ -2,7 +2,22 @@
   "top": "ttt_mapper",
   "files": [
     "rtl/common/*.v",
-    "rtl/slice/*.v",
+    "rtl/slice/ttt_cli_rx.v",
+    "rtl/slice/ttt_dec8b10b.v",
+    "rtl/slice/ttt_dec_group.v",
+    "rtl/slice/ttt_ebuf.v",
+    "rtl/slice/ttt_ebuf_queue.v",
+    "rtl/slice/ttt_fc_block.v",
+    "rtl/slice/ttt_gmp.v",
+    "rtl/slice/ttt_pack.v",
+    "rtl/slice/ttt_pack_schedule.v",
+    "rtl/slice/ttt_pay_tx.v",
+    "rtl/slice/ttt_slice_control.v",
+    "rtl/slice/ttt_slice_front.v",
+    "rtl/slice/ttt_slice_lower.v",
+    "rtl/slice/ttt_slice_upper.v",
+    "rtl/slice/ttt_stage.v",
+    "rtl/slice/ttt_xcode.v",
     "rtl/top/*.v"
   ],
   "inc": [],
@@ -60,7 +75,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ttt_model_pkg.sv",
   "macros": [
-    "ttt_slice",
+    "ttt_slice_lower",
+    "ttt_slice_upper",
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram7_128x64",

@@ -35,11 +35,18 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 
 [[macro]]
-name = "ttt_slice"
-lef = "build/flow/ttt_slice/ttt_slice.lef"
-gds = "build/flow/ttt_slice/6_final.gds"
-lib = { slow = "build/flow/ttt_slice/ttt_slice_SS.lib", typical = "build/flow/ttt_slice/ttt_slice_TT.lib", fast = "build/flow/ttt_slice/ttt_slice_FF.lib" }
-report = "build/signoff/ttt_slice/report.json"
+name = "ttt_slice_lower"
+lef = "build/flow/ttt_slice_lower/ttt_slice_lower.lef"
+gds = "build/flow/ttt_slice_lower/6_final.gds"
+lib = { slow = "build/flow/ttt_slice_lower/ttt_slice_lower_SS.lib", typical = "build/flow/ttt_slice_lower/ttt_slice_lower_TT.lib", fast = "build/flow/ttt_slice_lower/ttt_slice_lower_FF.lib" }
+report = "build/signoff/ttt_slice_lower/report.json"
+
+[[macro]]
+name = "ttt_slice_upper"
+lef = "build/flow/ttt_slice_upper/ttt_slice_upper.lef"
+gds = "build/flow/ttt_slice_upper/6_final.gds"
+lib = { slow = "build/flow/ttt_slice_upper/ttt_slice_upper_SS.lib", typical = "build/flow/ttt_slice_upper/ttt_slice_upper_TT.lib", fast = "build/flow/ttt_slice_upper/ttt_slice_upper_FF.lib" }
+report = "build/signoff/ttt_slice_upper/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -525,7 +525,9 @@ module ttt_mapper (
         .q     (cfg0_q)
     );
 
-    ttt_slice u_slice0 (
+    // The slices of the lower shape (u_slice0, u_slice2) and of the upper shape (u_slice1,
+    // u_slice3) are two masters of the same RTL, because a layout holds one outline per cell name.
+    ttt_slice_lower u_slice0 (
         .core_clk        (core_clk),
         .core_rst_n      (rst0_q),
         .scan_en         (scan_en),
@@ -647,7 +649,7 @@ module ttt_mapper (
         .q     (cfg1_q)
     );
 
-    ttt_slice u_slice1 (
+    ttt_slice_upper u_slice1 (
         .core_clk        (core_clk),
         .core_rst_n      (rst1_q),
         .scan_en         (scan_en),
@@ -769,7 +771,7 @@ module ttt_mapper (
         .q     (cfg2_q)
     );
 
-    ttt_slice u_slice2 (
+    ttt_slice_lower u_slice2 (
         .core_clk        (core_clk),
         .core_rst_n      (rst2_q),
         .scan_en         (scan_en),
@@ -891,7 +893,7 @@ module ttt_mapper (
         .q     (cfg3_q)
     );
 
-    ttt_slice u_slice3 (
+    ttt_slice_upper u_slice3 (
         .core_clk        (core_clk),
         .core_rst_n      (rst3_q),
         .scan_en         (scan_en),

@@ -1,10 +1,24 @@
 {
-  "top": "ttt_slice",
+  "top": "ttt_slice_upper",
   "files": [
     "rtl/common/ttt_clock_gate.v",
     "rtl/common/ttt_ram_1p_256x128.v",
     "rtl/common/ttt_ram_2p_128x64.v",
-    "rtl/slice/*.v"
+    "rtl/slice/ttt_cli_rx.v",
+    "rtl/slice/ttt_dec8b10b.v",
+    "rtl/slice/ttt_dec_group.v",
+    "rtl/slice/ttt_ebuf.v",
+    "rtl/slice/ttt_ebuf_queue.v",
+    "rtl/slice/ttt_fc_block.v",
+    "rtl/slice/ttt_gmp.v",
+    "rtl/slice/ttt_pack.v",
+    "rtl/slice/ttt_pack_schedule.v",
+    "rtl/slice/ttt_pay_tx.v",
+    "rtl/slice/ttt_slice_control.v",
+    "rtl/slice/ttt_slice_front.v",
+    "rtl/slice/ttt_slice_upper.v",
+    "rtl/slice/ttt_stage.v",
+    "rtl/slice/ttt_xcode.v"
   ],
   "inc": [],
   "clocks": [
@@ -26,6 +40,7 @@
       "rtl/common/ttt_ram_1p_256x32.v",
       "rtl/common/ttt_reset_sync.v",
       "rtl/common/ttt_sync.v",
+      "rtl/slice/ttt_slice_lower.v",
       "rtl/top/*.v",
       "model/ttt_model_pkg.sv",
       "tb/ttt_tb_pkg.sv",
@@ -38,7 +53,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
+    "instance": "dut.u_slice1",
     "plusargs": [
       "+test=workload",
       "+test=resets",

@@ -1,12 +1,12 @@
 include = "signoff/ttt_slice.limits.toml"
-design = "designs/ttt_slice.json"
+design = "designs/ttt_slice_upper.json"
 patience = 3
 
 [vars]
-layout = "build/flow/ttt_slice/6_final"
+layout = "build/flow/ttt_slice_upper/6_final"
 
 [files]
-synth = "build/synth/ttt_slice/synth.v"
+synth = "build/synth/ttt_slice_upper/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
