@@ -3,7 +3,17 @@ set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
-source $flow_dir/$level/settings.tcl
+
+# the two slice shapes share the slice's scripts and settings where they have none of their own
+set family [expr {[string match ttt_slice_* $level] ? "ttt_slice" : $level}]
+proc level_file {name} {
+    global flow_dir level family
+    if {[file exists $flow_dir/$level/$name]} {
+        return $flow_dir/$level/$name
+    }
+    return $flow_dir/$family/$name
+}
+source [level_file settings.tcl]
 
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
@@ -135,6 +145,112 @@ proc scan_twin {master_name} {
         return SDFHx${drive}_ASAP7_75t_$vt
     }
     return ""
+}
+
+# A rectilinear die's core stands back from each edge by the margin of that side; with the
+# corners counter-clockwise, an edge running east is a south edge, one running north an east edge.
+proc inset_polygon {points margins} {
+    lassign $margins bottom top left right
+    set area 0.0
+    set count [expr {[llength $points] / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+        set next [expr {($index + 1) % $count}]
+        set area [expr {$area + [lindex $points [expr {2 * $index}]] * [lindex $points [expr {2 * $next + 1}]] - \
+            [lindex $points [expr {2 * $next}]] * [lindex $points [expr {2 * $index + 1}]]}]
+    }
+    if {$area < 0} {
+        set reversed {}
+        foreach {x y} $points {
+            set reversed [linsert $reversed 0 $x $y]
+        }
+        set points $reversed
+    }
+    set lines {}
+    for {set index 0} {$index < $count} {incr index} {
+        set next [expr {($index + 1) % $count}]
+        set x1 [lindex $points [expr {2 * $index}]]
+        set y1 [lindex $points [expr {2 * $index + 1}]]
+        set x2 [lindex $points [expr {2 * $next}]]
+        set y2 [lindex $points [expr {2 * $next + 1}]]
+        if {$y1 == $y2} {
+            lappend lines [list y [expr {$x2 > $x1 ? $y1 + $bottom : $y1 - $top}]]
+        } else {
+            lappend lines [list x [expr {$y2 > $y1 ? $x1 - $right : $x1 + $left}]]
+        }
+    }
+    set inset {}
+    for {set index 0} {$index < $count} {incr index} {
+        set previous [lindex $lines [expr {($index + $count - 1) % $count}]]
+        set current [lindex $lines $index]
+        if {[lindex $previous 0] eq "x"} {
+            lappend inset [lindex $previous 1] [lindex $current 1]
+        } else {
+            lappend inset [lindex $current 1] [lindex $previous 1]
+        }
+    }
+    return $inset
+}
+
+proc polygon_area {points} {
+    set area 0.0
+    set count [expr {[llength $points] / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+        set next [expr {($index + 1) % $count}]
+        set area [expr {$area + [lindex $points [expr {2 * $index}]] * [lindex $points [expr {2 * $next + 1}]] - \
+            [lindex $points [expr {2 * $next}]] * [lindex $points [expr {2 * $index + 1}]]}]
+    }
+    return [expr {abs($area) / 2.0}]
+}
+
+# The placement check; at a level whose hardened blocks overlap in their bounding boxes by design
+# (interlocked slices), only those blocks' overlaps may fail it. Their real outlines are compared
+# by the project's floorplan check.
+proc check_layout_placement {} {
+    global out_dir overlapping_blocks
+    if {![info exists overlapping_blocks]} {
+        check_placement
+        return
+    }
+    set report $out_dir/check_placement.json
+    file delete $report
+    if {![catch {check_placement -report_file_name $report}]} {
+        return
+    }
+    if {![file exists $report]} {
+        error "check_placement failed without a report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set categories [lsort -unique [lmap {match name} [regexp -all -inline {"([A-Za-z_]+_failures)"} $text] {set name}]]
+    if {$categories ne "Macro_overlap_failures"} {
+        error "placement faults other than the planned overlaps: $categories"
+    }
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {"name": "([^"]+)"} $text] {set name}]]
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ni $overlapping_blocks} {
+            error "placement overlap at $name, which is no interlocked block"
+        }
+    }
+    puts "placement: only the planned bounding-box overlaps of [join $names {, }]"
+}
+
+# area of the core in um2: the die inset by the margins where the die is rectilinear, else the
+# core box
+proc core_polygon_area {} {
+    global core_margin
+    set block [ord::get_db_block]
+    set points {}
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        lappend points [microns $x] [microns $y]
+    }
+    if {[llength $points] > 8} {
+        return [polygon_area [inset_polygon $points $core_margin]]
+    }
+    set core [$block getCoreArea]
+    return [expr {[microns [$core dx]] * [microns [$core dy]]}]
 }
 
 proc master_area {master} {

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/$level/closing.tcl
+source [level_file closing.tcl]
 
 read_stage_corners 4_place 0
 set_dont_use $dont_use_cells
@@ -8,7 +8,7 @@ unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # the level's own tree
-source $flow_dir/$level/clock.tcl
+source [level_file clock.tcl]
 
 # port delays count from the tree's mean arrival once it stands
 set ::clock_tree_built 1
@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $shift_hold_margin
 detailed_placement
-check_placement
+check_layout_placement
 estimate_parasitics -placement
 stage_hook cts
 write_stage 5_cts

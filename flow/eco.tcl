@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/$level/closing.tcl
+source [level_file closing.tcl]
 
 # changes to the routed database that the sign-off run called for
 read_stage_corners 6_route 1
@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
-# a buffer on each input port whose net meets logic directly, so that every input sees one
-# known load
+# a buffer on each input port whose net meets logic or a flip-flop's data pin directly, so that
+# every input sees one known load
 set buffered 0
 foreach port [all_inputs -no_clocks] {
     set bterm [$block findBTerm [get_full_name $port]]
@@ -21,7 +21,8 @@ foreach port [all_inputs -no_clocks] {
     set meets_logic 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^BUF} [$master getName]]} {
+        if {[$master isBlock] || [$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" ||
+            [regexp {^(BUF|HB)} [$master getName]]} {
             continue
         }
         set meets_logic 1

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/$level/closing.tcl
+source [level_file closing.tcl]
 
 read_stage_corners 6_eco 1
 set block [ord::get_db_block]
@@ -44,7 +44,7 @@ puts "6_final: $removed cells that drove nothing removed"
 # spacing to the wires
 filler_placement $filler_cells
 global_connect
-check_placement
+check_layout_placement
 stage_hook finish
 write_stage 6_final
 write_verilog -remove_cells $filler_cells $out_dir/6_final.v
@@ -53,5 +53,10 @@ write_verilog -remove_cells $filler_cells $out_dir/6_final.v
 # comes after the database is written, since it drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+
+# the last report reads the SPEF at each corner, since plain extraction leaves the timer without wires
+foreach corner_name $repair_corners {
+    read_spef -corner $corner_name $out_dir/6_final.spef
+}
 report_corners 6_final
 report_clock_skew -digits 1

@@ -4,49 +4,56 @@ ROUTE_THREADS ?= 8
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 OPENROAD ?= openroad
 
-NETLIST_ttt_slice := build/synth/ttt_slice/synth.v
+# the two slice shapes share the slice's scripts, settings and constraints where they have none
+# of their own
+SLICE_SHAPES := ttt_slice_lower ttt_slice_upper
+family = $(if $(filter $(SLICE_SHAPES),$(1)),ttt_slice,$(1))
+level_file = $(or $(wildcard flow/$(1)/$(2)),flow/$(call family,$(1))/$(2))
+level_files = $(sort $(wildcard $(foreach name,$(2),flow/$(1)/$(name) flow/$(call family,$(1))/$(name))))
+level_sdc = constraints/$(call family,$(1))_$(2).sdc
+
+NETLIST_ttt_slice_lower := build/synth/ttt_slice_lower/synth.v
+NETLIST_ttt_slice_upper := build/synth/ttt_slice_upper/synth.v
 NETLIST_ttt_mapper := build/synth/ttt_mapper/synth.v
-ACCESS_DEPTH := 0.15
-FINAL_VIEWS_ttt_slice :=
-FINAL_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice_FF.lib
-FLOW_VIEWS_ttt_slice := $(FLOW_OUT)/views/fakeram_256x128.lef $(FLOW_OUT)/views/fakeregfile_128x64.lef
-FLOW_VIEWS_ttt_mapper := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib $(FLOW_OUT)/views/fakeram7_256x32.lef
-FLOW_RUN = LEVEL=$* OUT_DIR=$(FLOW_OUT)/$* NETLIST=$(NETLIST_$*) SDC=constraints/$*_func.sdc PNR_HOOKS=$(PNR_HOOKS)
+SLICE_ABSTRACTS := $(foreach shape,$(SLICE_SHAPES),$(FLOW_OUT)/$(shape)/$(shape).lef)
+SLICE_TIMING_VIEWS := $(foreach shape,$(SLICE_SHAPES),$(foreach corner,SS TT FF,$(FLOW_OUT)/$(shape)/$(shape)_$(corner).lib))
+FINAL_VIEWS_ttt_mapper := $(foreach shape,$(SLICE_SHAPES),$(FLOW_OUT)/$(shape)/$(shape)_FF.lib)
+FLOW_VIEWS_ttt_mapper := $(SLICE_ABSTRACTS) $(foreach shape,$(SLICE_SHAPES),$(FLOW_OUT)/$(shape)/$(shape)_SS.lib)
+FLOW_RUN = LEVEL=$* OUT_DIR=$(FLOW_OUT)/$* NETLIST=$(NETLIST_$*) SDC=$(call level_sdc,$*,func) PNR_HOOKS=$(PNR_HOOKS)
+SDC_FILES = $(call level_sdc,$(1),func) $(call level_sdc,$(1),common)
 
 .PHONY: flow handoff check-floorplan check-floorplan-fails pictures
 flow: $(foreach level,$(LEVELS),flow-$(level))
 flow-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/4_place.png $(FLOW_OUT)/%/6_final.png ;
 
-EARLY_ttt_slice := $(FLOW_OUT)/ttt_slice/4_place.def
-EARLY_ttt_mapper := $(FLOW_OUT)/ttt_mapper/4_place.def
 
 # the tree and ECO stages: a level's own script where it has one, else the common one, and the
 # level's clock trim where it has one
 cts_script = $(or $(wildcard flow/$(1)/cts.tcl),flow/cts.tcl)
 eco_script = $(or $(wildcard flow/$(1)/eco.tcl),flow/eco.tcl)
-clock_trim = $(wildcard flow/$(1)/clock_trim.tcl)
 
 # stamps: a stage runs again when the contents of its scripts, settings or inputs change, never
 # on new dates alone, so a netlist or view rewritten with the same text leaves the layout as it is
 $(FLOW_OUT)/%/floorplan.sha: FORCE | $$(NETLIST_$$*) $$(FLOW_VIEWS_$$*)
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/$*/floorplan.tcl flow/$*/power.tcl \
-	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)) $(NETLIST_$*) $(FLOW_VIEWS_$*),$(PNR))
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl floorplan.tcl outline.tcl power.tcl) \
+	    $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)) $(NETLIST_$*) $(FLOW_VIEWS_$*),$(PNR))
 $(FLOW_OUT)/%/scan.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/scan_swap.tcl,$(PNR))
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl) flow/scan_swap.tcl,$(PNR))
 $(FLOW_OUT)/%/place.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
-	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
+	    $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/cts.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/$*/clock.tcl $(call cts_script,$*) $(call clock_trim,$*) \
-	    constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock.tcl clock_trim.tcl) \
+	    $(call cts_script,$*) $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/final_route.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/route.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/eco.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl $(call eco_script,$*) $(call clock_trim,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock_trim.tcl) \
+	    $(call eco_script,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/finish.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/views.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/$*/settings.tcl flow/$*/closing.tcl flow/abstract.tcl constraints/$*_func.sdc constraints/$*_common.sdc,$(PNR))
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*),$(PNR))
 
 # stages
 $(FLOW_OUT)/%/1_floorplan.odb: $(FLOW_OUT)/%/floorplan.sha
@@ -98,61 +105,52 @@ $(FLOW_OUT)/%/6_final.odb: $(FLOW_OUT)/%/finish.sha $(FLOW_OUT)/%/6_eco.odb
 	grep -h '^6_final' $(@D)/6_final.log
 $(FLOW_OUT)/%/6_final.def $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef: $(FLOW_OUT)/%/6_final.odb ;
 
-# views of the turned macros in which the router can reach every pin
-$(FLOW_OUT)/views/depth.sha: FORCE
-	$(call content_stamp,flow/access_view.tcl,$(ACCESS_DEPTH))
-$(FLOW_OUT)/views/%.lef: $(ASAP7)/lef/%.lef $(FLOW_OUT)/views/depth.sha
-	tclsh flow/access_view.tcl $< $@ $(ACCESS_DEPTH)
-
-# the slice's abstract, and its timing view at each corner for the top's sign-off
-SLICE_TIMING_VIEWS := $(foreach corner,SS TT FF,$(FLOW_OUT)/ttt_slice/ttt_slice_$(corner).lib)
-slice_view = LEVEL=ttt_slice OUT_DIR=$(FLOW_OUT)/ttt_slice SDC=constraints/ttt_slice_func.sdc PNR_HOOKS=$(PNR_HOOKS) \
-    THREADS=$(FLOW_THREADS) CORNER=$(1) $(PNR) -no_splash -exit flow/abstract.tcl > $(FLOW_OUT)/ttt_slice/views_$(1).log 2>&1 \
-    || { grep -m 5 'ERROR\|Error' $(FLOW_OUT)/ttt_slice/views_$(1).log; exit 1; }
-$(FLOW_OUT)/ttt_slice/ttt_slice.lef $(FLOW_OUT)/ttt_slice/ttt_slice_SS.lib &: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OUT)/ttt_slice/6_final.odb
-	$(call slice_view,SS)
-$(FLOW_OUT)/ttt_slice/ttt_slice_%.lib: $(FLOW_OUT)/ttt_slice/views.sha $(FLOW_OUT)/ttt_slice/6_final.odb
-	$(call slice_view,$*)
+# each level's abstract and its timing view at each corner, one corner a session, for the level
+# above and for hand-off
+level_view = LEVEL=$(1) OUT_DIR=$(FLOW_OUT)/$(1) SDC=$(call level_sdc,$(1),func) PNR_HOOKS=$(PNR_HOOKS) \
+    THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl > $(FLOW_OUT)/$(1)/views_$(2).log 2>&1 \
+    || { grep -m 5 'ERROR\|Error' $(FLOW_OUT)/$(1)/views_$(2).log; exit 1; }
+define level_views
+$(FLOW_OUT)/$(1)/$(1).lef $(FLOW_OUT)/$(1)/$(1)_SS.lib &: $(FLOW_OUT)/$(1)/views.sha $(FLOW_OUT)/$(1)/6_final.odb
+	$$(call level_view,$(1),SS)
+$(FLOW_OUT)/$(1)/$(1)_%.lib: $(FLOW_OUT)/$(1)/views.sha $(FLOW_OUT)/$(1)/6_final.odb
+	$$(call level_view,$(1),$$*)
+endef
+$(foreach level,$(SLICE_SHAPES) ttt_mapper,$(eval $(call level_views,$(level))))
 
 # GDS: the final DEF streamed through the kit's cell layouts, and at the top the slices' GDS
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-GDS_CELLS_ttt_slice := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)
-GDS_CELLS_ttt_mapper := $(GDS_CELLS_ttt_slice) $(FLOW_OUT)/ttt_slice/6_final.gds
-GDS_LEFS_ttt_slice := $(TECH_LEF) $(filter-out $(TECH_LEF),$(VIEW_LEFS))
-GDS_LEFS_ttt_mapper := $(GDS_LEFS_ttt_slice) $(FLOW_OUT)/ttt_slice/ttt_slice.lef
+KIT_GDS_CELLS := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)
+KIT_GDS_LEFS := $(TECH_LEF) $(filter-out $(TECH_LEF),$(VIEW_LEFS))
+GDS_CELLS_ttt_slice_lower := $(KIT_GDS_CELLS)
+GDS_CELLS_ttt_slice_upper := $(KIT_GDS_CELLS)
+GDS_CELLS_ttt_mapper := $(KIT_GDS_CELLS) $(foreach shape,$(SLICE_SHAPES),$(FLOW_OUT)/$(shape)/6_final.gds)
+GDS_LEFS_ttt_slice_lower := $(KIT_GDS_LEFS)
+GDS_LEFS_ttt_slice_upper := $(KIT_GDS_LEFS)
+GDS_LEFS_ttt_mapper := $(KIT_GDS_LEFS) $(SLICE_ABSTRACTS)
 $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(filter $(FLOW_OUT)/%,$$(GDS_CELLS_$$*))
 	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$* GDS_TECH=$(ASAP7)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS_$*)" \
 	    GDS_CELLS="$(GDS_CELLS_$*)" GDS_ALLOW_EMPTY='^fake' $(KLAYOUT_PYTHON) flow/gds.py \
 	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
 	tail -1 $(@D)/6_final_gds.log
 
-# the top's own views for chip integration, like the slice's
-TOP_VIEWS := $(FLOW_OUT)/ttt_mapper/ttt_mapper.lef $(foreach corner,SS TT FF,$(FLOW_OUT)/ttt_mapper/ttt_mapper_$(corner).lib)
-top_view = LEVEL=ttt_mapper OUT_DIR=$(FLOW_OUT)/ttt_mapper SDC=constraints/ttt_mapper_func.sdc PNR_HOOKS=$(PNR_HOOKS) \
-    THREADS=$(FLOW_THREADS) CORNER=$(1) $(PNR) -no_splash -exit flow/abstract.tcl > $(FLOW_OUT)/ttt_mapper/views_$(1).log 2>&1 \
-    || { grep -m 5 'ERROR\|Error' $(FLOW_OUT)/ttt_mapper/views_$(1).log; exit 1; }
-$(FLOW_OUT)/ttt_mapper/ttt_mapper.lef $(FLOW_OUT)/ttt_mapper/ttt_mapper_SS.lib &: $(FLOW_OUT)/ttt_mapper/views.sha $(FLOW_OUT)/ttt_mapper/6_final.odb
-	$(call top_view,SS)
-$(FLOW_OUT)/ttt_mapper/ttt_mapper_%.lib: $(FLOW_OUT)/ttt_mapper/views.sha $(FLOW_OUT)/ttt_mapper/6_final.odb
-	$(call top_view,$*)
-
 # hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 # each mode
-HANDOFF_VIEWS_ttt_slice := $(FLOW_OUT)/ttt_slice/ttt_slice.lef $(SLICE_TIMING_VIEWS)
-HANDOFF_VIEWS_ttt_mapper := $(TOP_VIEWS)
+HANDOFF_VIEWS = $(FLOW_OUT)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(FLOW_OUT)/$(1)/$(1)_$(corner).lib)
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
-handoff-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef $$(HANDOFF_VIEWS_$$*) FORCE
+handoff-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef $$(call HANDOFF_VIEWS,$$*) FORCE
 	rm -rf build/handoff/$* && mkdir -p build/handoff/$*
 	cp $(FLOW_OUT)/$*/6_final.gds build/handoff/$*/$*.gds
 	cp $(FLOW_OUT)/$*/6_final.v build/handoff/$*/$*.v
 	cp $(FLOW_OUT)/$*/6_final.spef build/handoff/$*/$*.spef
-	cp $(HANDOFF_VIEWS_$*) build/handoff/$*/
-	cp constraints/$*_common.sdc constraints/$*_func.sdc constraints/$*_shift.sdc build/handoff/$*/
+	cp $(call HANDOFF_VIEWS,$*) build/handoff/$*/
+	cp $(call level_sdc,$*,common) $(call level_sdc,$*,func) $(call level_sdc,$*,shift) build/handoff/$*/
 	ls build/handoff/$*
 
 # pictures, drawn by the open GUI from the DEF
 # the GUI leaves out cells under about a pixel, so the top is drawn wider
-PICTURE_WIDTH_ttt_slice := 2400
+PICTURE_WIDTH_ttt_slice_lower := 2400
+PICTURE_WIDTH_ttt_slice_upper := 2400
 PICTURE_WIDTH_ttt_mapper := 4000
 $(FLOW_OUT)/%/4_place.png: $(FLOW_OUT)/%/4_place.def flow/picture.tcl
 	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS) $(FLOW_VIEWS_$*))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \

@@ -28,7 +28,7 @@ if {$place_repair_timing} {
     repair_timing -setup
     detailed_placement
 }
-check_placement
+check_layout_placement
 stage_hook detailed_place
 estimate_parasitics -placement
 write_stage 4_place

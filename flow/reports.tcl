@@ -36,8 +36,7 @@ proc report_stage {name} {
     set report $out_dir/$name.rpt
 
     # area and thresholds
-    set core [$block getCoreArea]
-    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set core_area [core_polygon_area]
     set cells 0
     set cell_area 0.0
     set macro_area 0.0

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/$level/closing.tcl
+source [level_file closing.tcl]
 
 read_stage_corners 5_cts 1
 set_dont_use $dont_use_cells

@@ -74,15 +74,25 @@ proc insert_clock_buffer {cell load_pins location name} {
     set_dont_touch $held
 }
 
-# the slice's clock latency at SS, from its routed timing view
-proc slice_latency {} {
-    set handle [open [block_view $::slice_master lib]]
+# each shape's clock latency at SS, from its routed timing view
+proc slice_latency {master} {
+    set handle [open [block_view $master lib]]
     set text [read $handle]
     close $handle
     if {![regexp {timing_type : max_clock_tree_path;[^v]*values\("([-0-9.]+)} $text -> value]} {
-        error "no clock tree latency in the slice's view"
+        error "no clock tree latency in the view of $master"
     }
     return $value
+}
+
+# a slice's clock at its registers: the tap's arrival at its pin and its shape's own latency
+proc slice_arrival {slice} {
+    set master [[[$::block findInst $slice] getMaster] getName]
+    return [expr {[late_arrival $slice/$::clock_port] + [slice_latency $master]}]
+}
+
+proc latest_slice_arrival {} {
+    return [tcl::mathfunc::max {*}[lmap slice $::slices {slice_arrival $slice}]]
 }
 
 proc mean_top_arrival {} {
@@ -146,29 +156,30 @@ proc tap_chain {slice} {
 
 # the slices, their tap arrivals and the top's registers' mean arrival, at SS
 proc report_clock_balance {stage} {
-    global block slice_master clock_port
+    global block slice_masters clock_port
     set ::slices {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $slice_master} {
+        if {[[$inst getMaster] getName] in $slice_masters} {
             lappend ::slices [$inst getName]
         }
     }
     set ::slices [lsort $::slices]
     set arrivals [lmap slice $::slices {late_arrival $slice/$clock_port}]
     puts [format "$stage: taps at %s ps as the parasitics stand" [join [lmap value $arrivals {format %.1f $value}] ", "]]
-    puts [format "$stage: top registers at %.1f ps on average, the slice's latency %.1f ps" [mean_top_arrival] [slice_latency]]
+    puts [format "$stage: taps and shapes' latencies at %s ps" [join [lmap slice $::slices {format %.1f [slice_arrival $slice]}] ", "]]
+    puts [format "$stage: top registers at %.1f ps on average" [mean_top_arrival]]
 }
 
 proc trim_clock {stage} {
     global block slices clock_port pad_limit trim_least trim_tolerance trim_cells pad_cells balance_limit trim_balance_tolerance
     # taps: the tree stage padded them on placement's estimates; a trim cell right after each tap
-    # that the routes leave short brings it to the latest, then the pads' sizes take up what is left
-    set arrivals [lmap slice $slices {late_arrival $slice/$clock_port}]
-    set target [tcl::mathfunc::max {*}$arrivals]
+    # that the routes leave short brings tap and shape latency to the latest, then the pads' sizes
+    # take up what is left
+    set target [latest_slice_arrival]
     set trims [lrepeat [llength $slices] 0]
     foreach slice $slices index [lsearch -all $slices *] {
         for {set count 0} {$count < $pad_limit} {incr count} {
-            set short [expr {$target - [late_arrival $slice/$clock_port]}]
+            set short [expr {$target - [slice_arrival $slice]}]
             if {$short <= $trim_least} {
                 break
             }
@@ -177,30 +188,28 @@ proc trim_clock {stage} {
             insert_clock_buffer [lindex $trim_cells 0] [output_loads $tap] [list [expr {$x - 2.0 - $count}] $y] clock_trim_${index}_$count
             set trim [instance_with_prefix clock_trim_${index}_$count]
             set_dont_touch [get_cells [$trim getName]]
-            set cell [fit_cell $trim $trim_cells [list late_arrival $slice/$clock_port] $target]
+            set cell [fit_cell $trim $trim_cells [list slice_arrival $slice] $target]
             puts [format "$stage: %s %.1f ps short, trimmed with %s" $slice $short $cell]
             lset trims $index [expr {$count + 1}]
         }
         foreach pad [lindex [tap_chain $slice] 1] {
-            if {abs([late_arrival $slice/$clock_port] - $target) <= $trim_tolerance} {
+            if {abs([slice_arrival $slice] - $target) <= $trim_tolerance} {
                 break
             }
             if {[string match clock_pad_* [$pad getName]]} {
-                fit_cell $pad $pad_cells [list late_arrival $slice/$clock_port] $target
+                fit_cell $pad $pad_cells [list slice_arrival $slice] $target
             }
         }
     }
-    set arrivals [lmap slice $slices {late_arrival $slice/$clock_port}]
-    puts [format "$stage: taps at %s ps after %s trim cells" [join [lmap value $arrivals {format %.1f $value}] ", "] [join $trims ", "]]
+    set arrivals [lmap slice $slices {slice_arrival $slice}]
+    puts [format "$stage: taps and shapes' latencies at %s ps after %s trim cells" [join [lmap value $arrivals {format %.1f $value}] ", "] [join $trims ", "]]
 
-    # the top's registers against the taps and the slice's own latency: delay ahead of the top's root
+    # the top's registers against the taps and the shapes' own latency: delay ahead of the top's root
     # where they are early, ahead of the trunk where they are late
-    set tap_arrival [tcl::mathfunc::max {*}$arrivals]
     set top_root [instance_with_prefix clock_top_root]
     set trunk_head [instance_with_prefix clock_trunk_0]
     for {set step 0} {$step < $balance_limit} {incr step} {
-        set tap_arrival [tcl::mathfunc::max {*}[lmap slice $slices {late_arrival $slice/$clock_port}]]
-        set goal [expr {$tap_arrival + [slice_latency]}]
+        set goal [latest_slice_arrival]
         set offset [expr {$goal - [mean_top_arrival]}]
         if {abs($offset) <= $trim_balance_tolerance} {
             break
@@ -215,8 +224,8 @@ proc trim_clock {stage} {
             set where trunk
             set sign -1
             # the trunk moves the taps, and the goal with them
-            set measure {apply {{} {expr {[mean_top_arrival] - [tcl::mathfunc::max {*}[lmap slice $::slices {late_arrival $slice/$::clock_port}]]}}}}
-            set goal [slice_latency]
+            set measure {apply {{} {expr {[mean_top_arrival] - [latest_slice_arrival]}}}}
+            set goal 0.0
         }
         lassign [centre $head] x y
         insert_clock_buffer [lindex $trim_cells 0] [list [$head getName]/A] [list [expr {$x + 2.0}] [expr {$y + 1.0 + $step}]] clock_trim_${where}_$step
@@ -226,7 +235,6 @@ proc trim_clock {stage} {
         puts [format "$stage: top registers %.1f ps %s, %s ahead of the %s" [expr {abs($offset)}] [expr {$offset > 0 ? "early" : "late"}] $cell \
             [expr {$offset > 0 ? "top's root" : "trunk"}]]
     }
-    set tap_arrival [tcl::mathfunc::max {*}[lmap slice $slices {late_arrival $slice/$clock_port}]]
-    puts [format "$stage: top registers at %.1f ps on average against %.1f ps (taps %.1f ps and the slice's %.1f ps)" \
-        [mean_top_arrival] [expr {$tap_arrival + [slice_latency]}] $tap_arrival [slice_latency]]
+    puts [format "$stage: top registers at %.1f ps on average against %.1f ps (latest tap and shape latency)" \
+        [mean_top_arrival] [latest_slice_arrival]]
 }

@@ -1,15 +1,9 @@
 # clock trunk: a repeater in each channel up the centre of the die, a tap under each slice's clock
-# pin, and delay padding ahead of the lower taps
+# pin or its pair, and trim cells after the taps that a global route shows early
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
-set pad_buffer BUFx4_ASAP7_75t_L
-set fine_pad_buffer BUFx2_ASAP7_75t_L
-set pad_step 30.0
-set pad_tolerance 8.0
+set tap_offset 3.0
 set pad_limit 12
-# balance taps and top registers on a global route of the tree stage rather than on placement's
-# estimates
-set balance_on_routes 1
 
 # the top's own registers: one tree a clock, balanced against the trunk and the slices' latency
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -20,10 +14,7 @@ set clock_max_skew 25
 # distance their delay is mostly cells, so it scales from SS to FF as the strip's does.
 set clock_buffer_distance 40
 
-# balance of the top's registers against the taps and the slice's latency
-set balance_buffer HB4xp67_ASAP7_75t_L
-set balance_step 60.0
-set balance_tolerance 8.0
+# balance of the top's registers against the taps and the shapes' latencies
 set balance_limit 16
 set balance_sample 40
 

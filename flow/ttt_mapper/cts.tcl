@@ -3,7 +3,7 @@
 # top and the slices are repaired against the clock as it will be routed.
 source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/$level/closing.tcl
+source [level_file closing.tcl]
 
 read_stage_corners 4_place 0
 set_dont_use $dont_use_cells
@@ -11,7 +11,7 @@ unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # the trees, the trunk and its taps
-source $flow_dir/$level/clock.tcl
+source [level_file clock.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -23,12 +23,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route
 estimate_parasitics -global_routing
-source $flow_dir/$level/clock_trim.tcl
+source [level_file clock_trim.tcl]
 report_clock_balance 5_cts_groute
 global_route -start_incremental
-if {$balance_on_routes} {
-    trim_clock 5_cts
-}
+trim_clock 5_cts
 
 # port delays count from the tree's mean arrival as it now stands
 read_sdc $::env(SDC)
@@ -41,7 +39,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $shift_hold_margin
 detailed_placement
-check_placement
+check_layout_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 stage_hook cts

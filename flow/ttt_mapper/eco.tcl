@@ -3,7 +3,7 @@
 # Every change is routed incrementally, then repaired again on extracted wires.
 source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/$level/closing.tcl
+source [level_file closing.tcl]
 
 # slew kept in hand on the scan enable's tree, in percent of the limit
 set eco_slew_margin 10
@@ -25,7 +25,7 @@ report_corners 6_eco_routed
 global_route -start_incremental
 
 # the clock as routed, and its trim where that is on
-source $flow_dir/$level/clock_trim.tcl
+source [level_file clock_trim.tcl]
 report_clock_balance eco
 if {$eco_clock_trim} {
     trim_clock eco
@@ -98,7 +98,7 @@ repair_shift_hold $eco_shift_hold_margin
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 detailed_placement
-check_placement
+check_layout_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 stage_hook routed

@@ -13,18 +13,43 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 lassign $macro_halo halo_x halo_y
 
-# outline from the slice's abstract: four slices over the strip, each above a channel, between
-# the edge columns; slice origins sit on the tracks of every pin layer
-set slice [$db findMaster $slice_master]
-set slice_width [microns [$slice getWidth]]
-set slice_height [microns [$slice getHeight]]
+# outline from the slices' abstracts: two pairs over the strip, each a lower slice above a channel
+# and an upper slice whose tooth falls into the lower one's notch, with a channel between them
+# that steps around both teeth; slice origins sit on the tracks of every pin layer
+proc west_edge {master} {
+    set low ""
+    set high ""
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] ne "M1" || [$box xMin] != 0} {
+            continue
+        }
+        if {$low eq "" || [$box yMin] < $low} {
+            set low [$box yMin]
+        }
+        if {$high eq "" || [$box yMax] > $high} {
+            set high [$box yMax]
+        }
+    }
+    return [list [microns $low] [microns $high]]
+}
+set lower [$db findMaster ttt_slice_lower]
+set upper [$db findMaster ttt_slice_upper]
+set slice_width [microns [$lower getWidth]]
+lassign [west_edge $lower] lower_bottom lower_top
+lassign [west_edge $upper] upper_bottom upper_top
 set slice_x [snap_up $edge_column $block_grid_x]
 set slice_y {}
 set y $top_strip
-foreach name [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $slice_master ? [$inst getName] : [continue]}}]] {
-    set y [snap_up [expr {$y + $channel}] $block_grid_y]
-    lappend slice_y $name $y
-    set y [expr {$y + $slice_height}]
+foreach name [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $slice_masters ? [$inst getName] : [continue]}}]] {
+    if {[[[$block findInst $name] getMaster] getName] eq "ttt_slice_lower"} {
+        set y [snap_up [expr {$y + $channel}] $block_grid_y]
+        lappend slice_y $name $y
+        set y [expr {$y + $lower_top}]
+    } else {
+        set y [snap_up [expr {$y + $channel - $upper_bottom}] $block_grid_y]
+        lappend slice_y $name $y
+        set y [expr {$y + $upper_top}]
+    }
 }
 set die_width [expr {2 * $slice_x + $slice_width}]
 set die_height $y
@@ -32,12 +57,19 @@ lassign $core_margin margin_bottom margin_top margin_left margin_right
 set core_width [snap_down [expr {$die_width - $margin_left - $margin_right}] $site_width]
 set core_height [snap_up [expr {$die_height - $margin_bottom - $margin_top}] $row_height]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
-puts [format "outline: slice %.3f x %.3f um from its abstract" $slice_width $slice_height]
-puts [format "outline: die %.3f x %.3f um, aspect %.3f (plan %.2f)" $die_width $die_height [expr {$die_width / $die_height}] $die_aspect]
+puts [format "outline: slices %.3f wide, lower band %.3f, upper band from %.3f to %.3f, from their abstracts" \
+    $slice_width $lower_top $upper_bottom $upper_top]
+puts [format "outline: die %.3f x %.3f um = %.0f um2, aspect %.3f (plan %.2f)" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $die_aspect]
 set below $top_strip
 dict for {name y} $slice_y {
-    puts [format "outline: %s at %.3f %.3f, channel under it %.3f um" $name $slice_x $y [expr {$y - $below}]]
-    set below [expr {$y + $slice_height}]
+    if {[[[$block findInst $name] getMaster] getName] eq "ttt_slice_lower"} {
+        puts [format "outline: %s at %.3f %.3f, channel under it %.3f um" $name $slice_x $y [expr {$y - $below}]]
+        set below [expr {$y + $lower_top}]
+    } else {
+        puts [format "outline: %s at %.3f %.3f, stepped channel under it %.3f um" $name $slice_x $y [expr {$y + $upper_bottom - $below}]]
+        set below [expr {$y + $upper_top}]
+    }
 }
 puts [format "outline: edge columns %.3f um, reserved height above %.3f um" $slice_x [expr {$reserved_share * $die_height}]]
 
@@ -52,8 +84,13 @@ set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 
 # slices
+# the macro placer refuses boxes that overlap, as those of a pair do by design, so each slice is
+# set in place directly; the slices' own outlines never overlap
 dict for {name y} $slice_y {
-    place_macro -macro_name $name -location [list $slice_x $y] -orientation R0
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($slice_x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
 }
 
 # a group of the named instances and their submodules, held inside a region
@@ -194,7 +231,7 @@ foreach master_name [lreverse $lpf_macros] {
 # rows, taps and power
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x [lindex $block_halo 0] -halo_width_y [lindex $block_halo 1]
-source $flow_dir/$level/power.tcl
+source [level_file power.tcl]
 
 # pins: each slice's client bus and payload level with its own pins, under the reserved height,
 # and those of the top slice within its lowest band

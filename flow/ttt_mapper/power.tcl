@@ -19,12 +19,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # slices: the M7 straps join their M6 supply pins
-define_pdn_grid -name slices -macro -cells $slice_master -halo $block_halo -voltage_domains CORE
+define_pdn_grid -name slices -macro -cells $slice_masters -halo $block_halo -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# the loop filter's SRAMs, one turned and one upright
-turned_macro_grid turned fakeram7_256x32
-define_pdn_grid -name upright -macro -cells fakeram7_128x64 -orient {R0 R180 MX MY} \
+# the loop filter's SRAMs, upright: the strip's M5 straps cross their M4 stripes
+define_pdn_grid -name upright -macro -cells $lpf_macros -orient {R0 R180 MX MY} \
     -halo $macro_grid_halo -voltage_domains CORE
 add_pdn_connect -grid upright -layers {M4 M5}
 

@@ -1,16 +1,15 @@
-set hardened_blocks {ttt_slice}
-# the upright SRAM keeps the kit's abstract, whose pins the router reaches along M4; only the
-# turned one needs a view with its obstructions held back from the pins
+set hardened_blocks {ttt_slice_lower ttt_slice_upper}
 set block_views {
-    ttt_slice {lef build/flow/ttt_slice/ttt_slice.lef lib build/flow/ttt_slice/ttt_slice_SS.lib}
-    fakeram7_256x32 {lef build/flow/views/fakeram7_256x32.lef}
+    ttt_slice_lower {lef build/flow/ttt_slice_lower/ttt_slice_lower.lef lib build/flow/ttt_slice_lower/ttt_slice_lower_SS.lib}
+    ttt_slice_upper {lef build/flow/ttt_slice_upper/ttt_slice_upper.lef lib build/flow/ttt_slice_upper/ttt_slice_upper_SS.lib}
 }
 
-# floorplan: the slices stacked north of the top strip, between the edge columns
-set slice_master ttt_slice
+# floorplan: two pairs of interlocking slices north of the top strip, between the edge columns
+set slice_masters {ttt_slice_lower ttt_slice_upper}
+set overlapping_blocks $slice_masters
 set die_aspect 1.55
 set edge_column 8.0
-set top_strip 36.0
+set top_strip 45.0
 set channel 10.0
 set core_margin {0.54 0.0 1.08 1.08}
 set row_site asap7sc7p5t
@@ -25,11 +24,11 @@ set west_column {u_cli*_port u_fw_pipe u_fw_port}
 set east_column {u_pay*_pipe u_pay*_port u_frm_port u_dmp_port}
 set strip_units {u_regs u_lpf u_slotmap u_tgen u_core_rst_sync u_ahb_rst_sync}
 
-# macros in the strip, flush with its south edge, between the AHB pins at mid-width and the
-# demapper pins at the east end
+# macros upright in the strip, flush with its south edge, between the AHB pins at mid-width and
+# the demapper pins at the east end
 set lpf_macros {fakeram7_128x64 fakeram7_256x32}
 set lpf_macro_end 0.62
-set macro_plan {fakeram7_128x64 {0 east} fakeram7_256x32 {1 north} ttt_slice {0 any}}
+set macro_plan {fakeram7_128x64 {0 east} fakeram7_256x32 {0 east} ttt_slice_lower {0 any} ttt_slice_upper {0 any}}
 set macro_halo {0.54 0.54}
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffers_per_input 5
@@ -69,11 +68,8 @@ set strap_m8 {1.6 1.0 21.6 4.0}
 set strap_m9 {1.6 1.0 21.6 4.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
-set stripe_pitch 0.768
 # macro grids stop short of the cut rows, so that the rail beside a macro still meets the core's straps
 set macro_grid_halo {0.54 0.27}
-set turned_strap_layer M5
-set turned_strap_width 0.12
 
 # scan: four chains in the core clock and two in the AHB clock; the slices' chains pass through
 set scan_chain_plan {core_clk {4 0} ahb_clk {2 4}}
@@ -103,11 +99,12 @@ set top_routing_layer M7
 # checks
 set utilization_floorplan {0 100}
 set utilization_placed {0 100}
+set utilization_final {0 100}
 set clock_pin_tolerance 0.5
+set clock_pin_clearance 5.0
 set side_pin_ceiling {$reserved_share * $die_height}
 set hold_band_check 1.5
 set hold_band_limit 75
-set stripe_cover 95
 set scan_enable_fanout 100
 set channel_limit 12.0
 set strip_give_up 5.0

@@ -15,11 +15,8 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# turned elastic buffers: their M4 stripes run north to south, so an M5 strap covers each one
-turned_macro_grid turned $ebuf_master
-
-# upright transcode buffers: the core's M5 straps cross their M4 stripes
-define_pdn_grid -name upright -macro -cells $xbuf_master -orient {R0 R180 MX MY} \
+# upright SRAMs: the core's M5 straps cross their M4 stripes
+define_pdn_grid -name upright -macro -cells [list $ebuf_master $xbuf_master] -orient {R0 R180 MX MY} \
     -halo $macro_grid_halo -voltage_domains CORE
 add_pdn_connect -grid upright -layers {M4 M5}
 
