@@ -236,6 +236,82 @@ proc check_layout_placement {} {
     puts "placement: only the planned bounding-box overlaps of [join $names {, }]"
 }
 
+# a group of the named instances and their submodules, held inside a region
+proc fence {name patterns} {
+    set block [ord::get_db_block]
+    set group [odb::dbGroup_create [odb::dbRegion_create $block $name] $name]
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match "$pattern.*" [$inst getName]]} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+    return $group
+}
+
+# Synthesis names registers only, so a unit's logic joins its group by connectivity: the cones
+# that feed the unit's registers, then what its registers drive up to the next register.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+proc join_cones {group directions {depth Inf}} {
+    set members [dict create]
+    foreach inst [$group getInsts] {
+        dict set members [$inst getName] 1
+    }
+    foreach direction $directions {
+        set queue [lmap inst [$group getInsts] {list $inst 0}]
+        for {set next 0} {$next < [llength $queue]} {incr next} {
+            lassign [lindex $queue $next] inst level
+            if {$level >= $depth} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne $direction || [$iterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $members [$cell getName]] || [$cell getGroup] ne "NULL" || [sequential $cell]} {
+                        continue
+                    }
+                    if {[[$other getMTerm] getIoType] eq $direction} {
+                        continue
+                    }
+                    $group addInst $cell
+                    dict set members [$cell getName] 1
+                    lappend queue [list $cell [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+}
+
+# a group's region, reported with the group's cell area at scan flop size
+proc fence_box {group x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbBox_create [$group getRegion] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set area 0.0
+    foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set master [[ord::get_db] findMaster $twin]
+        }
+        set area [expr {$area + [master_area $master]}]
+    }
+    puts [format "region %s: %.3f %.3f to %.3f %.3f um, %d cells, %.0f um2, %.1f%% of the region" [$group getName] \
+        $x1 $y1 $x2 $y2 [llength [$group getInsts]] $area [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
 # area of the core in um2: the die inset by the margins where the die is rectilinear, else the
 # core box
 proc core_polygon_area {} {
@@ -429,40 +505,4 @@ proc padded_inputs {inst} {
         }
     }
     return $count
-}
-
-# grid of a macro turned by 90 degrees: an M5 strap over each of its M4 stripes, which then run
-# north to south; the straps span the stripes alone and leave the pin edge free
-proc turned_macro_grid {grid master_name} {
-    global stripe_pitch turned_strap_layer turned_strap_width macro_grid_halo
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            break
-        }
-    }
-    set origin [microns [[$inst getBBox] xMin]]
-    set first ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND}} {
-            continue
-        }
-        foreach geometry [$iterm getGeometries] {
-            set box [lindex $geometry 1]
-            set left [expr {[microns [$box xMin]] - $origin}]
-            if {$first eq "" || $left < [lindex $first 0]} {
-                set first [list $left [$iterm getSigType] [microns [$box dx]]]
-            }
-        }
-    }
-    lassign $first stripe_offset stripe_type stripe_width
-    puts [format "power: turned %s stripes %.3f wide from %.3f on a %.3f pitch, %s first" \
-        $master_name $stripe_width $stripe_offset $stripe_pitch $stripe_type]
-    define_pdn_grid -name $grid -macro -cells $master_name -orient {R90 R270 MXR90 MYR90} \
-        -halo $macro_grid_halo -voltage_domains CORE -grid_over_pg_pins
-    # a macro grid counts a strap's offset to its centre from the macro's edge
-    add_pdn_stripe -grid $grid -layer $turned_strap_layer -width $turned_strap_width -pitch $stripe_pitch \
-        -offset [expr {$stripe_offset + $stripe_width / 2}] -spacing [expr {$stripe_pitch / 2 - $turned_strap_width}] \
-        -starts_with [expr {$stripe_type eq "POWER" ? "POWER" : "GROUND"}]
-    add_pdn_connect -grid $grid -layers [list M4 $turned_strap_layer]
-    add_pdn_connect -grid $grid -layers [list $turned_strap_layer M6]
 }

@@ -15,7 +15,7 @@ set site_width 0.054
 set row_height 0.27
 
 # macros, all upright on the kit's abstracts: the elastic buffers in the tooth, back to back
-# between two corridors, and the transcode buffers near the west end; the teeth stand about 40%
+# between two corridors, and the transcode buffers near the west end; the teeth stand about 44%
 # of the width from the west end, where the packer ends in the trial placements
 set ebuf_master fakeram_256x128
 set xbuf_master fakeregfile_128x64
@@ -23,7 +23,9 @@ set block_views {}
 set corridor 8.0
 set ebuf_gap 1.08
 set tooth_gap 20.0
-set tooth_centre 0.40
+set tooth_centre 0.44
+set west_units {u_front}
+set east_units {u_gmp u_stage u_pay_tx}
 set xbuf_position 0.2
 set macro_halo {0.54 0.54}
 set hold_buffer BUFx2_ASAP7_75t_L
