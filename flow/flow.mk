@@ -43,7 +43,7 @@ $(FLOW_OUT)/%/place.sha: FORCE
 	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
 	    $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/cts.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock.tcl clock_trim.tcl) \
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock.tcl clock_trim.tcl scan_order.tcl) \
 	    $(call cts_script,$*) $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/final_route.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/route.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
@@ -165,7 +165,8 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 check-floorplan-%: $(FLOW_OUT)/%/4_place.def $$(FLOW_VIEWS_$$*) FORCE
 	scripts/check_floorplan $* $<
 
-# the same check on a copy of the placed DEF with one south pin moved to the north edge
+# the same check on broken copies of the placed DEF: a south pin on the north edge, a turned
+# SRAM, and at the top a cell inside a slice's outline and a pair of slices moved into each other
 check-floorplan-fails: $(foreach level,$(LEVELS),check-floorplan-fails-$(level))
 check-floorplan-fails-%: $(FLOW_OUT)/%/4_place.def $$(FLOW_VIEWS_$$*) FORCE
 	scripts/check_floorplan_fails $* $< $(FLOW_OUT)/$*/check_fails

@@ -81,6 +81,31 @@ set top_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $top_load
     -location [list [microns [$port_box xMin]] 2.0] -buffer_name clock_top_root -net_name clock_top_root]
 detailed_placement
 
+# The top's registers stand in the strip, the two edge columns and the straight channels, kept
+# apart by the slices' bands, where no cell of the top may stand. Each region gets a root of its
+# own under the top's root at the centre of its loads, and the tree builder clusters each region
+# by itself: one tree over all of them put its buffers in the channels, 41 levels deep, with
+# 369 ps of skew (a trial of the interlocked floorplan).
+set region_loads [dict create]
+foreach iterm [[[$top_root findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [pin_centre $iterm] x y
+    dict lappend region_loads [clock_region $x $y] [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+}
+set region_nets {}
+dict for {region loads} $region_loads {
+    set count [llength $loads]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 2}]] / $count}]
+    set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap entry $loads {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name clock_region_$region -net_name clock_region_$region]
+    lappend region_nets [[[$root findITerm Y] getNet] getName]
+    puts [format "clock: region %s, %d loads, root at %.1f %.1f" $region $count $x $y]
+}
+detailed_placement
+
 # trees: first those behind the top's clock gates, then the registers' own, which then count the
 # delay behind each gate
 set gated_nets {}
@@ -92,7 +117,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $gated_nets \
     -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -clk_nets [list [[[$top_root findITerm Y] getNet] getName] [[[$block findBTerm ahb_clk] getNet] getName]] \
+    -clk_nets [concat [list [[[$top_root findITerm Y] getNet] getName]] $region_nets [list [[[$block findBTerm ahb_clk] getNet] getName]]] \
     -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
 estimate_parasitics -placement
 
@@ -103,8 +128,7 @@ estimate_parasitics -placement
 # the trunk stays as built
 foreach inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]] ||
-        [string match clock_pad_* [$inst getName]] || [string match clock_balance_* [$inst getName]] ||
-        [string match clock_top_root [$inst getName]]} {
+        [string match clock_region_* [$inst getName]] || [string match clock_top_root [$inst getName]]} {
         $inst setPlacementStatus FIRM
         set_dont_touch [get_cells [$inst getName]]
     }

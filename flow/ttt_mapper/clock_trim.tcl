@@ -95,6 +95,74 @@ proc latest_slice_arrival {} {
     return [tcl::mathfunc::max {*}[lmap slice $::slices {slice_arrival $slice}]]
 }
 
+# the top's clock region of a point: an edge column, the strip, or the channel above as many
+# slices as lie wholly below the point
+proc clock_region {x y} {
+    if {![info exists ::slice_boxes]} {
+        set ::slice_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] in $::slice_masters} {
+                set box [$inst getBBox]
+                lappend ::slice_boxes [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]]]
+            }
+        }
+    }
+    set below 0
+    foreach box $::slice_boxes {
+        lassign $box west east top
+        if {$x < $west} {
+            return west
+        }
+        if {$x > $east} {
+            return east
+        }
+        if {$top <= $y} {
+            incr below
+        }
+    }
+    if {$y < $::top_strip} {
+        return strip
+    }
+    return channel$below
+}
+
+# sampled register clock pins of each region, once
+proc region_pins {region} {
+    if {![info exists ::region_samples]} {
+        set ::region_samples [dict create]
+        set index 0
+        foreach pin [all_registers -clock core_clk -clock_pins] {
+            set name [get_full_name $pin]
+            if {[string match u_slice* $name] || [string match *u_icg/* $name] || [incr index] % $::balance_sample} {
+                continue
+            }
+            set iterm [[ord::get_db_block] findITerm $name]
+            set box [$iterm getBBox]
+            dict lappend ::region_samples [clock_region [microns [$box xMin]] [microns [$box yMin]]] $name
+        }
+    }
+    if {![dict exists $::region_samples $region]} {
+        return {}
+    }
+    return [dict get $::region_samples $region]
+}
+
+proc mean_region_arrival {region} {
+    set pins [region_pins $region]
+    if {[llength $pins] == 0} {
+        error "no sampled register in the clock region $region"
+    }
+    return [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / double([llength $pins])}]
+}
+
+proc region_roots {} {
+    return [lsort [lmap inst [$::block getInsts] {expr {[string match clock_region_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+}
+
+proc latest_region_arrival {} {
+    return [tcl::mathfunc::max {*}[lmap root [region_roots] {mean_region_arrival [string range $root 13 end]}]]
+}
+
 proc mean_top_arrival {} {
     set total 0.0
     set count 0
@@ -204,37 +272,39 @@ proc trim_clock {stage} {
     set arrivals [lmap slice $slices {slice_arrival $slice}]
     puts [format "$stage: taps and shapes' latencies at %s ps after %s trim cells" [join [lmap value $arrivals {format %.1f $value}] ", "] [join $trims ", "]]
 
-    # the top's registers against the taps and the shapes' own latency: delay ahead of the top's root
-    # where they are early, ahead of the trunk where they are late
-    set top_root [instance_with_prefix clock_top_root]
+    # each region's registers against the taps and the shapes' own latency: delay ahead of the
+    # trunk while the latest region is late, then ahead of each region's root while it is early
     set trunk_head [instance_with_prefix clock_trunk_0]
     for {set step 0} {$step < $balance_limit} {incr step} {
-        set goal [latest_slice_arrival]
-        set offset [expr {$goal - [mean_top_arrival]}]
-        if {abs($offset) <= $trim_balance_tolerance} {
+        set late [expr {[latest_region_arrival] - [latest_slice_arrival]}]
+        if {$late <= $trim_balance_tolerance} {
             break
         }
-        if {$offset > 0} {
-            set head $top_root
-            set where top
-            set sign 1
-            set measure mean_top_arrival
-        } else {
-            set head $trunk_head
-            set where trunk
-            set sign -1
-            # the trunk moves the taps, and the goal with them
-            set measure {apply {{} {expr {[mean_top_arrival] - [latest_slice_arrival]}}}}
-            set goal 0.0
-        }
-        lassign [centre $head] x y
-        insert_clock_buffer [lindex $trim_cells 0] [list [$head getName]/A] [list [expr {$x + 2.0}] [expr {$y + 1.0 + $step}]] clock_trim_${where}_$step
-        set trim [instance_with_prefix clock_trim_${where}_$step]
+        lassign [centre $trunk_head] x y
+        insert_clock_buffer [lindex $trim_cells 0] [list [$trunk_head getName]/A] [list [expr {$x + 2.0}] [expr {$y + 1.0 + $step}]] clock_trim_trunk_$step
+        set trim [instance_with_prefix clock_trim_trunk_$step]
         set_dont_touch [get_cells [$trim getName]]
-        set cell [fit_cell $trim $trim_cells $measure $goal $sign]
-        puts [format "$stage: top registers %.1f ps %s, %s ahead of the %s" [expr {abs($offset)}] [expr {$offset > 0 ? "early" : "late"}] $cell \
-            [expr {$offset > 0 ? "top's root" : "trunk"}]]
+        set cell [fit_cell $trim $trim_cells {apply {{} {expr {[latest_region_arrival] - [latest_slice_arrival]}}}} 0.0 -1]
+        puts [format "$stage: the latest region %.1f ps late, %s ahead of the trunk" $late $cell]
     }
-    puts [format "$stage: top registers at %.1f ps on average against %.1f ps (latest tap and shape latency)" \
-        [mean_top_arrival] [latest_slice_arrival]]
+    foreach root [region_roots] {
+        set region [string range $root 13 end]
+        set head [$::block findInst $root]
+        for {set step 0} {$step < $balance_limit} {incr step} {
+            set goal [latest_slice_arrival]
+            set short [expr {$goal - [mean_region_arrival $region]}]
+            if {$short <= $trim_balance_tolerance} {
+                break
+            }
+            lassign [centre $head] x y
+            insert_clock_buffer [lindex $trim_cells 0] [list $root/A] [list [expr {$x + 1.0 + $step}] $y] clock_trim_${region}_$step
+            set trim [instance_with_prefix clock_trim_${region}_$step]
+            set_dont_touch [get_cells [$trim getName]]
+            set cell [fit_cell $trim $trim_cells [list mean_region_arrival $region] $goal]
+            puts [format "$stage: region %s %.1f ps early, %s ahead of its root" $region $short $cell]
+        }
+    }
+    puts [format "$stage: regions at %s ps against %.1f ps (latest tap and shape latency)" \
+        [join [lmap root [region_roots] {format "%s %.1f" [string range $root 13 end] [mean_region_arrival [string range $root 13 end]]}] ", "] \
+        [latest_slice_arrival]]
 }

@@ -11,6 +11,7 @@ unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # the trees, the trunk and its taps
+source [level_file clock_trim.tcl]
 source [level_file clock.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -23,7 +24,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route
 estimate_parasitics -global_routing
-source [level_file clock_trim.tcl]
 report_clock_balance 5_cts_groute
 global_route -start_incremental
 trim_clock 5_cts

@@ -1,8 +1,23 @@
-# clock tree: LVT buffers from the clock pin at mid-width of the south edge
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# clock spine: a balanced trunk of LVT buffers along the middle of the band from the clock pin
+# at mid-width of the south edge, one tap to a region, and a tree under each tap
+set spine_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set spine_layers M5-M6
+set spine_wire_width *2
+set spine_wire_spacing *2
+set spine_clearance 1.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_sink_cluster 24
 set clock_max_skew 25
+set tap_pad_buffer BUFx4_ASAP7_75t_L
+set tap_balance_tolerance 15
+set tap_balance_sample 200
+
+# SRAM clocks: a buffer beside the clock pins, fed from the trunk this many levels above the taps
+# (one level puts them about 185 ps ahead of the registers at the slow corner)
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_rise 1
+set memory_clock_offset 3.0
 
 # margins: hold inside a partition reads a few ps worse in flat timing than alone
 set cts_setup_margin 5

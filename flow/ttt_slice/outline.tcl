@@ -259,20 +259,21 @@ proc lane_obstruction {inst} {
 # The data flow crosses the tooth once, as the elastic buffers' words: the front end stands west of
 # it, the GMP engine, staging and payload east of it, each unit with its logic cones. Left to
 # itself the placer split the GMP engine and staging about the upper shape's tooth in a trial,
-# and the words between them overflowed M6, the only layer across the buffers.
+# and the words between them overflowed M6, the only layer across the buffers. The placer closes
+# a region to every other cell, so each stops region_gap short of the tooth, where the elastic
+# buffers' own logic and the control stand, and both steer global placement alone.
 proc data_flow_regions {tooth_west tooth_east} {
-    global west_units east_units core_polygon macro_halo
-    lassign $macro_halo halo_x halo_y
+    global west_units east_units core_polygon region_gap
     set xs [lmap {x y} $core_polygon {set x}]
     set ys [lmap {x y} $core_polygon {set y}]
     set bottom [tcl::mathfunc::min {*}$ys]
     set top [tcl::mathfunc::max {*}$ys]
     set group [fence front_end $west_units]
     join_cones $group {INPUT OUTPUT}
-    fence_box $group [tcl::mathfunc::min {*}$xs] $bottom [expr {$tooth_west - $halo_x}] $top
+    fence_box $group [tcl::mathfunc::min {*}$xs] $bottom [expr {$tooth_west - $region_gap}] $top
     set group [fence back_end $east_units]
     join_cones $group {INPUT OUTPUT}
-    fence_box $group [expr {$tooth_east + $halo_x}] $bottom [tcl::mathfunc::max {*}$xs] $top
+    fence_box $group [expr {$tooth_east + $region_gap}] $bottom [tcl::mathfunc::max {*}$xs] $top
 }
 
 # every signal port must have its place on the outline
