@@ -95,8 +95,9 @@ proc latest_slice_arrival {} {
     return [tcl::mathfunc::max {*}[lmap slice $::slices {slice_arrival $slice}]]
 }
 
-# the top's clock region of a point: an edge column, the strip, or the channel above as many
-# slices as lie wholly below the point
+# the top's clock region of a point: the strip, the channel above as many slices as lie wholly
+# below the point, or the stretch of an edge column beside them; a column's tree over its whole
+# height reached 192 to 296 ps of skew in a trial
 proc clock_region {x y} {
     if {![info exists ::slice_boxes]} {
         set ::slice_boxes {}
@@ -108,22 +109,22 @@ proc clock_region {x y} {
         }
     }
     set below 0
+    set side channel
     foreach box $::slice_boxes {
         lassign $box west east top
         if {$x < $west} {
-            return west
-        }
-        if {$x > $east} {
-            return east
+            set side west
+        } elseif {$x > $east} {
+            set side east
         }
         if {$top <= $y} {
             incr below
         }
     }
-    if {$y < $::top_strip} {
+    if {$side eq "channel" && $y < $::top_strip} {
         return strip
     }
-    return channel$below
+    return $side$below
 }
 
 # sampled register clock pins of each region, once
