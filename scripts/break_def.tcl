@@ -1,5 +1,6 @@
 set usage "usage: tclsh scripts/break_def.tcl SOURCE TARGET move_pin PORT DX DY | mirror_pin PORT |\
- move_component NAME DX DY | add_cells MASTER COUNT X Y | swap_driver INSTANCE PIN MASTER (distances in um)"
+ move_component NAME DX DY | orient_component NAME ORIENT | add_cells MASTER COUNT X Y |\
+ swap_driver INSTANCE PIN MASTER (distances in um, orientations as DEF writes them)"
 if {[llength $argv] < 4} {
     puts stderr $usage
     exit 2
@@ -52,18 +53,56 @@ switch $action {
     }
     mirror_pin {
         lassign $args port
-        if {![regexp -line {^DIEAREA \( *-?[0-9]+ +(-?[0-9]+) *\) \( *-?[0-9]+ +(-?[0-9]+) *\)} $text -> bottom top]} {
+        if {![regexp -line {^DIEAREA (.*);} $text -> corners]} {
             error "$source has no DIEAREA line"
         }
+        set points [regexp -all -inline {\-?[0-9]+} $corners]
+        if {[llength $points] == 4} {
+            lassign $points x1 y1 x2 y2
+            set points [list $x1 $y1 $x2 $y1 $x2 $y2 $x1 $y2]
+        }
+        set top [tcl::mathfunc::max {*}[lmap {x y} $points {set y}]]
+        set spans {}
+        foreach {x1 y1} $points {x2 y2} [concat [lrange $points 2 end] [lrange $points 0 1]] {
+            if {$y1 == $top && $y2 == $top} {
+                lappend spans [list [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
+            }
+        }
         lassign [find_statement PINS $port] head tail statement
-        if {![regexp -indices {\+ (?:PLACED|FIXED) \( *-?[0-9]+ +(-?[0-9]+) *\) +(N) ;} $statement -> y_at orient_at]} {
+        if {![regexp -indices {\+ (?:PLACED|FIXED) \( *(-?[0-9]+) +(-?[0-9]+) *\) +(N) ;} $statement -> x_at y_at orient_at]} {
             error "$port is not placed upright"
         }
-        set y [expr {$top + $bottom - [string range $statement {*}$y_at]}]
+        # a rectilinear die's north edge may not lie above the pin, so the pin goes to the middle
+        # of the highest piece of edge unless it already stands under one
+        set x [string range $statement {*}$x_at]
+        set under 0
+        foreach span $spans {
+            lassign $span low high
+            set under [expr {$under || ($x > $low && $x < $high)}]
+        }
+        if {!$under} {
+            lassign [lindex $spans 0] low high
+            set x [expr {($low + $high) / 2}]
+        }
+        if {![regexp {\+ LAYER \S+ \( *-?[0-9]+ +(-?[0-9]+) *\) \( *-?[0-9]+ +(-?[0-9]+) *\)} $statement -> low high]} {
+            error "$port has no shape"
+        }
+        set y [expr {$top + min($low, $high)}]
         set statement [string replace $statement {*}$orient_at S]
         set statement [string replace $statement {*}$y_at $y]
+        set statement [string replace $statement {*}$x_at $x]
         set text [string replace $text $head $tail $statement]
-        set note "$port mirrored onto the north edge at y [expr {double($y) / $dbu}]"
+        set note "$port mirrored onto the north edge at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+    }
+    orient_component {
+        lassign $args name orient
+        lassign [find_statement COMPONENTS $name] head tail statement
+        if {![regexp -indices {\+ (?:PLACED|FIXED) \( *-?[0-9]+ +-?[0-9]+ *\) +(F?[NSEW]) ;} $statement -> orient_at]} {
+            error "$name in COMPONENTS has no orientation"
+        }
+        set statement [string replace $statement {*}$orient_at $orient]
+        set text [string replace $text $head $tail $statement]
+        set note "$name set to orientation $orient"
     }
     move_component {
         lassign $args name dx dy

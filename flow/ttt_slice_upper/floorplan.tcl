@@ -22,20 +22,19 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $halo_x -halo_width_y $halo_y
 source [level_file power.tcl]
 
-# pins: client bus west and payload east, low in the band; the rest on the tooth's foot around the
-# clock pin at its middle, since the foot is the one stretch of the south edge on the bounding box,
-# where the router sees no outside of the outline beside the pins
+# pins: client bus west and payload east, low in the band; the rest on the tooth's foot, the one
+# stretch of the south edge on the bounding box, where the router sees no outside of the outline
+# beside the pins; the clock pin at mid-width near the foot's west end and the others east of it
 set start [expr {$rise + $side_start}]
 set end [place_edge_row [ports_of $west_ports] west $side_layers $start $side_pitch [list [list $rise $top 0]]]
 puts [format "pins: west %.3f to %.3f um" $start $end]
 set end [place_edge_row [ports_of $east_ports] east $side_layers $start $side_pitch [list [list $rise $top $slice_width]]]
 puts [format "pins: east %.3f to %.3f um" $start $end]
 set south [list [list $tooth_west $tooth_east 0]]
-set foot [snap_down [expr {($tooth_west + $tooth_east) / 2.0}] $site_width]
-place_edge_row [list $clock_port] south $south_layer $foot $foot_pitch $south
-set west_end [place_edge_row [ports_of $south_ports_west] south $south_layer [expr {$foot - $foot_pitch}] [expr {-$foot_pitch}] $south]
-set east_end [place_edge_row [ports_of $south_ports_east] south $south_layer [expr {$foot + $foot_pitch}] $foot_pitch $south]
-puts [format "pins: south %.3f to %.3f um on the tooth's foot, clock at %.3f um" $west_end $east_end $foot]
+place_edge_row [list $clock_port] south $south_layer $middle $foot_pitch $south
+set east_end [place_edge_row [ports_of [concat $south_ports_east $south_ports_west]] south $south_layer \
+    [expr {$middle + $foot_pitch}] $foot_pitch $south]
+puts [format "pins: south %.3f to %.3f um on the tooth's foot, clock at %.3f um" $middle $east_end $middle]
 check_ports_placed
 
 stage_hook floorplan
