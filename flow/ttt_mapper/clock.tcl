@@ -100,7 +100,7 @@ dict for {region loads} $region_loads {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 1}]] / $count}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 2}]] / $count}]
     set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap entry $loads {lindex $entry 0}] \
-        -location [list $x $y] -buffer_name clock_region_$region -net_name clock_region_$region]
+        -location [list $x $y] -buffer_name clock_region_${region}_ -net_name clock_region_${region}_]
     lappend region_nets [[[$root findITerm Y] getNet] getName]
     puts [format "clock: region %s, %d loads, root at %.1f %.1f" $region $count $x $y]
 }
@@ -117,8 +117,14 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $gated_nets \
     -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -clk_nets [concat [list [[[$top_root findITerm Y] getNet] getName]] $region_nets [list [[[$block findBTerm ahb_clk] getNet] getName]]] \
-    -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
+    -clk_nets [concat $region_nets [list [[[$block findBTerm ahb_clk] getNet] getName]]] \
+    -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -distance_between_buffers $clock_buffer_distance
+
+# The top's root reaches the region roots, up to 600 um away, with the largest buffers at the
+# spacing the tree builder picks: at the regions' 40 um it took 19 levels to the far columns.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_trunk_buffers \
+    -clk_nets [list [[[$top_root findITerm Y] getNet] getName]] -max_slew $clock_max_slew
 estimate_parasitics -placement
 
 # The taps and the top's registers are balanced after a global route of the tree stage
@@ -128,7 +134,7 @@ estimate_parasitics -placement
 # the trunk stays as built
 foreach inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]] ||
-        [string match clock_region_* [$inst getName]] || [string match clock_top_root [$inst getName]]} {
+        [string match clock_region_* [$inst getName]] || [string match clock_top_root* [$inst getName]]} {
         $inst setPlacementStatus FIRM
         set_dont_touch [get_cells [$inst getName]]
     }

@@ -157,11 +157,16 @@ proc mean_region_arrival {region} {
 }
 
 proc region_roots {} {
-    return [lsort [lmap inst [$::block getInsts] {expr {[string match clock_region_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+    return [lsort [lmap inst [$::block getInsts] {expr {[regexp {^clock_region_[a-z]+[0-9]*_[0-9]*$} [$inst getName]] ? [$inst getName] : [continue]}}]]
+}
+
+proc root_region {root} {
+    regexp {^clock_region_([a-z]+[0-9]*)_} $root -> region
+    return $region
 }
 
 proc latest_region_arrival {} {
-    return [tcl::mathfunc::max {*}[lmap root [region_roots] {mean_region_arrival [string range $root 13 end]}]]
+    return [tcl::mathfunc::max {*}[lmap root [region_roots] {mean_region_arrival [root_region $root]}]]
 }
 
 proc mean_top_arrival {} {
@@ -289,7 +294,7 @@ proc trim_clock {stage} {
         puts [format "$stage: the latest region %.1f ps late, %s ahead of the trunk" $late $cell]
     }
     foreach root [region_roots] {
-        set region [string range $root 13 end]
+        set region [root_region $root]
         set head [$::block findInst $root]
         for {set step 0} {$step < $balance_limit} {incr step} {
             set goal [latest_slice_arrival]
@@ -306,6 +311,6 @@ proc trim_clock {stage} {
         }
     }
     puts [format "$stage: regions at %s ps against %.1f ps (latest tap and shape latency)" \
-        [join [lmap root [region_roots] {format "%s %.1f" [string range $root 13 end] [mean_region_arrival [string range $root 13 end]]}] ", "] \
+        [join [lmap root [region_roots] {format "%s %.1f" [root_region $root] [mean_region_arrival [root_region $root]]}] ", "] \
         [latest_slice_arrival]]
 }

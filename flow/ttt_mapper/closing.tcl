@@ -13,6 +13,8 @@ set clock_max_skew 25
 # The branches to the port registers in the edge columns run up to 330 um. Buffered at this
 # distance their delay is mostly cells, so it scales from SS to FF as the strip's does.
 set clock_buffer_distance 40
+set clock_max_slew 50
+set clock_trunk_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # balance of the top's registers against the taps and the shapes' latencies
 set balance_limit 16
