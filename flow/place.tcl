@@ -14,15 +14,6 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-if {[info exists release_regions] && $release_regions} {
-    foreach group [$block getGroups] {
-        set region [$group getRegion]
-        odb::dbGroup_destroy $group
-        if {$region ne "NULL"} {
-            odb::dbRegion_destroy $region
-        }
-    }
-}
 stage_hook global_place
 write_stage 3_global
 

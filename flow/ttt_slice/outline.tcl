@@ -57,20 +57,27 @@ proc shape_core {shape width height rise cuts} {
 }
 
 # tooth and notch edges of both shapes: the two teeth stand side by side about the share of the
-# width where the packer hands its words to the elastic buffers, the lower tooth west and the
-# upper one east, each a gap away, and each notch is its partner's tooth with a channel around it
+# width where the packer hands its words to the elastic buffers, each a gap away from that point,
+# in the order that tooth_order gives from the west; each notch is its partner's tooth with a
+# channel around it
 proc shape_cuts {width tooth_width} {
-    global site_width tooth_gap tooth_centre channel
+    global site_width tooth_gap tooth_centre tooth_order channel
     set middle [snap_down [expr {$width / 2.0}] $site_width]
     set centre [snap_down [expr {$tooth_centre * $width}] $site_width]
     set gap [snap_up $tooth_gap $site_width]
     set side [snap_up $channel $site_width]
-    set t2 [expr {$centre - $gap}]
-    set t1 [expr {$t2 - $tooth_width}]
-    set u1 [expr {$centre + $gap}]
-    set u2 [expr {$u1 + $tooth_width}]
-    return [dict create middle $middle lower [list $t1 $t2 [expr {$u1 - $side}] [expr {$u2 + $side}]] \
-        upper [list $u1 $u2 [expr {$t1 - $side}] [expr {$t2 + $side}]]]
+    set west_east [expr {$centre - $gap}]
+    set east_west [expr {$centre + $gap}]
+    lassign $tooth_order first second
+    dict set teeth $first [list [expr {$west_east - $tooth_width}] $west_east]
+    dict set teeth $second [list $east_west [expr {$east_west + $tooth_width}]]
+    set cuts [dict create middle $middle]
+    foreach shape {lower upper} partner {upper lower} {
+        lassign [dict get $teeth $shape] t1 t2
+        lassign [dict get $teeth $partner] p1 p2
+        dict set cuts $shape [list $t1 $t2 [expr {$p1 - $side}] [expr {$p2 + $side}]]
+    }
+    return $cuts
 }
 
 # counted area of the netlist, with every flop at the size of its scan twin
@@ -247,33 +254,31 @@ proc place_transcode_buffers {x y} {
 }
 
 # The kit's abstract of the transcode buffer leaves M4 free for 0.1 um inside either edge, where
-# its supply stripes begin 0.024 um beside the pins, and the router put its vias there (shorts and
-# spacing faults at the stripes in a trial route). An obstruction over the macro's M4, pins
-# included, as the other SRAMs' abstracts have, leaves the pins to be reached along M4 from outside.
+# its supply stripes begin 0.024 um beside the pins, and the router reached into that lane or
+# dropped vias onto the pins from M5, where the vias of neighbouring pins short (trial routes).
+# Obstructions on M4 over the macro short of its pin column, and on M5 over that column, leave
+# the pins to be reached along M4 from outside, as the other SRAMs' abstracts do.
 proc lane_obstruction {inst} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
     set box [$inst getBBox]
-    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M4] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-# The data flow crosses the tooth once, as the elastic buffers' words: the front end stands west of
-# it, the GMP engine, staging and payload east of it, each unit with its logic cones. Left to
-# itself the placer split the GMP engine and staging about the upper shape's tooth in a trial,
-# and the words between them overflowed M6, the only layer across the buffers. The placer closes
-# a region to every other cell, so each stops region_gap short of the tooth, where the elastic
-# buffers' own logic and the control stand, and both steer global placement alone.
-proc data_flow_regions {tooth_west tooth_east} {
-    global west_units east_units core_polygon region_gap
-    set xs [lmap {x y} $core_polygon {set x}]
-    set ys [lmap {x y} $core_polygon {set y}]
-    set bottom [tcl::mathfunc::min {*}$ys]
-    set top [tcl::mathfunc::max {*}$ys]
-    set group [fence front_end $west_units]
-    join_cones $group {INPUT OUTPUT}
-    fence_box $group [tcl::mathfunc::min {*}$xs] $bottom [expr {$tooth_west - $region_gap}] $top
-    set group [fence back_end $east_units]
-    join_cones $group {INPUT OUTPUT}
-    fence_box $group [expr {$tooth_east + $region_gap}] $bottom [tcl::mathfunc::max {*}$xs] $top
+    set depth 0
+    set pins_west 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            set depth [expr {max($depth, [$pin getDX])}]
+            set pins_west [expr {[$pin xMin] == [$box xMin]}]
+        }
+    }
+    set lane [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+    if {$pins_west} {
+        odb::dbObstruction_create $block [$tech findLayer M4] [expr {[$box xMin] + $depth}] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$box yMin] [expr {[$box xMin] + $lane}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block [$tech findLayer M4] [$box xMin] [$box yMin] [expr {[$box xMax] - $depth}] [$box yMax]
+        odb::dbObstruction_create $block [$tech findLayer M5] [expr {[$box xMax] - $lane}] [$box yMin] [$box xMax] [$box yMax]
+    }
 }
 
 # every signal port must have its place on the outline

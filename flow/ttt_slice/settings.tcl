@@ -24,9 +24,7 @@ set corridor 8.0
 set ebuf_gap 1.08
 set tooth_gap 20.0
 set tooth_centre 0.44
-set west_units {u_front}
-set east_units {u_gmp u_stage u_pay_tx}
-set region_gap 15.0
+set tooth_order {lower upper}
 set xbuf_position 0.2
 set macro_halo {0.54 0.54}
 set hold_buffer BUFx2_ASAP7_75t_L
@@ -70,8 +68,6 @@ set scan_out_port scan_out
 # placement
 set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFLQ* DFFASRHQN*}
 set place_density 0.50
-# the data-flow regions steer global placement only
-set release_regions 1
 set place_options {-timing_driven -routability_driven}
 set place_repair_timing 1
 

@@ -11,9 +11,6 @@ set x [snap_down [expr {$margin_left + $xbuf_position * ($slice_width - $margin_
 set y [snap_down [expr {$band_height - $margin_top - [microns [$xbuf getHeight]]}] $row_height $margin_bottom]
 place_transcode_buffers $x $y
 
-# units on either side of the tooth
-data_flow_regions $tooth_west $tooth_east
-
 # rows, taps and power
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
