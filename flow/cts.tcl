@@ -4,7 +4,6 @@ source [level_file closing.tcl]
 
 read_stage_corners 4_place 0
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # the level's own tree
@@ -20,7 +19,9 @@ estimate_parasitics -placement
 report_corners 5_cts_tree
 
 # setup, then hold at both corners, then hold on the shift paths
+# the delay cells serve hold alone: setup repair took them as buffers in a trial (60 ps each)
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $shift_hold_margin
 detailed_placement

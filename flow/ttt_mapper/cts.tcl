@@ -7,7 +7,6 @@ source [level_file closing.tcl]
 
 read_stage_corners 4_place 0
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # the trees, the trunk and its taps
@@ -26,7 +25,9 @@ global_route
 estimate_parasitics -global_routing
 report_clock_balance 5_cts_groute
 global_route -start_incremental
+unset_dont_use $hold_cells
 trim_clock 5_cts
+set_dont_use $hold_cells
 
 # port delays count from the tree's mean arrival as it now stands
 read_sdc $::env(SDC)
@@ -35,7 +36,9 @@ stage_hook after_read
 report_corners 5_cts_tree
 
 # setup, then hold at both corners, then hold on the shift paths
+# the delay cells serve hold alone: setup repair took them as buffers in a trial (60 ps each)
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $shift_hold_margin
 detailed_placement
