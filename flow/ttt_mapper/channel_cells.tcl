@@ -1,13 +1,8 @@
 # The placer blocks a slice's whole bounding box, so the stepped channel inside a pair takes no
-# cell of its own accord, and the registers facing an upper slice's pins on its tooth's foot
+# cell of its own accord, and the cells facing an upper slice's pins on its tooth's foot
 # stood up to 100 um away in a trial placement. Each is set here, beside the pin it serves, in
 # the piece of channel under the foot, and held FIRM; the floorplan check proves that none
 # stands inside a slice's outline.
-proc register_of {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL"}]
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round([lindex $block_halo 0] * $dbu)}]
 set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $slice_masters ? $inst : [continue]}}]
@@ -47,20 +42,21 @@ foreach upper $slices {
     }
     set rows [lsort -integer -index 0 $rows]
 
-    # registers on the nets of the pins on the foot, in the order of their pins
+    # the cells on the nets of the pins on the foot, registers or the buffers that placement put
+    # in front of them, in the order of their pins
     set cells {}
     foreach iterm [$upper getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getBBox] yMin] != $foot} {
             continue
         }
-        set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $upper && [register_of $cell]} {
-                lappend cells [list $pin_x [$cell getName]]
-            }
+        # only nets from one cell to the pin, so that no other load is pulled along
+        set others [lmap other [$net getITerms] {expr {[$other getInst] ne $upper ? [$other getInst] : [continue]}}]
+        if {[llength $others] != 1 || [llength [$net getBTerms]] > 0 || [[[lindex $others 0] getMaster] isBlock]} {
+            continue
         }
+        set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        lappend cells [list $pin_x [[lindex $others 0] getName]]
     }
     set cells [lsort -integer -index 0 -unique $cells]
 
@@ -98,6 +94,6 @@ foreach upper $slices {
         lset free $index [expr {$x + $width}]
         incr placed
     }
-    puts [format "channel: %d registers under the foot of %s, %d rows from %.3f to %.3f um" $placed [$upper getName] \
+    puts [format "channel: %d cells under the foot of %s, %d rows from %.3f to %.3f um" $placed [$upper getName] \
         [llength $rows] [microns $low] [microns $high]]
 }
