@@ -40,7 +40,7 @@ $(FLOW_OUT)/%/floorplan.sha: FORCE | $$(NETLIST_$$*) $$(FLOW_VIEWS_$$*)
 $(FLOW_OUT)/%/scan.sha: FORCE
 	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl) flow/scan_swap.tcl,$(PNR))
 $(FLOW_OUT)/%/place.sha: FORCE
-	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl channel_cells.tcl) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl \
 	    $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/cts.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock.tcl clock_trim.tcl scan_order.tcl) \

@@ -14,10 +14,6 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-# cells that a level sets by hand where the placer cannot
-if {[file exists $flow_dir/$level/channel_cells.tcl]} {
-    source $flow_dir/$level/channel_cells.tcl
-}
 stage_hook global_place
 write_stage 3_global
 
