@@ -202,18 +202,6 @@ proc polygon_area {points} {
     return [expr {abs($area) / 2.0}]
 }
 
-# a hardened block's outline as its abstract's M1 obstructions, placed upright where it stands
-proc outline_boxes {inst} {
-    lassign [$inst getLocation] x0 y0
-    set boxes {}
-    foreach box [[$inst getMaster] getObstructions] {
-        if {[[$box getTechLayer] getName] eq "M1"} {
-            lappend boxes [list [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] [expr {$x0 + [$box xMax]}] [expr {$y0 + [$box yMax]}]]
-        }
-    }
-    return $boxes
-}
-
 # The placement check; at a level whose hardened blocks overlap in their bounding boxes by design
 # (interlocked slices), only those blocks' overlaps may fail it. Their real outlines are compared
 # by the project's floorplan check.
@@ -239,30 +227,13 @@ proc check_layout_placement {} {
         error "placement faults other than the planned overlaps: $categories"
     }
     set names [lsort -unique [lmap {match name} [regexp -all -inline {"name": "([^"]+)"} $text] {set name}]]
-    set blocks [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] getName] in $overlapping_blocks ? $inst : [continue]}}]
     foreach name $names {
         set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            error "placement overlap at $name, which the design does not hold"
-        }
-        if {[[$inst getMaster] getName] in $overlapping_blocks} {
-            continue
-        }
-        # a cell set by hand in a channel inside the blocks' boxes, clear of their outlines
-        if {[$inst getPlacementStatus] ne "FIRM"} {
-            error "placement overlap at $name, which is neither an interlocked block nor a cell set in a channel"
-        }
-        set box [$inst getBBox]
-        foreach block $blocks {
-            foreach outline [outline_boxes $block] {
-                lassign $outline x1 y1 x2 y2
-                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-                    error "$name stands inside the outline of [$block getName]"
-                }
-            }
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ni $overlapping_blocks} {
+            error "placement overlap at $name, which is no interlocked block"
         }
     }
-    puts "placement: only the planned bounding-box overlaps, of [llength $names] blocks and cells"
+    puts "placement: only the planned bounding-box overlaps of [join $names {, }]"
 }
 
 # a group of the named instances and their submodules, held inside a region
