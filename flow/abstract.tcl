@@ -34,20 +34,36 @@ proc outline_rectangles {} {
     return $rectangles
 }
 
+# The block is obstructed on its own layers only: clock rules name every layer, and the writer
+# took them for layers in use, which closed the top's M7 over the slice.
 proc rectilinear_obstructions {path} {
+    global top_routing_layer
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set highest [[$tech findLayer $top_routing_layer] getNumber]
     set rectangles [outline_rectangles]
-    if {[llength $rectangles] <= 1} {
-        return
-    }
     set die [$block getDieArea]
     set whole [format "RECT  0 0 %s %s ;" [microns [$die getDX]] [microns [$die getDY]]]
     set handle [open $path]
     set text [read $handle]
     close $handle
     set lines {}
+    set above 0
+    set obstructions 0
     foreach line [split $text "\n"] {
-        if {[string trim $line] eq $whole} {
+        if {[string trim $line] eq "OBS"} {
+            set obstructions 1
+        } elseif {$obstructions && [regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+            set layer [$tech findLayer $name]
+            set above [expr {$layer ne "NULL" && [$layer getNumber] > $highest}]
+        } elseif {$obstructions && [string trim $line] eq "END"} {
+            set obstructions 0
+            set above 0
+        }
+        if {$above} {
+            continue
+        }
+        if {[string trim $line] eq $whole && [llength $rectangles] > 1} {
             set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
             foreach rectangle $rectangles {
                 lassign $rectangle x1 y1 x2 y2
@@ -60,7 +76,7 @@ proc rectilinear_obstructions {path} {
     set handle [open $path w]
     puts -nonewline $handle [join $lines "\n"]
     close $handle
-    puts "abstract: obstructions over the outline in [llength $rectangles] rectangles"
+    puts "abstract: obstructions up to $top_routing_layer over the outline in [llength $rectangles] rectangles"
 }
 
 set ::writing_views 1
