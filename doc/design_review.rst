@@ -5,9 +5,13 @@ The architecture plan was reviewed before any design work, against the
 requirements alone, in three independent readings: ordinary operation; limits,
 errors and mode changes; budgets. Each reading worked concrete cases through
 the plan and kept only faults that it could show. A second reading of the
-plan added rows R15 to R20, and later work on the units added R21. The table keeps each failing case, its severity,
-the fix now in the specification (or the reason for none) and the test or run
-that covers it. Bench runs are named by their ``+test`` plusarg.
+plan added rows R15 to R20, and later work on the units added R21. The
+revised floorplan, which keeps every SRAM upright in interlocking slice
+shapes, was read in the same way against the requirements and the whole
+plan, which added R22 to R26. The table keeps each failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. No run record covers the current layouts yet.
+Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +137,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg.
      - Macro grid on the stripes' pitch; a detailed route of the first placed
        slice.
      - Router DRC of the trial route of the slice (run records r02 and r03),
-       which needed run-time access views of the SRAM abstracts; open with
-       R16.
+       which needed run-time access views of the SRAM abstracts. Since the
+       fix of R16 no SRAM is turned.
    * - R15
      - The top's IR-drop run loads the mesh with the top's own cells and 2 mW
        of SRAM, while in silicon the same mesh feeds four slices with 32 mW
@@ -149,10 +153,13 @@ that covers it. Bench runs are named by their ``+test`` plusarg.
        gates and its M4 in the forbidden direction of a FinFET process. The
        abstracts pass placement, routing, DRC and LVS all the same.
      - high
-     - None yet. Unturned, the 84 um macro does not fit a 54 um slice; the
-       fix needs interlocking rectilinear slice shapes about 90 um tall at
-       their own SRAMs, a floorplan change that needs its own review.
-     - Open; listed in the sign-off pending list.
+     - Every SRAM stands upright, routed against the kit's abstracts. The
+       slice is hardened in two interlocking rectilinear shapes whose teeth
+       hold the elastic buffers (specification, *Floorplan*). The change was
+       reviewed as R22 to R26.
+     - ``check-floorplan`` on macro orientation, whose failing twin turns an
+       SRAM; sign-off's routing, DRC and LVS checks of both masters and the
+       top.
    * - R17
      - Map B is committed just after the set word, so it waits up to two
        multiframes; software then writes map C into the same standby page,
@@ -197,3 +204,58 @@ that covers it. Bench runs are named by their ``+test`` plusarg.
        to fill.
      - RTL assertion against transcode buffer overrun; ``workload`` with
        aligned FC-400 starts and a 12G-SDI channel.
+   * - R22
+     - The channel between the slices of a pair steps around both teeth, so
+       every piece of it lies in a slice's bounding box. Without top cells
+       there, the upper slice's clock tap and its signals' registers stand
+       far from its pins, across the pair.
+     - high
+     - The placer blocks a pair's whole bounding boxes, so top cells stand
+       only in the strip, the straight channels and the edge columns, never
+       inside a slice's outline. The upper slice's tap stands beside its
+       partner's in the straight channel under the pair and is trimmed like
+       the others, and the routes to its pins cross the lower slice on M7.
+     - The outline comparison of ``check-floorplan`` and
+       ``check-partitions``, whose failing twin moves a top cell into a
+       slice's outline; ``clock-skew`` and ``flat-timing`` at the top.
+   * - R23
+     - The bounding boxes of the two slices of a pair overlap across the
+       width, so sign-off's macro check fails at the top in both revisions.
+     - high
+     - None in the design. Rectangular slices in two columns would avoid it,
+       but over a slice the top has only vertical M7, so half the client and
+       payload buses would cross the other column, and slices would no
+       longer span the width.
+     - Sign-off's macro check at the top, read and listed in the pending
+       list with a reason that starts with 'tool:'; the outline comparison
+       of R22 stands in.
+   * - R24
+     - The top instantiated one master four times, and a layout holds one
+       cell per name, so ``u_slice1`` would be drawn in the lower shape,
+       overlap ``u_slice0`` and miss the top's routes, with the other shape's
+       tree and latency.
+     - medium
+     - Two masters, ``ttt_slice_lower`` and ``ttt_slice_upper``, of the same
+       RTL and synthesized contents, each with its own views and sign-off
+       run under the slice's limits; the taps are trimmed to equal tap delay
+       plus shape latency.
+     - Equivalence of both masters to their RTL; the top's LVS;
+       ``clock-skew``.
+   * - R25
+     - Sign-off's IR check divides by the supply of its power corner (TT,
+       0.7 V) while timing stands at 0.63 V, and the plan gave neither level's
+       corner, so the two shares could be taken at different supplies.
+     - low
+     - Both levels are measured at TT and 0.7 V with the workload's activity,
+       stated with the reason in the specification (*Power grid*).
+     - The IR runs of both levels: sign-off's drop check of each master and
+       of the top, and ``ir-top``.
+   * - R26
+     - In the second revision each slice loses about 3.3 um. Reordering the
+       chains after the new trees changes scan connections, which the kept
+       netlist does not allow, and the register behind each ``scan_out``.
+     - medium
+     - The chains keep the base's order, the trees are built to the base's
+       clock regions, and the remaining shift hold is repaired by buffering.
+     - Covered by the second revision's sign-off run: its frozen logic check
+       and ``scan-flush``.

@@ -1,18 +1,18 @@
 Pelion-TTT specification
 ========================
 
-Pelion-TTT is the timing-transparent client mapper of a 400G OTN muxponder.
-It maps up to 64 constant-bit-rate clients (FC-400, FC-800 and SDI) into the
-four ODU4s that the line framer combines into an ODUC4. The block holds four
-identical slice partitions (``ttt_slice``, instances ``u_slice0`` to
-``u_slice3``) and a top level (``ttt_mapper``). Each slice takes up to 16
-client channels, time-multiplexed on a 100-bit code-group bus from the client
-SerDes, decodes and transcodes them, buffers each channel, and maps it by GMP
-into ODTU4.ts tributary slots of its own ODU4, which it sends to the framer ten
-bytes per cycle. The top holds the ODU4 timing generator, the slot maps, the
-AHB-Lite register file and the egress clock regeneration loop filter. The kit
-is ASAP7 and the core clock runs at 1,399.68 MHz (714.449 ps), 72 times the
-19.44 MHz OTN reference.
+Pelion-TTT is the timing-transparent client mapper of a 400G OTN muxponder. It
+maps up to 64 constant-bit-rate clients (FC-400, FC-800 and SDI) into the four
+ODU4s that the line framer combines into an ODUC4. The block holds four slice
+partitions of one RTL (``ttt_slice``, instances ``u_slice0`` to ``u_slice3``),
+hardened in two interlocking shapes, and a top level (``ttt_mapper``). Each
+slice takes up to 16 client channels, time-multiplexed on a 100-bit code-group
+bus from the client SerDes, decodes and transcodes them, buffers each channel,
+and maps it by GMP into ODTU4.ts tributary slots of its own ODU4, which it
+sends to the framer ten bytes per cycle. The top holds the ODU4 timing
+generator, the slot maps, the AHB-Lite register file and the egress clock
+regeneration loop filter. The kit is ASAP7 and the core clock runs at 1,399.68
+MHz (714.449 ps), 72 times the 19.44 MHz OTN reference.
 
 Ports and registers are given in the *Pelion-TTT interface* manual. This
 document gives the function behind them, the partition interface, the
@@ -28,9 +28,13 @@ Sizes
      - Module
      - Instances
      - SRAMs
-   * - slice partition
-     - ``ttt_slice``
-     - ``u_slice0`` to ``u_slice3``
+   * - slice partition, lower shape
+     - ``ttt_slice`` as ``ttt_slice_lower``
+     - ``u_slice0``, ``u_slice2``
+     - 2 ``fakeregfile_128x64``, 2 ``fakeram_256x128``
+   * - slice partition, upper shape
+     - ``ttt_slice`` as ``ttt_slice_upper``
+     - ``u_slice1``, ``u_slice3``
      - 2 ``fakeregfile_128x64``, 2 ``fakeram_256x128``
    * - top
      - ``ttt_mapper``
@@ -46,6 +50,13 @@ overriding it. A slice therefore maps up to 12 clients, and the block up to 48.
 Channel numbers
 on the ports stay 4 bits wide at every value of ``CHANNELS``, and words for
 a channel at or above ``CHANNELS`` are dropped.
+
+The slice is hardened as two masters with the same RTL, synthesized contents
+and port list, one for each shape (see *Floorplan*), because one cell name
+holds one layout (design review R24). ``make slice-masters`` generates the RTL
+of both from the slice's RTL with the module name changed. Each master has
+its own floorplan script, abstract, timing views, GDS cell, routed netlist
+and sign-off run under the slice's locked limits.
 
 Clocks, modes and resets
 ------------------------
@@ -519,8 +530,9 @@ each slice) through synchronizers.
 Partition interface
 -------------------
 
-``ttt_slice`` has these ports. Every one is in ``core_clk``. The top drives
-every input from a register, and takes every output into a register.
+Both masters of ``ttt_slice`` have these ports. Every one is in
+``core_clk``. The top drives every input from a register, and takes every
+output into a register.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +544,7 @@ every input from a register, and takes every output into a register.
    * - ``core_clk``
      - in
      - south
-     - clock pin, at the middle of the south edge
+     - clock pin (see *Pins*)
    * - ``core_rst_n``
      - in
      - south
@@ -670,115 +682,404 @@ Floorplan
 The outline is a rectangle 1.55 times as wide as tall, between the client
 SerDes to the west and the line framer to the east. From south to north it
 holds the top strip, then ``u_slice0`` to ``u_slice3``, each spanning the
-width between two top-level edge columns of 8 um. The top strip holds the
-AHB slave and register file, ``tgen``, ``slotmap``, ``lpf`` with its two SRAMs
-(ending at 0.62 of the strip's width) and the reset synchronizers. The plan
-put ``tgen`` and ``slotmap`` at the strip's east end under the framer pins; a
-region holding them there split the loop filter's queue between the demapper
-port and the filter and cost 280 to 340 ps (run record r03), so the placer
-arranges the units within the strip: the AHB side in the west, the slot maps
-in the middle and the loop filter queue at the east end. The edge columns hold the port registers and buffers
-of every west and east port. The channels between partitions, and between the
-top strip and ``u_slice0``, are at most 12 um wide and hold the top's
-pipeline registers and repeaters for the signals that climb to the upper
-slices on M7.
+width between two top-level edge columns, with a channel under every slice.
+The top strip holds the AHB slave and register file, ``tgen``, ``slotmap``,
+``lpf`` with its two SRAMs and the reset synchronizers. The loop filter's
+SRAMs stand flush with the strip's south edge, their pins facing east, and end
+at 0.62 of the strip's width. The plan put ``tgen`` and ``slotmap`` at the
+strip's east end under the framer pins. A region holding them there split the
+loop filter's queue between the demapper port and the filter and cost 280 to
+340 ps (run record r03), so the placer arranges the units within the strip. It
+puts the AHB side in the west, the slot maps in the middle and the loop filter
+queue at the east end. The edge columns hold the port registers and buffers of
+every west and east port.
 
-A slice is sized from its synthesized area at 54% utilization, counting
-standard cells, taps and macros over its core. With the plan's estimate of
-12,500 um² of cells and macros, a slice covers about 23,100 um². With 8 um edge
-columns, a 30 um top strip and 10 um channels the die is about 443 by 286 um,
-and each slice about 427 by 54 um. With the synthesized netlist at 12
-channels the slice counts 16,441 um², so its core needs 30,447 um² at 54%.
-The top strip is 36 um tall, so that it is 48.4% full and still 56.3% full
-after giving up 5 um in the second revision. Solved for a 1.55 aspect ratio
-with 10 um channels and 8 um edge columns, the die is 509.1 by 329.4 um and
-each slice 493.0 by 63.18 um (run record r03).
+Every macro stands upright (R0, MX, MY or R180) and is placed and routed
+against the kit's abstracts. A macro turned by 90 degrees cannot be built,
+whatever its abstract allows, because ASAP7 is a FinFET process in which the
+fins and gates of all cells and bit cells run one way (design review R16).
+Because the upright ``fakeram_256x128`` is 84 um tall, more than the band that
+a slice's area needs, the slice is hardened in two interlocking rectilinear
+shapes of equal area. A shape is a band across the width with a tooth, in
+which its elastic buffers stand, and a notch, into which its partner's tooth
+comes. The lower shape (``u_slice0`` and ``u_slice2``) has its tooth above the
+band and its notch cut into the band from the north. The upper shape
+(``u_slice1`` and ``u_slice3``) has its tooth below the band and its notch cut
+in from the south. The two slices of a pair fill a band of two slice heights
+and one channel. The channel between them steps around both teeth, and the
+channel between the pairs is straight.
 
-The 84 um tall ``fakeram_256x128`` cannot stand in a 54 um slice, so both are
-turned by 90 degrees and lie side by side along the slice's north edge, pins
-facing south into the logic, in the middle of the strip between ``pack`` and
-``stage``. The transcode buffers stand unturned near the west end between
-``xcode`` and ``pack``. In the top strip the ``fakeram7_256x32`` (42 um tall)
-is turned by 90 degrees and the ``fakeram7_128x64`` (21.6 um tall) stands
-unturned. A turned SRAM is legal for the abstracts but not for a real FinFET
-SRAM; this stays open in the design review (R16).
+Utilization counts standard cells, taps and macros over a partition's own
+rectilinear core, not its bounding box, and is measured by the project's
+floorplan check.
+
+Outline
+~~~~~~~
+
+At 54%, the 19,021 um² of cells, taps and macros in the routed slice of the
+first full pass (run r05) need a core of 35,224 um² in each shape. A core
+stands back from its outline by 0.27 um at the south and north and by
+0.54 um at the west and east.
+
+The tooth holds both ``fakeram_256x128`` (16.72 by 84 um) upright and back to
+back, 1.08 um apart, each facing an 8 um corridor in which its hold band
+stands. With the margins that is 51.6 um, which the 0.054 um site grid rounds
+up to 51.624 um. The tooth's core is the first whole number of rows that
+holds the SRAM, 312 rows of 0.27 um. A notch is as deep as the partner's
+tooth reaches beyond its band, and as wide as that tooth with a channel of
+10 um (10.044 um on the site grid) at either side.
+
+The band follows from the die. The die holds the top strip, which is 45 um
+tall because the upright ``fakeram7_256x32`` is 42 um tall and needs its halo
+and a row margin, and four bands, each above a 10 um channel. It is 1.55
+times as wide as tall, and the slice spans it between edge columns of 8 um.
+A shape's core is the band's core, plus the tooth's core beyond the band,
+less the notch's core. Solving for the core area that the slice needs, and
+rounding the band's core up to whole rows, gives the sizes below.
+
+.. list-table:: Outline of a slice, derived
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Derived from
+   * - Core needed
+     - 35,224 um²
+     - routed area at 54%
+   * - Band
+     - 67.5 um
+     - 248 rows and the margins
+   * - Slice width
+     - 534.222 um
+     - die width less the edge columns, on the site grid
+   * - Tooth
+     - 51.624 by 84.78 um
+     - two SRAMs, their gap and two corridors, and 312 rows
+   * - Tooth beyond the band
+     - 17.28 um
+     - tooth height less band
+   * - Notch
+     - 71.712 by 17.28 um
+     - tooth with a channel at either side
+   * - Slice beside its partner's tooth
+     - 50.22 um
+     - band less notch depth
+   * - Neck, between a shape's notch and its tooth
+     - 30.024 um
+     - tooth and notch positions below
+   * - Pair of slices
+     - 145 um
+     - two bands and one channel
+   * - Core of each shape
+     - 35,314.7 um²
+     - band, tooth and notch
+   * - Die, from the slice's solve
+     - 550.222 by 355.0 um
+     - strip, four bands and four channels
+
+The teeth stand side by side about 44% of the width from the west end
+(235.008 um), where the packer ends in the trial placements, with their
+inner edges 20 um (20.034 um on the site grid) either side of that point.
+The lower tooth stands west of it and the upper tooth east of it. The data
+flow crosses the tooth once, as the elastic buffers' words. ``u_ebuf0`` (R0)
+faces west to the packer and ``u_ebuf1`` (MY) faces east to the GMP engine.
+
+.. list-table:: Shapes in the slice's frame (um)
+   :header-rows: 1
+
+   * - Shape
+     - Band, y
+     - Tooth, x
+     - Tooth, y
+     - Notch, x
+     - Notch, y
+   * - lower
+     - 0 to 67.5
+     - 163.350 to 214.974
+     - 67.5 to 84.78
+     - 244.998 to 316.710
+     - 50.22 to 67.5
+   * - upper
+     - 17.28 to 84.78
+     - 255.042 to 306.666
+     - 0 to 17.28
+     - 153.306 to 225.018
+     - 17.28 to 34.56
+
+The transcode buffers (``fakeregfile_128x64``, 33.6 um tall) stand upright
+at 0.2 of the width from the west end, against the band's north edge, back
+to back. The first faces west to the transcoder and the second east to the
+packer. The kit's abstract of that SRAM leaves M4 free for 0.1 um inside
+each edge, where its supply stripes begin 0.024 um beside the pins, and the
+router put vias there in a trial route, which gave shorts and spacing faults
+at the stripes. The floorplan therefore puts an M4 routing obstruction over
+each transcode buffer, pins included, as the other SRAMs' abstracts have, and
+the pins are reached along M4 from outside.
+
+The front end (``u_front``) stands west of the tooth, and the GMP engine,
+staging and payload (``u_gmp``, ``u_stage``, ``u_pay_tx``) east of it. Each
+group is held with its logic cones in a region that stops 15 um short of the
+tooth, where the elastic buffers' logic and the control stand. The
+regions steer global placement only and are released before legalization.
+In a trial placement without them the placer split the GMP engine and
+staging about the upper shape's tooth, and the words between them overflowed
+M6, the only horizontal layer across the SRAMs. The placer's density target
+is 0.50, because at 0.62 (run r05) global routing overflowed at the staging
+crossbar.
+
+Slices in the top
+~~~~~~~~~~~~~~~~~
+
+The top places each slice's origin on the tracks of every pin layer, a grid
+of 0.048 um across and 0.192 um up, which widens the channels a little. The
+die is then 550.254 by 355.320 um, 195,516 um² and 1.549 times as wide as
+tall. The die area is a limit of the top, at most 196,000 um².
+
+.. list-table:: Slices in the top (um)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin, y
+     - Channel under it
+   * - ``u_slice0``
+     - ``ttt_slice_lower``
+     - 55.104
+     - 10.104, above the strip
+   * - ``u_slice1``
+     - ``ttt_slice_upper``
+     - 115.392
+     - 10.068, stepped, with its tooth in ``u_slice0``'s notch
+   * - ``u_slice2``
+     - ``ttt_slice_lower``
+     - 210.240
+     - 10.068, straight
+   * - ``u_slice3``
+     - ``ttt_slice_upper``
+     - 270.528
+     - 10.068, stepped
+
+Every slice's origin lies 8.016 um from the west edge, which is the width of
+the edge columns. The bounding boxes of a pair overlap by 24.5 um across the
+width by design, while the slices' outlines never overlap. The slices are set
+in place directly, because the macro placer refuses overlapping boxes. A
+slice's abstract is sized to its bounding box and blocked over its real
+outline only, with an obstruction over the outline on each layer. The placer
+still blocks a macro's whole bounding box, so no cell of the top stands in a
+stepped channel. The top's cells stand in the strip, the straight channels and
+the edge columns, never inside a slice's outline, and the routes to an upper
+slice's south pins reach the stepped channel on M7 over the lower slice.
+
+The project's floorplan check compares the real outlines from the abstracts,
+and the top's cells against them (design review R22). Sign-off's macro check
+compares bounding boxes and therefore reports the overlap of every pair. That
+item is listed as a fault of the tool, and the outline comparison stands in
+for it (design review R23).
 
 Pins
 ~~~~
 
 The west edge carries the client buses and frequency words, the east edge
 the payload, framer and demapper ports, and the south edge AHB-Lite, scan,
-clocks and resets. The north edge has no pins. The second revision's reserved
-northern tenth begins at 0.9 times 0.94 of the base height, so no west or
-east pin lies above 0.846 of the base height. Each slice's client and payload
-pins lie level with that slice where they can; those of ``u_slice3`` lie in
-its lowest 10 um or level with ``u_slice2``, and the edge column carries them
-up. A slice has its client pins on its west edge, its payload pins on its
-east edge, and its schedule, configuration, scan, clock and reset pins on its
-south edge, with the clock pin at the middle.
+clocks and resets. The north edge has no pins. The second revision's
+reserved northern tenth begins at 0.9 times 0.94 of the base height, so no
+west or east pin lies above 0.846 of the base height. The top's client and
+payload pins of each slice lie level with that slice's pins where they can.
+Those of ``u_slice3`` lie lower in its span, no higher than 10 um above its
+origin, and the edge column carries them up.
+
+A slice has its client bus on its west edge and its payload on its east edge,
+low in the band, from 1 um above the band's south edge. Its schedule,
+configuration, scan, clock and reset pins stand on a south edge. In both
+shapes the clock pin lies at mid-width (267.084 um), at least 5 um from a
+corner of its edge.
+
+.. list-table:: South pins of a slice
+   :header-rows: 1
+
+   * - Shape
+     - Edge
+     - Pitch
+     - Other pins
+   * - lower
+     - the flat south edge (y 0)
+     - 0.384 um
+     - either side of the clock pin
+   * - upper
+     - the tooth's foot (y 0)
+     - 0.192 um
+     - east of the clock pin, which lies 12.042 um from the foot's west end
+
+The foot is the one stretch of the upper shape's south edge that lies on its
+bounding box. The router takes the outside of a rectilinear outline as an
+obstruction, so pins on the band's south edge (y 17.28 um) drew 152
+end-of-line and 152 short markers against it in a trial route.
 
 Second revision
 ~~~~~~~~~~~~~~~
 
-The line DSP then takes 6% of the height along the north edge. Each slice
-may grow from 54% to at most 58% utilization, which lets it shrink by up to
-6.9% in height; the rest comes from the top strip and the channels, so the
-base revision keeps the top strip loose enough to give up at least 5 um.
+The line DSP then takes 6% of the base height along the north edge, about
+21.3 um. The strip cannot shrink below its upright SRAM, and the height comes
+from the slices and the channels instead. Each slice gives about 3.3 um and
+each channel about 2 um. The teeth keep their height, since the elastic
+buffers do not shrink, and the notches deepen by what the band gives.
+
+.. list-table:: Second revision, derived
+   :header-rows: 1
+
+   * - Size
+     - Base
+     - Second revision
+   * - Die height
+     - 355.32 um
+     - about 334.0 um
+   * - Band
+     - 67.5 um
+     - about 64.2 um
+   * - Channel
+     - 10 um
+     - about 8 um
+   * - Slice beside its partner's tooth
+     - 50.22 um
+     - about 43.6 um
+   * - Utilization of the routed area of r05
+     - 53.9%
+     - about 56.8% (58% allowed)
+
 Every west, east and south pin keeps its coordinates, and the edge columns
 absorb the vertical shift between the fixed top pins and the moved slice
-pins. The netlist is kept apart from repair buffering and sizing.
+pins. The netlist is kept apart from repair buffering and sizing. The scan
+chains therefore keep the base's order, since a new order would change the
+netlist and the register behind each scan output (design review R26). The
+trees are built to the base's clock regions, and the shift hold that remains
+is repaired by buffering.
 
 Power grid
 ----------
 
-A slice routes signals on M1 to M6 and has M1 and M2 rails with M5 and M6
-straps; its supply pins are its M6 straps. The turned SRAMs have their M4
-supply stripes running north to south, parallel to M5, so the slice has a
-macro grid that joins them. The top routes signals on M1 to M7 and carries
-its mesh on M8 and M9, with M7 straps over the slices that join their M6
-pins. The static IR drop limit of 3% per rail is shared as 1.0% inside a
-slice and 2.0% at the top, since the drops of the two levels add. The top's
-feed points are stated in its sign-off configuration at the pitch of the
-chip grid above it. Each ``fakeram_256x128`` counts 3 mW and every smaller
-macro 1 mW. At the top each slice counts with the power of its own sign-off
-run, its SRAMs included, drawn at its M6 pins (design review R15).
+A slice routes signals on M1 to M6. Its grid has M1 and M2 rails along the
+rows and M5 and M6 straps, and its M6 straps are its supply pins. With every
+SRAM upright, the core's M5 straps cross the SRAMs' M4 supply stripes, and a
+macro grid joins M4 to M5 where they cross. The top routes signals on
+M1 to M7. It has rails and M5 and M6 straps over its own rows, M7 straps over
+the whole die that join the slices' M6 pins, and a mesh on M8 and M9. Both
+loop filter SRAMs stand upright and have the same macro grid from M4 to M5.
+
+The static IR drop limit of 3% per rail is shared as 1.0% inside a slice and
+2.0% at the top, since the drops of the two levels add. Both levels' drops
+are measured at the power corner of the sign-off configuration, TT at 0.7 V,
+with the activity of the ``workload`` run, and given as a share of 0.7 V. At
+a fixed activity the current scales with the supply, so the drop's share of
+the supply depends little on the supply, and the share at 0.7 V stands for
+the timing corner's 0.63 V as well (design review R25). The project's solve
+of the top uses the same 0.7 V.
+
+The top's feed points are stated in its sign-off configuration at the pitch
+of the chip grid above it. Each ``fakeram_256x128`` counts 3 mW and every
+smaller macro 1 mW. At the top each slice counts with the power of its own
+sign-off run, its SRAMs included, drawn along its M6 pins (design review
+R15). Sign-off's solve draws a hardened block's power at one point, so the
+project's solve with the power along the pins stands in for the top's share.
 
 Clock tree and scan
 -------------------
 
+Slice tree
+~~~~~~~~~~
+
+A slice is about 534 um long and 67.5 um tall. Its clock tree is a planned
+spine, not a stock tree. From the clock pin a balanced trunk runs east and
+west along the middle of the band (y 33.75 um in the lower shape, 51.03 um
+in the upper) on M5 and M6, with wires of double width and double spacing.
+The slice is cut into regions about as wide as the band is tall, a power of
+two of them so that the trunk is balanced, which gives eight regions 66.8 um
+wide. Every spine cell stands clear of the SRAMs.
+
+.. list-table:: Slice clock spine
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Place
+   * - ``BUFx16f_ASAP7_75t_L``, root
+     - 1
+     - on the trunk above the clock pin
+   * - ``BUFx16f_ASAP7_75t_L``, trunk
+     - 2, then 4
+     - at the middle of the span that each drives
+   * - ``BUFx12f_ASAP7_75t_L``, taps
+     - 8
+     - at the middle of each region
+   * - ``BUFx4_ASAP7_75t_L``, pads
+     - as needed
+     - ahead of a tap
+   * - ``BUFx8_ASAP7_75t_L``, SRAM clocks
+     - 1 per SRAM
+     - beside the SRAM's clock pins, fed from the trunk one level above the
+       taps
+
+Registers go to their region's tap by location. The tree builder builds the
+clock gates' output nets first and then each tap's tree, which then counts
+the delay behind each gate. Each tap is padded until its region's mean
+arrival lies within 15 ps of the latest region's. The spine then stays as
+built.
+
+The SRAMs are clocked ahead of the registers, about 185 ps at SS in the trial
+runs. Their inputs then need no hold padding, because no SRAM input path is
+near its setup limit. The stock tree of run r05 had 9 to 13 levels and 359 to
+376 ps of latency at SS, and hold repair at FF took 20,400 buffers, which
+raised utilization from 56.9% to 61.7%. Because the 5% OCV acts on the part
+of the tree that two registers do not share, the spine keeps the latency low
+and shared, and the scan links are reordered by region (see *Scan chains*).
+In trial runs of the tree stage the spine with the reordered chains needed
+about 3,500 hold cells in the lower shape and 3,000 in the upper, against
+about 19,500 with the stock tree, and setup after repair was level with the
+stock tree's.
+
+The slice's timing views are written from an SDC without a driving cell on
+the clock, one corner a session. Their clock tree path gives each shape's
+latency.
+
+Top tree
+~~~~~~~~
+
 ``core_clk`` enters at the middle of the south edge. The top builds a trunk up
-the centre of the die, with a repeater in each channel and one tap buffer in
-the channel under each slice's clock pin. The four taps have equal delay, the
-lower ones padded, because the slices are identical and every top register on
-a port path must lie within 5% of the period of the mean arrival. Pads stand
-between a tap and its slice, so that padding one tap leaves the trunk's loads
-and the other taps as they were. Every top register is balanced to one
-target: the tap delay plus the slice's internal latency, which the routed
-slice's timing view gives as its clock tree path. The top's registers hang on
-a root buffer of their own beside the clock port, so that the trunk and their
-tree part at the port, and a chain of delay cells ahead of that root, or ahead
-of the trunk where the top's tree is the later one, makes up the difference.
-The branches to the port registers in the edge columns run up to 330 um, so
-the top's tree buffers its wires at most every 40 um. Their delay is then
-mostly cells, which scale from SS to FF as the strip's do; with longer wires
-the edge columns arrived up to 158 ps after the mean at FF while they met it
-at SS. The tree stage builds the trees, the trunk and the taps, then routes
-the top globally and balances on those parasitics, since placement's
-estimates put the top's registers 121 ps and the taps about 45 ps later than
-the extracted routes of run r05 did. A trim cell goes in right after each
-early tap, and one ahead of the top's root or of the trunk; each is timed as
-each buffer and delay cell of the kit between about 18 and 90 ps, and the one
-nearest the goal that does not pass it stays. Setup and hold are then
-repaired on the same parasitics, so that the paths between the top and the
-slices are repaired against the clock as it will be routed. The ECO stage
-times the clock again on the extracted routes and trims once more. In run
-r06 the taps lay 4.6 ps apart after the tree stage and 8.1 ps apart on the
-extracted routes, and the ECO put one BUFx4 ahead of the top's root to bring
-the top's registers from 33.4 ps early to within 2 ps of the taps plus the
-slice's latency. The slice's tree is built from its clock pin at
-the middle of its south edge. The slice's timing views are written from an SDC without a driving cell
-on the clock, one corner a session. Skew, insertion delay and flat timing
-across the hierarchy are measured by the project's own scripts.
+the centre of the die, with a repeater beside each tap. The tap of a lower
+slice stands in the channel under its clock pin. An upper slice's clock pin
+faces the stepped channel inside its pair's bounding boxes, where the placer
+sets no cell, so its tap stands in the straight channel under the pair, 3 um
+east of its partner's. The taps are trimmed so that the tap delay plus each
+shape's latency is the same for all four slices, because every top register on
+a port path must lie within 5% of the period of the mean arrival (design
+review R12).
+
+The top's registers stand in regions that the slices' bands keep apart: the
+strip, the straight channels and the stretches of each edge column beside
+the slices. One tree over all of them put its buffers in the channels,
+41 levels deep, with 369 ps of skew in a trial. Each region therefore has
+its root at the centre of its loads, under the top's root beside the clock
+port, so that the trunk and the top's trees part at the port. The tree
+builder clusters each region by itself and buffers its wires at most every
+40 um, so that their delay is mostly cells and scales from SS to FF as the
+strip's does.
+
+Every region is balanced to one target, the latest tap delay plus shape
+latency. While the latest region is late, trim cells go ahead of the trunk,
+and a region that is early gets trim cells ahead of its root. The tree stage
+builds the trunk, the taps and the trees, routes the top globally and
+balances on those parasitics, since placement's estimates put the top's
+registers 121 ps and the taps about 45 ps later than the extracted routes of
+run r05 did. A trim cell goes in right after each tap that the routes leave
+short. Each trim is timed as each buffer and delay cell of the kit between
+about 18 and 90 ps at SS, and the one nearest the goal that does not pass it
+stays. Setup and hold are then repaired on the same parasitics, so that the
+paths between the top and the slices are repaired against the clock as it
+will be routed. The ECO stage times the clock again on the extracted routes
+and trims once more. Skew, insertion delay and flat timing across the
+hierarchy are measured by the project's own scripts.
+
+Hold repair
+~~~~~~~~~~~
 
 Hold is repaired after the tree at SS and FF together, with a margin of 4 ps
 for the few picoseconds that flat timing reads worse than a partition alone,
@@ -786,16 +1087,24 @@ then on the scan shift paths, which the functional constraints hold off with
 ``scan_en`` at 0. The paths from the scan inputs and to the scan outputs are
 false in the functional constraints, so the top's ECO stage repairs shift
 hold with those exceptions taken back. A partition's port registers and every
-register on a short path take hold buffers, because at FF a clock-to-output of
-about 20 ps stands against 8 ps of uncertainty, the tree's skew and the 5%
+register on a short path take hold buffers, because at FF a clock-to-output
+of about 20 ps stands against 8 ps of uncertainty, the tree's skew and the 5%
 derate.
+
+Scan chains
+~~~~~~~~~~~
 
 A slice has 8 scan chains, and the top 4 in ``core_clk`` and 2 in
 ``ahb_clk``. Flip-flops are swapped for scan flip-flops after the floorplan,
-and the chains are stitched by location after the first global placement. No
-chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer
-tree. The two flip-flops of each reset synchronizer have an asynchronous
-reset and stay out of the chains.
+and the chains are stitched by location after the first global placement. A
+slice's chains are then reordered after the tree, because a link across
+branches of the tree takes their variation as skew and needs hold buffers.
+Each chain takes its flip-flops in the order of the tree, regions west to
+east and nearest neighbour within a leaf, and keeps its first and last
+flip-flop beside their ports. In a trial, 20,980 of the 22,512 links of the
+lower shape lay under one leaf of the tree. No chain ends on a synchronizer's
+first stage, and ``scan_en`` gets a buffer tree. The two flip-flops of each
+reset synchronizer have an asynchronous reset and stay out of the chains.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and every output drives at least
 4 fF.
@@ -886,14 +1195,17 @@ and must fail:
    * - Placed design against the floorplan and scan targets
      - ``check-floorplan``
      - utilization, keep-outs, pin sides, macro orientation, chains, layers
-   * - Partition utilization and channel widths of the final layouts
+   * - Partition utilization and channel widths of the final layouts, and
+       the top's cells against the slices' outlines from their abstracts
      - ``check-partitions``
-     - 54% (58% in the second revision), channels at most 12 um
+     - 54% (58% in the second revision), channels at most 12 um, no top cell
+       inside a slice's outline and no two outlines overlapping
    * - SLVT share of each level and of the whole block
      - ``slvt-share``
      - 32% of cells
    * - Clock skew and insertion delay at each level, SS and FF; the four
-       slice taps and the spread of the top's port registers
+       slice taps with each shape's latency, and the spread of the top's
+       port registers
      - ``clock-skew``
      - taps within 10 ps, port registers within 5% of the period of the mean
    * - Flat timing across the hierarchy, SS and FF, ``func`` and ``shift``
