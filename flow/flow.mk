@@ -30,6 +30,7 @@ flow-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/4_place.png $(FLOW_OUT)/%/6_fina
 # the tree and ECO stages: a level's own script where it has one, else the common one, and the
 # level's clock trim where it has one
 cts_script = $(or $(wildcard flow/$(1)/cts.tcl),flow/cts.tcl)
+route_script = $(or $(wildcard flow/$(1)/route.tcl),flow/route.tcl)
 eco_script = $(or $(wildcard flow/$(1)/eco.tcl),flow/eco.tcl)
 
 # stamps: a stage runs again when the contents of its scripts, settings or inputs change, never
@@ -46,7 +47,7 @@ $(FLOW_OUT)/%/cts.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock.tcl clock_trim.tcl scan_order.tcl) \
 	    $(call cts_script,$*) $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/final_route.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/route.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) $(call route_script,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/eco.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock_trim.tcl) \
 	    $(call eco_script,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
@@ -84,7 +85,7 @@ $(FLOW_OUT)/%/5_cts.odb: $(FLOW_OUT)/%/cts.sha $(FLOW_OUT)/%/4_place.odb $$(FINA
 	grep -h '^5_cts' $(@D)/5_cts.log
 
 $(FLOW_OUT)/%/6_route.odb: $(FLOW_OUT)/%/final_route.sha $(FLOW_OUT)/%/5_cts.odb
-	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit flow/route.tcl > $(@D)/6_route.log 2>&1 \
+	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit $(call route_script,$*) > $(@D)/6_route.log 2>&1 \
 	    || { grep -m 5 'ERROR\|Error' $(@D)/6_route.log; exit 1; }
 	grep -h '^6_groute\|^route' $(@D)/6_route.log
 

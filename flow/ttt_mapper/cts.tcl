@@ -21,7 +21,10 @@ detailed_placement
 # a global route, and the balance on its parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route
+# The top's cells stand only in the strip, the straight channels and the edge columns, and its
+# global routes overflow there (run r07); the routes are kept with their overflow so that the
+# flow goes on to a detailed route, whose markers the route check counts.
+global_route -allow_congestion
 estimate_parasitics -global_routing
 report_clock_balance 5_cts_groute
 global_route -start_incremental
