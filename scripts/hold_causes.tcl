@@ -301,7 +301,8 @@ foreach master [dict keys $macros] {
 }
 read_spef $parasitics
 set ::clock_tree_built 1
-read_sdc $root/constraints/${level}_func.sdc
+# the two slice shapes share the slice's constraints
+read_sdc $root/constraints/[regsub {^ttt_slice_.*} $level ttt_slice]_func.sdc
 set_propagated_clock [all_clocks]
 
 proc sta_pin {iterm} {
