@@ -2,12 +2,28 @@ set level $::env(SKEW_LEVEL)
 set def_file $::env(SKEW_DEF)
 set corner $::env(SKEW_CORNER)
 set parasitics $::env(SKEW_PARASITICS)
+set constraints $::env(SKEW_CONSTRAINTS)
 set tap_spread_limit $::env(SKEW_TAP_LIMIT)
 set root [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir $root/flow
 source $root/scripts/kit_views.tcl
-source $root/flow/$level/settings.tcl
+source $flow_dir/$level/settings.tcl
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
+}
+
+# the hardened blocks that this level holds, each with its abstract and its timing view of this corner
+set blocks [dict create]
+foreach {master lef lib} $::env(SKEW_BLOCKS) {
+    if {$lib eq ""} {
+        error "SKEW_BLOCKS must hold a master, an abstract and a timing view for each block"
+    }
+    foreach path [list $lef $lib] {
+        if {![file exists $path]} {
+            error "no file $path for $master"
+        }
+    }
+    dict set blocks $master [dict create lef $lef lib $lib]
 }
 
 # layout
@@ -15,20 +31,18 @@ read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set viewed {}
-dict for {master views} $block_views {
-    read_lef [file join $root [dict get $views lef]]
-    lappend viewed $master
+dict for {master views} $blocks {
+    read_lef [dict get $views lef]
 }
 foreach lef [glob $kit/lef/fakeram*.lef $kit/lef/fakeregfile*.lef] {
-    if {[file rootname [file tail $lef]] ni $viewed} {
+    if {![dict exists $blocks [file rootname [file tail $lef]]]} {
         read_lef $lef
     }
 }
 read_def $def_file
 set block [ord::get_db_block]
 
-# timing views of this corner: the kit's cells, the SRAMs' typical views and the partition's own
+# timing views of this corner: the kit's cells, the SRAMs' typical views and the blocks' own
 read_kit_liberty [kit_thresholds $def_file] $corner
 set macros {}
 set masters {}
@@ -39,17 +53,37 @@ foreach inst [$block getInsts] {
     }
 }
 foreach master [dict keys $masters] {
-    if {$master in $hardened_blocks} {
-        read_liberty $::env(SKEW_BLOCK_LIB)
+    if {[dict exists $blocks $master]} {
+        read_liberty [dict get $blocks $master lib]
     } else {
         read_liberty [macro_liberty $master]
     }
+}
+foreach master [dict keys $blocks] {
+    if {![dict exists $masters $master]} {
+        error "no instance of $master in $def_file"
+    }
+}
+
+# a block's own clock latency, as its timing view states it
+proc block_latency {master} {
+    global blocks
+    set handle [open [dict get $blocks $master lib]]
+    set text [read $handle]
+    close $handle
+    if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
+        error "the timing view [dict get $blocks $master lib] holds no cell $master"
+    }
+    if {![regexp {timing_type : max_clock_tree_path;[^v]*values\("([-0-9.]+)} $text -> value]} {
+        error "no clock tree latency in the view of $master"
+    }
+    return $value
 }
 
 # parasitics, then the constraints with the port delays counted from the built tree
 read_spef $parasitics
 set ::clock_tree_built 1
-read_sdc $root/constraints/${level}_func.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 puts "skew $level $corner: parasitics $parasitics"
 
@@ -99,6 +133,7 @@ proc port_registers {} {
 set at_ports [port_registers]
 
 # insertion delay at the registers' and the macros' clock pins
+set register_means [dict create]
 puts [format "%-10s %-10s %7s %9s %9s %9s %9s" clock sinks pins min_ps mean_ps max_ps skew_ps]
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -118,7 +153,7 @@ foreach clock [all_clocks] {
     }
     set macro_pins {}
     foreach owner $macros {
-        if {[[[$block findInst $owner] getMaster] getName] in $hardened_blocks} {
+        if {[dict exists $blocks [[[$block findInst $owner] getMaster] getName]]} {
             continue
         }
         foreach pin [get_pins -of_objects [get_cells $owner] -filter "direction == input"] {
@@ -131,6 +166,7 @@ foreach clock [all_clocks] {
         figure "$name registers" none "at least one" 0
         continue
     }
+    dict set register_means $name [mean $registers]
     foreach {sinks times} [list registers $registers macros [lmap entry $macro_pins {lindex $entry 1}]] {
         if {[llength $times] == 0} {
             continue
@@ -165,22 +201,36 @@ foreach clock [all_clocks] {
     figure "$name port offset_ps" [format %.1f $offset] [format "at most %.1f" $limit] [expr {$offset <= $limit}]
 }
 
-# the hardened blocks' clock pins, which the trunk builds to equal delay
-set taps {}
+# each block's clock at its registers: the tap's arrival at its clock pin and its own master's
+# latency, which the trunk pads to one value
+set sums {}
+set tap_clocks {}
 foreach owner [lsort $macros] {
-    if {[[[$block findInst $owner] getMaster] getName] in $hardened_blocks} {
+    set master [[[$block findInst $owner] getMaster] getName]
+    if {[dict exists $blocks $master]} {
         set pin [get_pins $owner/$clock_port]
-        set time [arrival $pin]
-        lappend taps $time
-        puts [format "tap %-10s %-10s %9.1f ps" $owner [get_full_name $pin] $time]
+        set tap [arrival $pin]
+        foreach found [get_property $pin clocks] {
+            dict set tap_clocks [get_name $found] 1
+        }
+        set latency [block_latency $master]
+        set sum [expr {$tap + $latency}]
+        lappend sums $sum
+        puts [format "tap %-10s %-18s tap %7.1f ps  latency %7.1f ps  sum %7.1f ps" $owner $master $tap $latency $sum]
     }
 }
-if {[llength $hardened_blocks] > 0} {
-    if {[llength $taps] == 0} {
+if {[dict size $blocks] > 0} {
+    if {[llength $sums] == 0} {
         figure "taps" none "one per block" 0
     } else {
-        set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
-        figure tap_spread_ps [format %.1f $spread] "at most $tap_spread_limit" [expr {$spread <= $tap_spread_limit}]
+        foreach name [dict keys $tap_clocks] {
+            if {[dict exists $register_means $name]} {
+                puts [format "taps and latencies at %.1f ps on average, the top's %s registers at %.1f ps" [mean $sums] $name \
+                    [dict get $register_means $name]]
+            }
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$sums] - [tcl::mathfunc::min {*}$sums]}]
+        figure tap_latency_spread_ps [format %.1f $spread] "at most $tap_spread_limit" [expr {$spread <= $tap_spread_limit}]
     }
 }
 

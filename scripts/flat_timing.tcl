@@ -1,29 +1,39 @@
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
-set block_netlist $::env(FLAT_BLOCK_NETLIST)
-set block_spef $::env(FLAT_BLOCK_SPEF)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
 set top ttt_mapper
-set block ttt_slice
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/scripts/kit_views.tcl
 if {[info exists ::env(THREADS)]} {
     sta::set_thread_count $::env(THREADS)
 }
-foreach path [list $top_netlist $top_spef $block_netlist $block_spef] {
+
+# each partition master with its netlist and parasitics at this corner
+set blocks [dict create]
+foreach {master netlist spef} $::env(FLAT_BLOCKS) {
+    if {$spef eq ""} {
+        error "FLAT_BLOCKS must hold a master, a netlist and parasitics for each partition"
+    }
+    dict set blocks $master [dict create netlist $netlist spef $spef]
+}
+if {[dict size $blocks] == 0} {
+    error "FLAT_BLOCKS names no partition"
+}
+set netlists [concat [list $top_netlist] [lmap master [dict keys $blocks] {dict get $blocks $master netlist}]]
+foreach path [concat $netlists [list $top_spef] [lmap master [dict keys $blocks] {dict get $blocks $master spef}]] {
     if {![file exists $path]} {
         error "no file $path"
     }
 }
 
-# cells of both levels at this corner and every SRAM of either; the partition itself is read as
-# its netlist, never as its timing view
-set vts [lsort -unique [concat [kit_thresholds $top_netlist] [kit_thresholds $block_netlist]]]
+# cells of every level at this corner and every SRAM of any; the partitions themselves are read
+# as their netlists, never as their timing views
+set vts [lsort -unique [concat {*}[lmap path $netlists {kit_thresholds $path}]]]
 read_kit_liberty $vts $corner
 set srams {}
-foreach path [list $top_netlist $block_netlist] {
+foreach path $netlists {
     set handle [open $path]
     while {[gets $handle line] >= 0} {
         if {[regexp {^\s*((?:fakeram|fakeregfile)[A-Za-z0-9_]*)\s} $line -> master]} {
@@ -35,28 +45,42 @@ foreach path [list $top_netlist $block_netlist] {
 foreach master [lsort [dict keys $srams]] {
     read_liberty [macro_liberty $master]
 }
-read_verilog $block_netlist
+foreach master [dict keys $blocks] {
+    read_verilog [dict get $blocks $master netlist]
+}
 read_verilog $top_netlist
 link_design $top
 
-# every copy of the partition linked to its netlist
-set copies [lsort [lmap cell [get_cells *] {
-    expr {[get_property $cell ref_name] eq $block ? [get_full_name $cell] : [continue]}
-}]]
-if {[llength $copies] == 0} {
-    error "no instance of $block in $top"
-}
-foreach copy $copies {
-    if {![get_property [get_cells $copy] is_hierarchical]} {
-        error "$copy is not linked to the netlist of $block"
+# every partition instance linked to its own master's netlist; a cell that links to nothing is a
+# partition whose master was not given
+set copies [dict create]
+set placed {}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {[dict exists $blocks $master]} {
+        if {![get_property $cell is_hierarchical]} {
+            error "$name is not linked to the netlist of $master"
+        }
+        dict lappend copies $master $name
+        lappend placed "$name $master"
+    } elseif {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {NULL {}}} {
+        error "$name of $master has neither a netlist nor a timing view"
     }
 }
-puts "flat $mode $corner: $top with [llength $copies] copies of $block ([join $copies {, }])"
+foreach master [dict keys $blocks] {
+    if {![dict exists $copies $master]} {
+        error "no instance of $master in $top"
+    }
+}
+puts "flat $mode $corner: $top with [llength $placed] partitions ([join [lsort $placed] {, }])"
 
-# parasitics of the top, and of each copy under its own path
+# parasitics of the top, and of each partition under its own path from its own master's run
 read_spef $top_spef
-foreach copy $copies {
-    read_spef -path $copy $block_spef
+dict for {master names} $copies {
+    foreach copy $names {
+        read_spef -path $copy [dict get $blocks $master spef]
+    }
 }
 
 # The top's constraints are read with the clock tree built, so that the port delays count from the

@@ -1,23 +1,4 @@
-# Static IR drop of the top with each slice's power drawn along its supply pins.
-#
-# The top's sign-off reads each slice as one instance with its own run's power; the solver then
-# draws that current at one terminal of the slice, at its centre, so that 98 mA per slice flows
-# along the slice's M6 pin strips to that point. Inside the slice the current is spread over the
-# whole length of those strips. This check draws each slice's power through load cells laid along
-# its M6 pins, one every IR_LOAD_PITCH um of each pin strip, and reports the worst drop; with
-# IR_SLICE_MODEL=point it draws the power at the slice instance, as the sign-off run does, so
-# that the two readings can be compared on one grid.
-#
-# Inputs (environment): IR_ODB, the sign-off run's final layout; IR_POWER, its instances.tsv;
-# IR_SLICE_MW, the power of the slice's own sign-off run, which that file leaves out;
-# IR_MACRO_MW, "MASTER=mW ..." for the SRAMs, as the sign-off configuration states them;
-# IR_FEEDS, the feed points' TOML; IR_NET (VDD or VSS); IR_VOLTS; IR_LIMIT_PCT; IR_SLICE_MASTER;
-# IR_SLICE_MODEL (pins or point); IR_LOAD_PITCH; IR_OUT, the folder for the voltage file.
-# Resistances are the kit's: the per-micron values of the platform's setRC.tcl times each
-# layer's minimum width, per cut for the vias; the kit gives none for M8 and M9, which take M7's.
-# The last line is "ir_distributed NET: N misses".
-
-foreach name {IR_ODB IR_POWER IR_SLICE_MW IR_MACRO_MW IR_FEEDS IR_NET IR_VOLTS IR_LIMIT_PCT IR_SLICE_MASTER IR_SLICE_MODEL IR_LOAD_PITCH IR_OUT} {
+foreach name {IR_ODB IR_POWER IR_SLICE_MW IR_MACRO_MW IR_FEEDS IR_NET IR_VOLTS IR_LIMIT_PCT IR_SLICE_MODEL IR_LOAD_PITCH IR_OUT} {
     if {![info exists ::env($name)]} {
         puts "ir_distributed: $name is not set"
         exit 1
@@ -49,7 +30,8 @@ if {$net eq "NULL"} {
     exit 1
 }
 
-# resistances
+# Resistances are the kit's per-micron values from the platform's RC settings times each layer's
+# minimum width, and per cut for the vias. The kit gives none for M8 and M9, which take M7's.
 set handle [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
 set rc_text [read $handle]
 close $handle
@@ -91,33 +73,68 @@ foreach entry $::env(IR_MACRO_MW) {
     lassign [split $entry =] master value
     dict set macro_mw $master $value
 }
+
+# each slice master's power from its own sign-off run, which the top's file leaves out
+set slice_mw [dict create]
+foreach entry $::env(IR_SLICE_MW) {
+    lassign [split $entry =] master value
+    if {![string is double -strict $value]} {
+        puts "ir_distributed: no power for $master in IR_SLICE_MW ($entry)"
+        exit 1
+    }
+    dict set slice_mw $master $value
+}
+
+# Every block instance must be an SRAM with an estimate or a slice with its own run's power, or
+# its current would be left out of the solve.
+set blocks {}
+set found [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set master_name [[$inst getMaster] getName]
+    lappend blocks [string map {\\ {}} [$inst getName]]
+    if {[dict exists $slice_mw $master_name]} {
+        dict lappend found $master_name [$inst getName]
+    } elseif {![dict exists $macro_mw $master_name]} {
+        puts "ir_distributed: [$inst getName] of $master_name has no power of its own run and no estimate"
+        exit 1
+    }
+}
+dict for {master_name value} $slice_mw {
+    if {![dict exists $found $master_name]} {
+        puts "ir_distributed: no instance of $master_name in $::env(IR_ODB)"
+        exit 1
+    }
+}
+
 set total 0.0
 set slice_power 0.0
 set slices {}
-set blocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend blocks [string map {\\ {}} [$inst getName]]
-    }
-}
 foreach inst [$block getInsts] {
     # the database escapes brackets and dollar signs in names; the power file does not
     set name [$inst getName]
     set plain [string map {\\ {}} $name]
+    set master_name [[$inst getMaster] getName]
     if {![dict exists $powers $plain]} {
+        if {[dict exists $slice_mw $master_name]} {
+            puts "ir_distributed: $plain is missing from $::env(IR_POWER)"
+            exit 1
+        }
         continue
     }
     set watts [dict get $powers $plain]
-    set master_name [[$inst getMaster] getName]
-    if {$master_name eq $::env(IR_SLICE_MASTER)} {
-        set watts [expr {$watts + $::env(IR_SLICE_MW) / 1000.0}]
+    if {[dict exists $slice_mw $master_name]} {
+        set watts [expr {$watts + [dict get $slice_mw $master_name] / 1000.0}]
     } elseif {[dict exists $macro_mw $master_name]} {
         set watts [expr {$watts + [dict get $macro_mw $master_name] / 1000.0}]
     }
     set total [expr {$total + $watts}]
-    if {$master_name eq $::env(IR_SLICE_MASTER)} {
+    if {[dict exists $slice_mw $master_name]} {
         lappend slices [list $inst $watts]
         set slice_power [expr {$slice_power + $watts}]
+        puts [format "ir_distributed %s: %s of %s draws %.2f mW" $net_name $plain $master_name [expr {$watts * 1000}]]
         if {$model eq "pins"} {
             continue
         }
@@ -127,7 +144,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $slices] == 0} {
-    puts "ir_distributed: no instance of $::env(IR_SLICE_MASTER) has a power"
+    puts "ir_distributed: no slice in $::env(IR_ODB)"
     exit 1
 }
 puts [format "ir_distributed %s: %.1f mW in all, %.1f mW in %d slices, drawn %s" $net_name \
@@ -143,34 +160,77 @@ if {$model eq "pins"} {
         exit 1
     }
     set pitch [expr {round($::env(IR_LOAD_PITCH) * $dbu)}]
+    set side [expr {$dbu / 10}]
     set loads 0
     foreach entry $slices {
         lassign $entry inst watts
-        set spots {}
-        # the pin shapes in the die's coordinates
+
+        # The pin's M6 shapes, as placed, are merged where they overlap along one strap. A
+        # rectilinear slice has short straps in its tooth and none over its notch, so the loads go
+        # only where the pin has metal.
+        set pieces [dict create]
         foreach shape [[$inst findITerm $net_name] getGeometries] {
             lassign $shape layer rect
             if {[$layer getName] ne "M6"} {
                 continue
             }
-            set y [expr {([$rect yMin] + [$rect yMax]) / 2 - $dbu / 20}]
-            for {set x [expr {[$rect xMin] + $pitch / 2}]} {$x + $dbu / 10 <= [$rect xMax]} {incr x $pitch} {
-                lappend spots [list $x $y]
+            if {[$rect dx] >= [$rect dy]} {
+                dict lappend pieces [list x [$rect yMin] [$rect yMax]] [list [$rect xMin] [$rect xMax]]
+            } else {
+                dict lappend pieces [list y [$rect xMin] [$rect xMax]] [list [$rect yMin] [$rect yMax]]
             }
+        }
+        set strips {}
+        dict for {key spans} $pieces {
+            set merged {}
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span low high
+                if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+                    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+                } else {
+                    lappend merged [list $low $high]
+                }
+            }
+            foreach span $merged {
+                lappend strips [concat $key $span]
+            }
+        }
+
+        # one load every pitch along each strip, or one in the middle of a strip shorter than that,
+        # each taking the power of the length it stands for
+        set spots {}
+        set length 0
+        foreach strip $strips {
+            lassign $strip along edge_low edge_high low high
+            set middle [expr {($edge_low + $edge_high) / 2 - $side / 2}]
+            set places {}
+            for {set at [expr {$low + $pitch / 2}]} {$at + $side <= $high} {incr at $pitch} {
+                lappend places $at
+            }
+            if {[llength $places] == 0} {
+                lappend places [expr {($low + $high) / 2 - $side / 2}]
+            }
+            set part [expr {double($high - $low) / [llength $places]}]
+            foreach at $places {
+                lappend spots [expr {$along eq "x" ? [list $at $middle $part] : [list $middle $at $part]}]
+            }
+            incr length [expr {$high - $low}]
         }
         if {[llength $spots] == 0} {
             puts "ir_distributed: [$inst getName] has no M6 pin of $net_name"
             exit 1
         }
-        set share [expr {$watts / [llength $spots]}]
         foreach spot $spots {
+            lassign $spot x y part
             set load [odb::dbInst_create $block $load_master ir_load_[incr loads]]
-            $load setLocation {*}$spot
+            $load setLocation $x $y
             $load setPlacementStatus FIRM
             [$load findITerm $net_name] connect $net
-            set_pdnsim_inst_power -inst [$load getName] -power $share
+            set_pdnsim_inst_power -inst [$load getName] -power [expr {$watts * $part / $length}]
         }
-        puts [format "ir_distributed %s: %s drawn at %d points, %.3f mW each" $net_name [$inst getName] [llength $spots] [expr {$share * 1000}]]
+        puts [format "ir_distributed %s: %s drawn at %d points on %d strips, %.1f um of pin, %.3f mW a point on average" \
+            $net_name [$inst getName] [llength $spots] [llength $strips] [expr {double($length) / $dbu}] \
+            [expr {$watts * 1000 / [llength $spots]}]]
     }
 }
 
