@@ -170,7 +170,9 @@ proc place_edge_row {ports edge layers start pitch pieces {keep 1.0}} {
         set along [expr {round([snap_down $position $step $origin] * $dbu)}]
         set level [expr {round($fits * $dbu)}]
         set half [expr {[$layer getWidth] / 2}]
-        set depth [expr {2 * [$layer getWidth] + 2 * $half}]
+        # deep enough for the layer's minimum area, since a pin with no wire stands alone
+        set depth [expr {max(2 * [$layer getWidth] + 2 * $half, \
+            int(ceil([$layer getArea] / [$layer getWidth] / 2.0)) * 2)}]
         switch $edge {
             west  { set box [list $level [expr {$along - $half}] [expr {$level + $depth}] [expr {$along + $half}]] }
             east  { set box [list [expr {$level - $depth}] [expr {$along - $half}] $level [expr {$along + $half}]] }
