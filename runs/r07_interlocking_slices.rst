@@ -147,3 +147,100 @@ and carries 92 ps of hold cells (an HB2 and a BUFx2) that the tree stage put
 at the accumulator's input for a shorter path into it. The lower shape's
 worst path is the same loop. The staging crossbar's output registers follow
 within a few ps in the upper shape.
+
+Sign-off of the shapes
+----------------------
+
+``signoff run -j 4 signoff/ttt_slice_lower.toml`` (114 minutes, beside the
+other shape's run, the top's layout and CI)::
+
+   PASS  lock, size, structure, design, placement, grid, crossings, lvs (7 of 7), equiv, rtl
+   PASS  coverage, electrical, parasitics, corners, slack (36 of 36), macros, bench, power
+   PASS  ir, exceptions, constrained, clocks, sdc, routing (6 of 6), gatesim (20 of 20)
+   PASS  drc (3 of 3), mutants
+   ERROR record       runs/signoff.csv has no row for ttt_slice_lower: run once with --record, and commit it
+   SIGNOFF FAIL ttt_slice_lower (not signed off): 27 passed; failed: record
+
+Setup +50.6 ps at SS and hold +9.3 ps at FF in sign-off's reading, on the GMP
+loop that the flow read at -39.9 ps; 69.75 mW at TT with the workload's
+activity; static drop 0.90% on VDD and 0.94% on VSS; lines 99.44% and
+branches 99.15%; mutants 26 of 30 and 16 of 20 in control. The routing, DRC
+and LVS checks, which the first full pass failed at the turned SRAMs' pins,
+pass. The only failure is the record check, since the new master had no row
+in ``runs/signoff.csv``; its figures were then recorded with ``--record
+--only size,placement,bench,power,slack,constrained,exceptions``.
+
+The upper shape's whole run (``-j 4``, later ``-j 6``) was stopped three times
+when less than 2.5 GB of memory stayed free, while it ran beside the lower
+shape's run, the top's layout and CI. Its
+slack, routing and LVS checks then ran on their own
+(``--only slack,routing,lvs --out build/signoff/ttt_slice_upper.partial``)::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL ttt_slice_upper (not signed off): 3 passed
+
+Setup +10.3 ps at SS and hold +8.8 ps at FF in sign-off's reading, where the
+flow read -94.5 ps. Its first, stopped runs had also passed lock, size,
+structure, design, crossings, equiv, bench, placement, grid and rtl. DRC, IR,
+power, gatesim, coverage and mutants were not run on the upper shape.
+
+The flow's own timer reads both shapes 90 to 105 ps worse than sign-off's; the
+flow aims at sign-off with margins for crosstalk that sign-off's reading
+leaves out. That difference was not traced further.
+
+After these runs the route check of CI found four min-area markers in each
+shape, on the M5 pins of the unread inputs ``cfg_data[12]`` to
+``cfg_data[15]``, which carry no wire: the floorplan's own pin rows drew pins
+72 nm deep, under the layer's minimum area. The pins are now deep enough for
+the minimum area of their layer (commit ec48f59); the layouts that this gives
+went through CI, not through sign-off.
+
+The top
+-------
+
+The top was placed on both shapes' views and went through its tree stage
+(``make FLOW_THREADS=8 ROUTE_THREADS=8``, commit e17cb4c). Its floorplan check
+on the placed DEF passed every item: the four outlines apart and inside the
+die, no cell of the top in a slice's outline, every channel piece 10.044 to
+10.104 um.
+
+The placer and the legalizer block a hard block's whole bounding box, so the
+stepped channels, which lie inside a pair's boxes, take no cell of the top,
+and the top's cells stand in the strip, the two straight channels and the
+8 um edge columns. One tree over all of the top's registers then put its
+buffers in the channels, 41 levels deep with 369 ps of skew, and the top's
+root had to climb 19 levels to the far columns; with a root per clock region
+(strip, straight channels, stretches of the edge columns) and the largest
+buffers from the top's root the regions came within 12 ps of each other
+(638.0 to 649.8 ps at SS) and the taps plus each shape's latency within
+5.6 ps (587.2 to 592.8 ps).
+
+The tree stage put in 10,450 hold cells and its global route overflowed::
+
+   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 442% near (508.4, 210.9) um.
+   [ERROR GRT-0232] Routing congestion too high.
+
+With the overflow kept (``global_route -allow_congestion``, the top's own
+route stage) the final global route overflows by 45,433 tracks, up to 577%
+near the same point: the east end of the straight channel between the pairs
+and the edge columns beside it, where the east column is 62% full over its
+25 um beside the channel and holds 355 hold cells there. The flow read
+-1,225.3 ps of setup at SS and -582.2 ps at FF on those routes. The detailed
+route left 462,273 violations after three iterations and was stopped.
+
+A trial set the cells alone on a net with an upper slice's pins on its tooth's
+foot by hand into the stepped channel, held FIRM. The top's rows are cut at
+the slices' boxes there, so the placement check found the cells outside any
+row and overlapping; the trial was withdrawn. The top needs rows in the
+stepped channel pieces and a way to place and legalize its cells there, or
+room elsewhere, before it can route.
+
+Not run
+-------
+
+The top's whole sign-off run, its macro check (design review R23), IR drop,
+flat timing and skew on extracted routes were not run on the interlocked
+floorplan, since the top has no routed layout. The second revision was not
+started.

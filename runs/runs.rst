@@ -109,3 +109,30 @@ check compares later runs with them.
      - 81 (final global route; detailed route clean)
      - 261 DRC markers on the turned SRAMs' M4 pins; 291 router markers at the strip's turned SRAM
      - die 509.1 x 329.4 um; 12,844 hold buffers (17,349 in r05)
+   * - r07
+     - slice, lower shape
+     - GDS; whole sign-off
+     - +50.6 (sign-off; flow's reading -39.9)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 159 (final global route; detailed route clean)
+     - 0 router markers; DRC, routing and LVS pass at sign-off
+     - shape's core 35,314.7 um²; 51.27% utilization; 6,057 hold cells
+   * - r07
+     - slice, upper shape
+     - GDS; sign-off's slack, routing and LVS
+     - +10.3 (sign-off; flow's reading -94.5)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 47 (final global route; detailed route clean)
+     - 0 router markers; routing and LVS pass at sign-off, DRC not run
+     - shape's core 35,314.7 um²; 51.30% utilization; 6,698 hold cells
+   * - r07
+     - top
+     - tree stage; detailed route stopped
+     - -1,225.3 (flow, global routes)
+     - -422,413
+     - -29.0 (SS, flow)
+     - 45,433 (after the tree stage)
+     - 462,273 router violations after three iterations
+     - die 550.254 x 355.320 um (195,516 um²); 10,450 hold cells at the tree stage

@@ -2,75 +2,77 @@
 
 Pelion-TTT is the timing-transparent client mapper of a 400G OTN muxponder. It
 maps FC-400, FC-800 and SDI clients into the four ODU4s that the line framer
-combines into an ODUC4: four identical slice partitions (`ttt_slice`), each of
-which decodes, transcodes, buffers and GMP-maps up to 12 clients into the 80
+combines into an ODUC4: four slice partitions of one RTL, each of which
+decodes, transcodes, buffers and GMP-maps up to 12 clients into the 80
 tributary slots of its ODU4, and a top level (`ttt_mapper`) with the ODU4
 timing generator, the slot maps, an AHB-Lite register file and the egress clock
-regeneration loop filter. It is built in ASAP7 for a 1,399.68 MHz core clock.
+regeneration loop filter. The slices are hardened in two interlocking shapes,
+`ttt_slice_lower` (`u_slice0`, `u_slice2`) and `ttt_slice_upper` (`u_slice1`,
+`u_slice3`), so that every SRAM stands upright. It is built in ASAP7 for a
+1,399.68 MHz core clock.
 
-![Routed top level: the top strip at the south, four slices above it](runs/r06_ttt_mapper_final.png)
+![Placed top level: the top strip at the south, two pairs of interlocked slices above it](runs/r07_ttt_mapper_place.png)
 
-**The design is not signed off.** Both levels have been taken from
-synthesis through the clock trees, the final route, an ECO, fill and GDS,
-and through whole sign-off runs (runs r05 and r06). In r06 setup, hold,
-electrical rules, clocks, power and flat timing across the hierarchy are met
-at both levels. The misses stand in `signoff/pending` with their figures: the
-SRAM pins, which the router reached through trimmed abstracts (routing and
-LVS, see below), the turned SRAMs' M4 pins (DRC at the top), the top's static
-IR drop, and the slice's utilization.
+**The design is not signed off.** Both slice shapes have been laid out from
+the synthesized netlist to GDS with every SRAM upright and routed against the
+kit's abstracts, and each went through a whole sign-off run (run r07):
+the lower shape passed 27 of 28 checks, among them slack, routing, DRC and LVS, and failed only the record check, since the new master had no row in `runs/signoff.csv` yet (recorded since); the upper shape's whole run was stopped three times by lack of memory beside other runs, and its slack, LVS and routing checks ran alone. The top has been placed on the
+interlocked floorplan and taken through its tree stage, but it does not
+route: the placer blocks each pair's whole bounding boxes, so the top's own
+cells stand only in the strip, the two straight channels and the edge
+columns, and after the tree stage its global routes overflow the edge columns
+beside the straight channel between the pairs. The top's last routed layout
+(r06) had rectangular slices with turned SRAMs and is no longer the design.
+The misses stand in `signoff/pending` with their figures.
 
-The RTL is frozen at commit 165d8f1. From there on an RTL change needs a
-reason from a report, a review finding or a failing test.
+The slices' figures below come from their layouts of commit 5323f5b (views
+from 30641cc). A later commit deepened the slices' pins to their layer's
+minimum area, which the route check had found short on four unread inputs;
+the layouts it gives have been through CI, not through sign-off.
+
+The RTL is frozen at commit 165d8f1. The one change since is the top's
+instantiation of the two slice masters, whose RTL files are generated from
+the slice's (design review R24).
 
 ## Targets and results
 
+Figures of the slices are from their whole sign-off runs of r07; the top's
+are from r07 where the top reached the stage, else from r06 on the former
+rectangular floorplan, marked so.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | slice +51.0 ps, top +48.8 ps (sign-off, func) | r06 |
-| Hold at SS, TT and FF | met | slice +11.0 ps, top +9.8 ps at FF (sign-off, both modes) | r06 |
-| Flat timing across the hierarchy | met | func: setup +35.8 ps (SS) and +181.2 ps (FF), hold +26.9 and +9.8 ps; shift: setup +393.3 and +550.1 ps, hold +26.9 and +9.8 ps (sign-off's layouts and parasitics) | r06 |
-| Clock skew | top registers on port paths within 5% of the period of the mean | slice: port registers within 7.3 ps of the mean; top: four slice taps 7.5 ps apart at SS and 8.9 ps at FF, port registers within 30.0 ps of the mean at SS | r06 |
-| Fabric clock | 2.000 ns | met at the top (sign-off) | r06 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +50.6 ps, upper +10.3 ps (sign-off, func); the flow's own timer reads 90 to 105 ps worse; top: not routed (tree stage on overflowing global routes, flow's reading -1,225 ps) | r07 |
+| Hold at SS, TT and FF | met | lower +9.3 ps, upper +8.8 ps at FF (sign-off); top: not routed | r07 |
+| Flat timing across the hierarchy | met | not measured on the interlocked floorplan; r06 (rectangular): all met | r06 |
+| Clock skew | top registers on port paths within 5% of the period of the mean | top's tree stage: taps plus each shape's latency within 5.5 ps (587.2 to 592.8 ps), clock regions' means within 12 ps (638.0 to 649.8 ps) at SS on global routes; not measured on extracted routes | r07 |
+| Fabric clock | 2.000 ns | met at the top in r06; not routed in r07 | r06 |
 | Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs; `CHANNELS` = 12 | r05 |
 | Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | bench, ten runs |
 | Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | r05 |
-| SLVT share | at most 32% of cells | slice 10.4%, top 17.6%, whole block 11.5% of 460,460 cells | r06 |
-| Partition utilization | 54% | 62.4% in the routed slice (54% at the floorplan); hold repair added 20,400 cells | r05 |
-| Channels between partitions | at most 12 um | 10.08 to 10.16 um | r06 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers against the trimmed SRAM abstracts; against the kit's, 1,949 in the slice and 291 in the top, all on M4 at the SRAM pins (none at the top's upright SRAM, routed against the kit's abstract) | r06 |
-| Outline | 1.55 wide as tall | 509.1 by 329.4 um (1.545); slice 493.0 by 63.18 um | r05 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | `make handoff`, both levels | r06 |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.954%; top 4.16% (VDD) and 4.67% (VSS) by the project's own solve with each slice's power along its pins; sign-off's check reads 15.9% and 13.2% (see below) | r06 |
-| Power | -- | slice 68.8 mW, top 312.6 mW at TT with the workload's activity (each slice at its own run's power) | r06 |
-| Coverage, lines and branches | 90% | top 99.7% and 99.5%, slice 99.4% and 99.2% | r06 |
-| Mutants | sign-off's bars | top 30 of 30 and 17 of 20 in control; slice 26 of 30 and 16 of 20 | r05 |
-| Sign-off | SIGNOFF PASS at both levels | not reached: slice OPEN (routing, lvs); top FAIL (ir, drc; open routing, lvs, levels); see `signoff/pending` | r06 |
+| SLVT share | at most 32% of cells | lower 17.47%, upper 15.40% of each routed shape's cells; the top is not laid out | r07 |
+| Partition utilization | 54% | 51.27% (lower) and 51.30% (upper) over each shape's own core, routed (`scripts/check_floorplan`) | r07 |
+| Channels between partitions | at most 12 um | 10.044 to 10.104 um, the stepped channels included (floorplan check on the placed top) | r07 |
+| Outline | 1.55 wide as tall, die at most 196,000 um² | 550.254 by 355.320 um (1.549), 195,516 um²; shapes 534.222 um wide, band 67.5 um, 84.78 um at the tooth | r07 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright (R0 or MY); slices: routing and LVS pass at sign-off | r07 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | slices: held, 0 router markers; top: not routed | r07 |
+| Global routes | no overflow | lower 159 tracks, upper 47 tracks (0 markers after the detailed route); top 45,433 tracks after its tree stage | r07 |
+| Hold cells in a slice | at their causes | lower 6,057, upper 6,698 (24,106 in r05), `scripts/hold_causes.tcl` | r07 |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top), at TT and 0.7 V | lower 0.90% (VDD) and 0.94% (VSS); upper not run; top: not run on the interlocked floorplan (r06: 4.16% and 4.67% by the project's own solve) | r07 |
+| Power | -- | lower 69.75 mW at TT with the workload's activity | r07 |
+| Coverage, lines and branches | 90% | lower 99.44% and 99.15% | r07 |
+| Mutants | sign-off's bars | lower 26 of 30 and 16 of 20 in control | r07 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | slices: `make handoff-ttt_slice_lower`, `-upper` (LEF with the rectilinear outline); top: not routed | r07 |
+| Sign-off | SIGNOFF PASS at every level | not reached: lower FAIL on the record check alone (27 passed); upper: slack, LVS and routing pass, the rest not run; top not run on the interlocked floorplan | r07 |
 
-The outline that 54% utilization gives with the routed slice's cell area
-(19,021 um² of cells, taps and macros over a core of 30,482 um², run r05) is a
-slice core of 35,224 um². Solved as before for a 1.55 aspect ratio with 10 um
-channels, 8 um edge columns and the 36 um top strip, that is a die of 542.2 by
-349.8 um (189,700 um²) and a slice of 526.2 by 68.3 um. The current floorplan
-is still the one derived from the synthesized area (509.1 by 329.4 um), so the
-routed slice stands at 62.4%.
+The outline is derived in the specification (*Floorplan*) from the routed
+slice of r05 at 54%; with the spine and its scan reorder the routed slices
+hold about 18,000 fewer hold cells than r05's, so they stand at 51.3%.
 
-The router reached the pins of the SRAMs through run-time abstracts whose M4
-obstructions stand 0.15 um back from the pins, because the turned
-`fakeram_256x128` has no reachable pin in the kit's abstract. Sign-off's
-routing check, which reads the kit's abstracts, finds M4 shorts and spacing
-markers at those pins, and LVS one short group. A turned SRAM is not legal in
-a FinFET process, and the fix, interlocking slice shapes, needs a design review
-of its own (design review R16).
-
-Sign-off's IR-drop check of the top draws each slice's power at one terminal
-at the slice's centre, so that the slice's whole current (98 mA) runs along
-its thin M6 pin strips to that point; it reads 15.9% on VDD. That item stands
-open in `signoff/pending` under a row whose reason starts with `tool:`, and
-the project's own solve stands in (`make ir-top`, `scripts/ir_distributed.tcl`):
-the same layout, grid, feed points and powers with each slice's power drawn
-along its M6 pins. It reads 4.16% on VDD and 4.67% on VSS, a miss of its own
-that the pending list carries; the same solve with the power at one point
-reads 15.85%, as sign-off does.
+The router reached every SRAM pin through the kit's abstracts. The transcode
+buffers' abstract leaves M4 open just inside the macro beside its supply
+stripes, so the floorplan adds routing obstructions that leave those pins
+reachable along M4 from outside only, as the other SRAMs' abstracts do.
 
 ## Layout of the repository
 
@@ -90,18 +92,18 @@ reads 15.85%, as sign-off does.
 
 ```
 make ci          # the test command: lint, model check, sign-off function checks, synthesis,
-                 # layout of both levels to GDS, route and floorplan checks, early sign-off,
-                 # equivalence, and the simulation checks
+                 # both slice shapes to GDS and the top to its tree stage, route and floorplan
+                 # checks, early sign-off, equivalence, and the simulation checks
 make bench       # the ten bench runs in Verilator
 make model-check # the reference model's rate check
-make synth       # synthesis of both levels
-make flow        # both levels to GDS, with the slice's views for the top
+make synth       # synthesis of the slice masters and the top
+make flow        # every level to GDS, with the slices' views for the top
 make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
-make signoff     # the whole sign-off run of the slice, then of the top, and the project's
-                 # own measurements
+make signoff     # the whole sign-off run of each slice shape, then of the top, and the
+                 # project's own measurements
 ```
 
-The sign-off layouts of runs r05 and r06 were built with
+The sign-off layouts of runs r05 to r07 were built with
 `make FLOW_THREADS=8 ROUTE_THREADS=8 flow`. Each layout stage repeats exactly
 at a fixed thread count, and another count gives another layout; CI builds at
 four threads a stage.
