@@ -26,3 +26,15 @@ ttt_slice,setup_slack_ns,0.050966
 ttt_slice,synth_cells,66269
 ttt_slice,timed_endpoints,91498
 ttt_slice,wire_length_um,610548
+ttt_slice_lower,bench_payload_bytes_per_cycle,10
+ttt_slice_lower,cell_area_um2,14624.6
+ttt_slice_lower,core_area_um2,44911.9
+ttt_slice_lower,die_area_um2,45291.3
+ttt_slice_lower,excepted_endpoints,0
+ttt_slice_lower,exceptions,2
+ttt_slice_lower,hold_slack_ns,0.009306
+ttt_slice_lower,period_ns,0.714449
+ttt_slice_lower,power_mw,69.7456
+ttt_slice_lower,setup_slack_ns,0.050624
+ttt_slice_lower,synth_cells,66269
+ttt_slice_lower,timed_endpoints,91498
