@@ -4,8 +4,9 @@ Run table
 Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
-slice rows come from the slice's second whole run of r05, and sign-off's record
-check compares later runs with them.
+``ttt_slice`` rows come from the slice's second whole run of r05, its
+``ttt_slice_lower`` rows from the lower shape's layout of r07, and sign-off's
+record check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
