@@ -1034,7 +1034,11 @@ and shared, and the scan links are reordered by region (see *Scan chains*).
 In trial runs of the tree stage the spine with the reordered chains needed
 about 3,500 hold cells in the lower shape and 3,000 in the upper, against
 about 19,500 with the stock tree, and setup after repair was level with the
-stock tree's.
+stock tree's. The routed shapes of run r07 hold 6,057 and 6,698 hold cells,
+against 24,106 in r05: 895 and 846 on scan links (17,774 in r05) and none at
+the SRAMs (1,528). The regions' mean arrivals are padded to within 15 ps of
+each other, which still left 74 ps between a launch and a capture region on
+the GMP loop of the upper shape.
 
 The slice's timing views are written from an SDC without a driving cell on
 the clock, one corner a session. Their clock tree path gives each shape's
