@@ -237,6 +237,21 @@ row and overlapping; the trial was withdrawn. The top needs rows in the
 stepped channel pieces and a way to place and legalize its cells there, or
 room elsewhere, before it can route.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit ec48f59 passed in 68.6 minutes, part
+of it beside the upper shape's sign-off runs: both shapes through the whole
+flow at four threads a stage, their route checks (0 markers each), sign-off's
+macros, grid and slack checks on them, equivalence of both routed netlists
+(eqcheck: EQUIVALENT), their scan flushes (8 chains of 2,815 flops) with the
+failing twins, the function checks of all three levels, early runs of all
+three, the floorplan checks of all three with their failing twins, lint, the
+model check and the reset and latency simulations. The top ran as far as its
+tree stage. An earlier clone (commit c736700) was stopped after 48 minutes,
+when its route check had found the min-area markers; at four threads it had
+reproduced the lower shape's layout figures of the eight-thread build.
+
 Not run
 -------
 
