@@ -32,7 +32,8 @@ The misses stand in `signoff/pending` with their figures.
 The slices' figures below come from their layouts of commit 5323f5b (views
 from 30641cc). A later commit deepened the slices' pins to their layer's
 minimum area, which the route check had found short on four unread inputs;
-the layouts it gives have been through CI, not through sign-off.
+the layouts it gives passed CI (route check, and sign-off's macros, grid
+and slack checks), not yet a whole sign-off run.
 
 The RTL is frozen at commit 165d8f1. The one change since is the top's
 instantiation of the two slice masters, whose RTL files are generated from
