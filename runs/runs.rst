@@ -5,7 +5,8 @@ Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
 ``ttt_slice`` rows come from the slice's second whole run of r05, its
-``ttt_slice_lower`` rows from the lower shape's layout of r07, and sign-off's
+``ttt_slice_lower`` and ``ttt_slice_upper`` rows from the shapes' layouts of
+r07, and sign-off's
 record check compares later runs with them.
 
 .. list-table::

@@ -38,3 +38,15 @@ ttt_slice_lower,power_mw,69.7456
 ttt_slice_lower,setup_slack_ns,0.050624
 ttt_slice_lower,synth_cells,66269
 ttt_slice_lower,timed_endpoints,91498
+ttt_slice_upper,bench_payload_bytes_per_cycle,10
+ttt_slice_upper,cell_area_um2,14632.2
+ttt_slice_upper,core_area_um2,44911.9
+ttt_slice_upper,die_area_um2,45291.3
+ttt_slice_upper,excepted_endpoints,0
+ttt_slice_upper,exceptions,2
+ttt_slice_upper,hold_slack_ns,0.008814
+ttt_slice_upper,period_ns,0.714449
+ttt_slice_upper,power_mw,69.7904
+ttt_slice_upper,setup_slack_ns,0.010326
+ttt_slice_upper,synth_cells,66269
+ttt_slice_upper,timed_endpoints,91498
