@@ -182,7 +182,8 @@ slack, routing and LVS checks then ran on their own
    SIGNOFF PARTIAL ttt_slice_upper (not signed off): 3 passed
 
 Setup +10.3 ps at SS and hold +8.8 ps at FF in sign-off's reading, where the
-flow read -94.5 ps. Its first, stopped runs had also passed lock, size,
+flow read -94.5 ps; 69.79 mW at TT in the run that recorded its figures
+(``--record --only size,placement,bench,power,slack,constrained,exceptions``). Its first, stopped runs had also passed lock, size,
 structure, design, crossings, equiv, bench, placement, grid and rtl. DRC, IR,
 power, gatesim, coverage and mutants were not run on the upper shape.
 

@@ -64,7 +64,7 @@ rectangular floorplan, marked so.
 | Global routes | no overflow | lower 159 tracks, upper 47 tracks (0 markers after the detailed route); top 45,433 tracks after its tree stage | r07 |
 | Hold cells in a slice | at their causes | lower 6,057, upper 6,698 (24,106 in r05), `scripts/hold_causes.tcl` | r07 |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top), at TT and 0.7 V | lower 0.90% (VDD) and 0.94% (VSS); upper not run; top: not run on the interlocked floorplan (r06: 4.16% and 4.67% by the project's own solve) | r07 |
-| Power | -- | lower 69.75 mW at TT with the workload's activity | r07 |
+| Power | -- | lower 69.75 mW, upper 69.79 mW at TT with the workload's activity | r07 |
 | Coverage, lines and branches | 90% | lower 99.44% and 99.15% | r07 |
 | Mutants | sign-off's bars | lower 26 of 30 and 16 of 20 in control | r07 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | slices: `make handoff-ttt_slice_lower`, `-upper` (LEF with the rectilinear outline); top: not routed | r07 |
