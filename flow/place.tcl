@@ -17,6 +17,20 @@ foreach blockage [$block getBlockages] {
 stage_hook global_place
 write_stage 3_global
 
+# Regions hold their units through global placement only. The placer closes a region to every
+# cell outside its group, so the repair and clock buffers of the units inside would stand outside
+# it, in the channels (run r07).
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    puts "place: region [$region getName] removed after global placement"
+    odb::dbRegion_destroy $region
+}
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -82,7 +82,9 @@ set scan_out_port scan_out
 # placement
 set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFLQ* DFFASRHQN*}
 set place_density 0.62
-set place_options {-timing_driven -routability_driven}
+# The placer's own repair is left out, since its buffers would stand outside the regions; the
+# netlist is repaired once the regions are gone.
+set place_options {-timing_driven -routability_driven -keep_resize_below_overflow 0}
 set place_repair_timing 1
 
 # reports: a late path is put down to wire, depth or fanout beyond these
