@@ -67,6 +67,7 @@ SEPARATE := env -u MAKEFLAGS -u MFLAGS
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/rev2.mk
 include tools/sim_checks.mk
 include flow/checks.mk
 

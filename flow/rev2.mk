@@ -1,0 +1,120 @@
+# Second revision of the slice shapes: the line DSP takes a strip along the north edge, and each
+# shape is laid out again at the shorter height from the base's final layout, whose netlist it
+# keeps apart from repair buffering and sizing. The base's scripts serve where the revision has
+# none of its own (flow/rev2, flow/SHAPE_rev2).
+REV2_OUT := build/rev2/flow
+REV2_HANDOFF := build/rev2/handoff
+REV2_HOOKS ?= tools/pnr_hooks_rev2.tcl
+REV2_RUN = LEVEL=$*_rev2 OUT_DIR=$(REV2_OUT)/$* NETLIST=$(REV2_OUT)/$*/0_start.v SDC=$(call level_sdc,$*,func) \
+    PNR_HOOKS=$(REV2_HOOKS) BASE_LAYOUT=$(FLOW_OUT)/$*/6_final.odb
+# The base's final layout is a prerequisite of the revision. Beside a build of the base, an empty
+# REV2_BASE on the command line takes the layout as it stands and leaves the base's rules alone.
+REV2_BASE ?= $(FLOW_OUT)/%/6_final.odb
+rev2_settings = flow/common.tcl flow/rev2/settings.tcl flow/$(1)_rev2/settings.tcl $(call level_files,$(1),settings.tcl) \
+    $(wildcard $(REV2_HOOKS) $(PNR_HOOKS))
+rev2_closing = flow/corners.tcl $(call level_files,$(1),closing.tcl)
+
+.PHONY: flow-rev2 handoff-rev2
+flow-rev2: $(foreach shape,$(SLICE_SHAPES),flow-rev2-$(shape))
+flow-rev2-%: $(REV2_OUT)/%/6_final.gds $(REV2_OUT)/%/6_route_check.log $(REV2_OUT)/%/4_place.png $(REV2_OUT)/%/6_final.png ;
+
+# stamps, as for the base
+$(REV2_OUT)/%/start.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) flow/rev2/start.tcl flow/rev2/chains.tcl,$(PNR))
+$(REV2_OUT)/%/floorplan.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) flow/$*/floorplan.tcl flow/rev2/outline.tcl flow/$*_rev2/outline.tcl \
+	    $(call level_files,$*,outline.tcl power.tcl) $(call SDC_FILES,$*),$(PNR))
+$(REV2_OUT)/%/place.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) flow/rev2/place.tcl flow/reports.tcl $(call SDC_FILES,$*),$(PNR) $(FLOW_THREADS))
+$(REV2_OUT)/%/cts.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) $(call rev2_closing,$*) $(call level_files,$*,clock.tcl) flow/rev2/cts.tcl \
+	    flow/rev2/scan_order.tcl flow/rev2/chains.tcl $(call SDC_FILES,$*),$(PNR) $(FLOW_THREADS))
+$(REV2_OUT)/%/final_route.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) $(call rev2_closing,$*) flow/route.tcl,$(PNR) $(ROUTE_THREADS))
+$(REV2_OUT)/%/eco.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) $(call rev2_closing,$*) flow/eco.tcl,$(PNR) $(ROUTE_THREADS))
+$(REV2_OUT)/%/finish.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) $(call rev2_closing,$*) flow/finish.tcl,$(PNR) $(FLOW_THREADS))
+$(REV2_OUT)/%/views.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,$*) $(call level_files,$*,closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*),$(PNR))
+
+# stages: the base's final layout without its fillers, taps, tree and repair buffers, then the
+# base's floorplan script on the revision's outline, and the closing stages
+rev2_stage = $(REV2_RUN) THREADS=$(2) $(PNR) -no_splash -exit $(1) > $(3) 2>&1 || { grep -m 5 'ERROR\|Error' $(3); exit 1; }
+$(REV2_OUT)/%/0_start.v: $(REV2_OUT)/%/start.sha $(REV2_BASE)
+	$(call rev2_stage,flow/rev2/start.tcl,$(FLOW_THREADS),$(@D)/0_start.log)
+	grep -h '^start' $(@D)/0_start.log
+
+$(REV2_OUT)/%/1_floorplan.odb: $(REV2_OUT)/%/floorplan.sha $(REV2_OUT)/%/0_start.v
+	$(call rev2_stage,flow/$*/floorplan.tcl,$(FLOW_THREADS),$(@D)/1_floorplan.log)
+	grep -h '^outline: second\|^outline: [a-z]* slice .* rows\|^outline: notch\|^utilization\|^pins\|^macro' $(@D)/1_floorplan.log
+
+$(REV2_OUT)/%/4_place.odb: $(REV2_OUT)/%/place.sha $(REV2_OUT)/%/1_floorplan.odb
+	$(call rev2_stage,flow/rev2/place.tcl,$(FLOW_THREADS),$(@D)/4_place.log)
+	grep -h '^4_place: ' $(@D)/4_place.log
+$(REV2_OUT)/%/4_place.def: $(REV2_OUT)/%/4_place.odb ;
+
+$(REV2_OUT)/%/5_cts.odb: $(REV2_OUT)/%/cts.sha $(REV2_OUT)/%/4_place.odb
+	$(call rev2_stage,flow/rev2/cts.tcl,$(FLOW_THREADS),$(@D)/5_cts.log)
+	grep -h '^scan\|^5_cts' $(@D)/5_cts.log
+
+$(REV2_OUT)/%/6_route.odb: $(REV2_OUT)/%/final_route.sha $(REV2_OUT)/%/5_cts.odb
+	$(call rev2_stage,flow/route.tcl,$(ROUTE_THREADS),$(@D)/6_route.log)
+	grep -h '^6_groute\|^route' $(@D)/6_route.log
+
+$(REV2_OUT)/%/6_route_check.log: $(REV2_OUT)/%/6_route.odb flow/route_check.tcl
+	$(call rev2_stage,flow/route_check.tcl,$(FLOW_THREADS),$@.next)
+	mv $@.next $@
+	grep -h '^route: [0-9]' $@
+
+$(REV2_OUT)/%/6_eco.odb: $(REV2_OUT)/%/eco.sha $(REV2_OUT)/%/6_route.odb
+	$(call rev2_stage,flow/eco.tcl,$(ROUTE_THREADS),$(@D)/6_eco.log)
+	grep -h '^eco' $(@D)/6_eco.log
+
+$(REV2_OUT)/%/6_final.odb: $(REV2_OUT)/%/finish.sha $(REV2_OUT)/%/6_eco.odb
+	$(call rev2_stage,flow/finish.tcl,$(FLOW_THREADS),$(@D)/6_final.log)
+	grep -h '^6_final' $(@D)/6_final.log
+$(REV2_OUT)/%/6_final.def $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef: $(REV2_OUT)/%/6_final.odb ;
+
+# abstract and timing views, one corner a session; the files carry the revision's level name,
+# and the cell in them is the shape's
+rev2_view = $(REV2_RUN) THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl \
+    > $(REV2_OUT)/$(1)/views_$(2).log 2>&1 || { grep -m 5 'ERROR\|Error' $(REV2_OUT)/$(1)/views_$(2).log; exit 1; }
+define rev2_views
+$(REV2_OUT)/$(1)/$(1)_rev2.lef $(REV2_OUT)/$(1)/$(1)_rev2_SS.lib &: $(REV2_OUT)/$(1)/views.sha $(REV2_OUT)/$(1)/6_final.odb
+	$$(call rev2_view,$(1),SS)
+$(REV2_OUT)/$(1)/$(1)_rev2_%.lib: $(REV2_OUT)/$(1)/views.sha $(REV2_OUT)/$(1)/6_final.odb
+	$$(call rev2_view,$(1),$$*)
+endef
+$(foreach shape,$(SLICE_SHAPES),$(eval $(call rev2_views,$(shape))))
+
+$(REV2_OUT)/%/6_final.gds: $(REV2_OUT)/%/6_final.def flow/gds.py
+	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$* GDS_TECH=$(ASAP7)/KLayout/asap7.lyt GDS_LEFS="$(KIT_GDS_LEFS)" \
+	    GDS_CELLS="$(KIT_GDS_CELLS)" GDS_ALLOW_EMPTY='^fake' $(KLAYOUT_PYTHON) flow/gds.py \
+	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
+	tail -1 $(@D)/6_final_gds.log
+
+$(REV2_OUT)/%/4_place.png: $(REV2_OUT)/%/4_place.def flow/picture.tcl
+	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+$(REV2_OUT)/%/6_final.png: $(REV2_OUT)/%/6_final.def flow/picture.tcl
+	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
+
+# hand-off views under the shape's own names: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+# and the SDC of each mode
+REV2_VIEWS = $(REV2_OUT)/$(1)/$(1)_rev2.lef $(foreach corner,SS TT FF,$(REV2_OUT)/$(1)/$(1)_rev2_$(corner).lib)
+handoff-rev2: $(foreach shape,$(SLICE_SHAPES),handoff-rev2-$(shape))
+handoff-rev2-%: $(REV2_OUT)/%/6_final.gds $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef $$(call REV2_VIEWS,$$*) FORCE
+	rm -rf $(REV2_HANDOFF)/$* && mkdir -p $(REV2_HANDOFF)/$*
+	cp $(REV2_OUT)/$*/6_final.gds $(REV2_HANDOFF)/$*/$*.gds
+	cp $(REV2_OUT)/$*/6_final.v $(REV2_HANDOFF)/$*/$*.v
+	cp $(REV2_OUT)/$*/6_final.spef $(REV2_HANDOFF)/$*/$*.spef
+	cp $(REV2_OUT)/$*/$*_rev2.lef $(REV2_HANDOFF)/$*/$*.lef
+	$(foreach corner,SS TT FF,cp $(REV2_OUT)/$*/$*_rev2_$(corner).lib $(REV2_HANDOFF)/$*/$*_$(corner).lib;)
+	cp $(call level_sdc,$*,common) $(call level_sdc,$*,func) $(call level_sdc,$*,shift) $(REV2_HANDOFF)/$*/
+	ls $(REV2_HANDOFF)/$*
+
+# the placed and routed revision against its floorplan and scan targets, with the revision's settings
+check-floorplan-rev2-%: $(REV2_OUT)/%/4_place.def FORCE
+	scripts/check_floorplan $*_rev2 $<

@@ -1,0 +1,1 @@
+source [file join $flow_dir rev2 outline.tcl]
