@@ -57,3 +57,22 @@ bench-poppy: $(SLICE_MASTER_FILES) FORCE
 	        && grep -qx 'BENCH PASS' $$log || { echo "FAIL $$run"; tail -5 $$log; exit 1; }; \
 	    echo "pass $$run"; \
 	done
+
+# equivalence of each slice shape's second revision, whose netlist keeps the base's logic apart
+# from repair buffering and sizing, with the same RTL
+build/eqcheck/rev2/%/in/ref.v: build/synth/%/inputs.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH) ref --top $* $(addprefix --lib ,$(CELL_LIBS_LVT) $(MACRO_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+	    --remove-port scan_out --findings $@.findings -o $@ $(RTL_$*) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+eqcheck-rev2-%: build/eqcheck/rev2/%/in/ref.v build/synth/%/synth.v build/rev2/flow/%/6_final.v
+	rm -rf build/eqcheck/rev2/$*/in/stages build/eqcheck/rev2/$*/in/lib
+	cp -r build/synth/$*/stages build/eqcheck/rev2/$*/in/stages
+	mkdir -p build/eqcheck/rev2/$*/in/lib && cp $(EQCHECK_LIBS) build/eqcheck/rev2/$*/in/lib/
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head = re.search(r"\bmodule\s+$*\s*\((.*?)\);", text, re.S); \
+	    ports = ",".join(port for port in head[1].split(",") if port.strip() != "scan_out"); text = text[:head.start(1)] + ports + text[head.end(1):]; \
+	    open(sys.argv[2], "w").write(re.sub(r"^(\s*)output(\s[^;]*\bscan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M))' \
+	    build/rev2/flow/$*/6_final.v build/eqcheck/rev2/$*/in/net.v
+	cp tools/eqcheck_$*.yaml build/eqcheck/rev2/$*/job.yaml
+	cd $(realpath build/eqcheck/rev2/$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	grep -h 'Verdict' build/eqcheck/rev2/$*/eqcheck.log
