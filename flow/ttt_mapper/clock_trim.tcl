@@ -246,9 +246,10 @@ proc report_clock_balance {stage} {
 
 proc trim_clock {stage} {
     global block slices clock_port pad_limit trim_least trim_tolerance trim_cells pad_cells balance_limit trim_balance_tolerance
-    # taps: the tree stage padded them on placement's estimates; a trim cell right after each tap
-    # that the routes leave short brings tap and shape latency to the latest, then the pads' sizes
-    # take up what is left
+    # taps: a trim cell ahead of each tap that the routes leave short brings tap and shape latency
+    # to the latest, then the pads' sizes take up what is left. The trim goes ahead of the tap, so
+    # that the tap still drives the wire to the slice's pin: a trim cell after it gave an upper
+    # slice's pin 143 ps of slew at SS (r08).
     set target [latest_slice_arrival]
     set trims [lrepeat [llength $slices] 0]
     foreach slice $slices index [lsearch -all $slices *] {
@@ -259,7 +260,7 @@ proc trim_clock {stage} {
             }
             set tap [lindex [tap_chain $slice] 0]
             lassign [centre $tap] x y
-            insert_clock_buffer [lindex $trim_cells 0] [output_loads $tap] [list [expr {$x - 2.0 - $count}] $y] clock_trim_${index}_$count
+            insert_clock_buffer [lindex $trim_cells 0] [list [$tap getName]/A] [list [expr {$x - 2.0 - $count}] $y] clock_trim_${index}_$count
             set trim [instance_with_prefix clock_trim_${index}_$count]
             set_dont_touch [get_cells [$trim getName]]
             set cell [fit_cell $trim $trim_cells [list slice_arrival $slice] $target]
