@@ -5,8 +5,8 @@
 REV2_OUT := build/rev2/flow
 REV2_HANDOFF := build/rev2/handoff
 REV2_HOOKS ?= tools/pnr_hooks_rev2.tcl
-REV2_RUN = LEVEL=$*_rev2 OUT_DIR=$(REV2_OUT)/$* NETLIST=$(REV2_OUT)/$*/0_start.v SDC=$(call level_sdc,$*,func) \
-    PNR_HOOKS=$(REV2_HOOKS) BASE_LAYOUT=$(FLOW_OUT)/$*/6_final.odb
+rev2_run = LEVEL=$(1)_rev2 OUT_DIR=$(REV2_OUT)/$(1) NETLIST=$(REV2_OUT)/$(1)/0_start.v SDC=$(call level_sdc,$(1),func) \
+    PNR_HOOKS=$(REV2_HOOKS) BASE_LAYOUT=$(FLOW_OUT)/$(1)/6_final.odb
 # The base's final layout is a prerequisite of the revision. Beside a build of the base, an empty
 # REV2_BASE on the command line takes the layout as it stands and leaves the base's rules alone.
 REV2_BASE ?= $(FLOW_OUT)/%/6_final.odb
@@ -40,7 +40,7 @@ $(REV2_OUT)/%/views.sha: FORCE
 
 # stages: the base's final layout without its fillers, taps, tree and repair buffers, then the
 # base's floorplan script on the revision's outline, and the closing stages
-rev2_stage = $(REV2_RUN) THREADS=$(2) $(PNR) -no_splash -exit $(1) > $(3) 2>&1 || { grep -m 5 'ERROR\|Error' $(3); exit 1; }
+rev2_stage = $(call rev2_run,$*) THREADS=$(2) $(PNR) -no_splash -exit $(1) > $(3) 2>&1 || { grep -m 5 'ERROR\|Error' $(3); exit 1; }
 $(REV2_OUT)/%/0_start.v: $(REV2_OUT)/%/start.sha $(REV2_BASE)
 	$(call rev2_stage,flow/rev2/start.tcl,$(FLOW_THREADS),$(@D)/0_start.log)
 	grep -h '^start' $(@D)/0_start.log
@@ -78,7 +78,7 @@ $(REV2_OUT)/%/6_final.def $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef: $(
 
 # abstract and timing views, one corner a session; the files carry the revision's level name,
 # and the cell in them is the shape's
-rev2_view = $(REV2_RUN) THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl \
+rev2_view = $(call rev2_run,$(1)) THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl \
     > $(REV2_OUT)/$(1)/views_$(2).log 2>&1 || { grep -m 5 'ERROR\|Error' $(REV2_OUT)/$(1)/views_$(2).log; exit 1; }
 define rev2_views
 $(REV2_OUT)/$(1)/$(1)_rev2.lef $(REV2_OUT)/$(1)/$(1)_rev2_SS.lib &: $(REV2_OUT)/$(1)/views.sha $(REV2_OUT)/$(1)/6_final.odb

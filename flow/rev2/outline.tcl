@@ -9,12 +9,17 @@ set level $revision_level
 # narrow, so the bands share the rest, each rounded to whole rows. The teeth keep their height,
 # so each notch deepens by what its band gives.
 set base_band $band_height
+set base_rise $rise
 set base_die_height $die_height
 set die_height [expr {(1.0 - $north_strip_share) * $base_die_height}]
 set band_height [expr {($die_height - $top_strip) / $slice_count - $revision_channel}]
 set rows [expr {round(($band_height - $margin_bottom - $margin_top) / $row_height)}]
 set band_height [expr {$rows * $row_height + $margin_bottom + $margin_top}]
 set rise [expr {$tooth_height - $band_height}]
+# side pins move with the band by whole steps of the block grid
+set base_floor [expr {$shape eq "upper" ? $base_rise : 0.0}]
+set floor [expr {$shape eq "upper" ? $rise : 0.0}]
+set side_start [expr {$base_floor + $side_start + [snap_up [expr {$floor - $base_floor}] $block_grid_y] - $floor}]
 set channel $revision_channel
 set cuts [shape_cuts $slice_width $tooth_width]
 set middle [dict get $cuts middle]

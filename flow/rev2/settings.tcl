@@ -5,6 +5,11 @@ set base_level [regsub {_rev2$} $level {}]
 set north_strip_share 0.06
 set revision_channel 8.0
 
+# pins
+# The tracks of both side pin layers repeat every 0.192 um up the block, the top's block grid,
+# so side pins that move by whole steps of it keep their order along the edge.
+set block_grid_y 0.192
+
 # checks
 # Without the base's tree and repair buffers the netlist fills about 50% of the shorter core.
 # Placement repair may take it to 55%, and the tree and hold repair up to the 58% allowed.
