@@ -4,7 +4,13 @@
 # Steps, repairs and reports aim at what the sign-off timer will read: crosstalk, the data
 # factor that clock gates bring, and port clocks that follow the tree. The placed slice read
 # 240 ps more slack without it.
+# A partition's timing views are written as the sign-off timer reads the partition, without that
+# allowance: with it, the upper shape's view gave a minimum period of 826 ps, which sign-off checks
+# at the top's clock pins, where sign-off read the shape itself at +10 ps of setup (r07, r08).
 proc hook_after_read {} {
+    if {[info exists ::writing_views] && $::writing_views} {
+        return
+    }
     set_signoff_aim
 }
 
