@@ -19,16 +19,28 @@ write_stage 3_global
 
 # Regions hold their units through global placement only. The placer closes a region to every
 # cell outside its group, so the repair and clock buffers of the units inside would stand outside
-# it, in the channels (run r07).
+# it, in the channels (run r07). The members of a held region are legalized where global placement
+# left them and stay there.
+set held {}
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
+            if {[info exists held_regions] && [$region getName] in $held_regions} {
+                lappend held $inst
+            }
             $group removeInst $inst
         }
         odb::dbGroup_destroy $group
     }
     puts "place: region [$region getName] removed after global placement"
     odb::dbRegion_destroy $region
+}
+if {[llength $held] > 0} {
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+    puts "place: [llength $held] cells of the held regions legalized and held"
 }
 
 # repair and legalize

@@ -23,6 +23,8 @@ set block_halo {0.54 0.54}
 set west_column {u_cli*_port u_fw_pipe u_fw_port}
 set east_column {u_pay*_pipe u_pay*_port u_frm_port u_dmp_port}
 set strip_units {u_regs u_lpf u_slotmap u_tgen u_core_rst_sync u_ahb_rst_sync}
+# the port registers stay in their columns once legalized, while the strip's units may spread
+set held_regions {west_column east_column}
 
 # macros upright in the strip, flush with its south edge, between the AHB pins at mid-width and
 # the demapper pins at the east end
