@@ -54,7 +54,7 @@ $(FLOW_OUT)/%/eco.sha: FORCE
 $(FLOW_OUT)/%/finish.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/views.sha: FORCE
-	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*),$(PNR))
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR))
 
 # stages
 $(FLOW_OUT)/%/1_floorplan.odb: $(FLOW_OUT)/%/floorplan.sha
