@@ -935,16 +935,34 @@ buffers do not shrink, and the notches deepen by what the band gives.
      - about 334.0 um
    * - Band
      - 67.5 um
-     - about 64.2 um
+     - 64.26 um (236 rows)
    * - Channel
      - 10 um
-     - about 8 um
+     - about 8 um (8.046 um beside the teeth)
+   * - Notch
+     - 71.712 by 17.28 um
+     - 67.716 by 20.52 um
    * - Slice beside its partner's tooth
      - 50.22 um
-     - about 43.6 um
+     - 43.74 um
+   * - Core of each shape
+     - 35,314.7 um²
+     - 33,597.3 um²
    * - Utilization of the routed area of r05
      - 53.9%
-     - about 56.8% (58% allowed)
+     - 56.6% (58% allowed)
+
+The second revision's floorplan takes the base's outline as the base's script
+computes it and takes 6% off the die that the slice's solve gives (355.0 um).
+The strip keeps its 45 um and each channel narrows to 8 um. The four bands
+share the rest, and each band is rounded to the nearest whole row, which
+leaves the channels about 7.9 um at the slice's solve and about 8 um in the
+top's die. The notches keep their centres and narrow with the channels
+beside the teeth. The upper shape's side pins move up with its band by
+3.264 um, the whole number of 0.192 um steps nearest above its 3.24 um. The
+tracks of both side pin layers repeat every 0.192 um, and a first layout that
+moved the pins by 3.24 um swapped 90 neighbouring pins of the two layers
+along the edge.
 
 Every west, east and south pin keeps its coordinates, and the edge columns
 absorb the vertical shift between the fixed top pins and the moved slice
