@@ -3,8 +3,9 @@
 source [file join [file dirname [file normalize [info script]]] pnr_hooks.tcl]
 
 # stored in the design, so that no later step swaps pins or rebuilds logic
+rename hook_after_read base_hook_after_read
 proc hook_after_read {} {
-    set_signoff_aim
+    base_hook_after_read
     set_opt_config -keep_logic 1
 }
 
