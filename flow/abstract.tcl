@@ -80,7 +80,11 @@ proc rectilinear_obstructions {path} {
 }
 
 set ::writing_views 1
+if {[info exists ::env(PNR_VIEW_HOOKS)] && [file exists $::env(PNR_VIEW_HOOKS)]} {
+    source $::env(PNR_VIEW_HOOKS)
+}
 read_stage $abstract_stage 1
+stage_hook views
 read_spef $out_dir/$abstract_stage.spef
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef

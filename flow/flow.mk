@@ -2,6 +2,7 @@ FLOW_OUT := build/flow
 FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 8
 PNR_HOOKS ?= tools/pnr_hooks.tcl
+PNR_VIEW_HOOKS ?= tools/pnr_view_hooks.tcl
 OPENROAD ?= openroad
 
 # the two slice shapes share the slice's scripts, settings and constraints where they have none
@@ -54,7 +55,7 @@ $(FLOW_OUT)/%/eco.sha: FORCE
 $(FLOW_OUT)/%/finish.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/views.sha: FORCE
-	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS)),$(PNR))
+	$(call content_stamp,flow/common.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*) $(wildcard $(PNR_HOOKS) $(PNR_VIEW_HOOKS)),$(PNR))
 
 # stages
 $(FLOW_OUT)/%/1_floorplan.odb: $(FLOW_OUT)/%/floorplan.sha
@@ -108,7 +109,7 @@ $(FLOW_OUT)/%/6_final.def $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef: $(
 
 # each level's abstract and its timing view at each corner, one corner a session, for the level
 # above and for hand-off
-level_view = LEVEL=$(1) OUT_DIR=$(FLOW_OUT)/$(1) SDC=$(call level_sdc,$(1),func) PNR_HOOKS=$(PNR_HOOKS) \
+level_view = LEVEL=$(1) OUT_DIR=$(FLOW_OUT)/$(1) SDC=$(call level_sdc,$(1),func) PNR_HOOKS=$(PNR_HOOKS) PNR_VIEW_HOOKS=$(PNR_VIEW_HOOKS) \
     THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl > $(FLOW_OUT)/$(1)/views_$(2).log 2>&1 \
     || { grep -m 5 'ERROR\|Error' $(FLOW_OUT)/$(1)/views_$(2).log; exit 1; }
 define level_views
