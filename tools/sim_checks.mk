@@ -100,3 +100,7 @@ request-latency-fails: $(LATENCY_LOGS)
 	    grep -q '^REQUEST LATENCY FAIL' $(SIM_CHECKS_OUT)/latency_fails/$$judged.judge || { tail -5 $(SIM_CHECKS_OUT)/latency_fails/$$judged.judge; exit 1; }; \
 	    grep 'later than\|^FIGURE\|^REQUEST LATENCY FAIL' $(SIM_CHECKS_OUT)/latency_fails/$$judged.judge; \
 	done
+
+# scan shift on the second revision's netlist of a slice shape, whose chains keep the base's order
+scan-flush-rev2-%: build/rev2/flow/%/6_final.v FORCE
+	$(MAKE) --no-print-directory scan-flush-$* SCAN_NETLIST_$*=$< SIM_CHECKS_OUT=build/rev2/sim/checks
