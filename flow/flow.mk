@@ -1,6 +1,6 @@
 FLOW_OUT := build/flow
-FLOW_THREADS ?= 4
-ROUTE_THREADS ?= 8
+FLOW_THREADS ?= 7
+ROUTE_THREADS ?= 7
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 PNR_VIEW_HOOKS ?= tools/pnr_view_hooks.tcl
 OPENROAD ?= openroad

@@ -109,9 +109,11 @@ make signoff     # the whole sign-off run of each slice shape, then of the top, 
 ```
 
 The sign-off layouts of runs r05 to r07 were built with
-`make FLOW_THREADS=8 ROUTE_THREADS=8 flow`. Each layout stage repeats exactly
-at a fixed thread count, and another count gives another layout; CI builds at
-four threads a stage.
+`make FLOW_THREADS=8 ROUTE_THREADS=8 flow`; from run r08 the Makefile's own
+default is seven threads a stage (`FLOW_THREADS=7 ROUTE_THREADS=7`), so that
+two levels build side by side on a 15-core machine and `make signoff` gives the
+recorded layouts. Each layout stage repeats exactly at a fixed thread count,
+and another count gives another layout; CI builds at four threads a stage.
 
 The build folder is `build/`. The project needs the installed design tools
 listed in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts,
