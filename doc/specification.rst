@@ -694,6 +694,14 @@ puts the AHB side in the west, the slot maps in the middle and the loop filter
 queue at the east end. The edge columns hold the port registers and buffers of
 every west and east port.
 
+The strip's units and the port registers are held in regions of the strip and
+the edge columns through global placement only. The placer closes a region to
+every cell outside its group, so that the repair and clock buffers of the
+units inside would stand outside it, and in run r07 they filled the channels
+and the edge columns beside them (45,433 tracks of global overflow). After
+global placement the regions are removed, the port registers are legalized
+where it left them and held there, and the netlist is repaired.
+
 Every macro stands upright (R0, MX, MY or R180) and is placed and routed
 against the kit's abstracts. A macro turned by 90 degrees cannot be built,
 whatever its abstract allows, because ASAP7 is a FinFET process in which the
@@ -1060,7 +1068,11 @@ the GMP loop of the upper shape.
 
 The slice's timing views are written from an SDC without a driving cell on
 the clock, one corner a session. Their clock tree path gives each shape's
-latency.
+latency. They are timed as the sign-off timer reads the partition, without the
+allowance for crosstalk that the layout steps keep, because sign-off checks
+each view's minimum period at the top's clock pins: with the allowance the
+upper shape's view gave 826 ps, where sign-off read the shape itself with
+setup met (run r08).
 
 Top tree
 ~~~~~~~~
@@ -1091,9 +1103,10 @@ and a region that is early gets trim cells ahead of its root. The tree stage
 builds the trunk, the taps and the trees, routes the top globally and
 balances on those parasitics, since placement's estimates put the top's
 registers 121 ps and the taps about 45 ps later than the extracted routes of
-run r05 did. A trim cell goes in right after each tap that the routes leave
-short. Each trim is timed as each buffer and delay cell of the kit between
-about 18 and 90 ps at SS, and the one nearest the goal that does not pass it
+run r05 did. A trim cell goes in ahead of each tap that the routes leave
+short, so that the tap's own buffer still drives the wire to the slice's
+pin. Each trim is timed as each buffer and delay cell of the kit between about
+18 and 90 ps at SS, and the one nearest the goal that does not pass it
 stays. Setup and hold are then repaired on the same parasitics, so that the
 paths between the top and the slices are repaired against the clock as it
 will be routed. The ECO stage times the clock again on the extracted routes
