@@ -23,7 +23,7 @@ FLOW_VIEWS_ttt_mapper := $(SLICE_ABSTRACTS) $(foreach shape,$(SLICE_SHAPES),$(FL
 FLOW_RUN = LEVEL=$* OUT_DIR=$(FLOW_OUT)/$* NETLIST=$(NETLIST_$*) SDC=$(call level_sdc,$*,func) PNR_HOOKS=$(PNR_HOOKS)
 SDC_FILES = $(call level_sdc,$(1),func) $(call level_sdc,$(1),common)
 
-.PHONY: flow handoff check-floorplan check-floorplan-fails pictures
+.PHONY: flow handoff pin-order-fails check-floorplan check-floorplan-fails pictures
 flow: $(foreach level,$(LEVELS),flow-$(level))
 flow-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/4_place.png $(FLOW_OUT)/%/6_final.png ;
 
@@ -136,15 +136,37 @@ $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(filter $(FLO
 	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
 	tail -1 $(@D)/6_final_gds.log
 
-# hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-# each mode
+# pin order along each edge of a final layout, the steps of a rectilinear outline included
+%/6_final.pins: %/6_final.def scripts/pin_order
+	scripts/pin_order $< $@
+
+# the same on broken copies of a level's placed DEF: a west pin moved 1 um into the core, and the
+# layout cut off inside its pins
+off_edge_pin = $(if $(filter ttt_mapper,$(1)),cli0_data[0],cli_data[0])
+pin-order-fails: $(foreach level,$(LEVELS),pin-order-fails-$(level))
+pin-order-fails-%: $(FLOW_OUT)/%/4_place.def FORCE
+	mkdir -p $(FLOW_OUT)/$*/pin_order_fails
+	tclsh scripts/break_def.tcl $< $(FLOW_OUT)/$*/pin_order_fails/off_edge.def move_pin '$(call off_edge_pin,$*)' 1.0 0
+	! scripts/pin_order $(FLOW_OUT)/$*/pin_order_fails/off_edge.def $(FLOW_OUT)/$*/pin_order_fails/off_edge.pins \
+	    > $(FLOW_OUT)/$*/pin_order_fails/off_edge.log 2>&1
+	grep -F 'pin_order: $(call off_edge_pin,$*): ' $(FLOW_OUT)/$*/pin_order_fails/off_edge.log
+	sed '/^END PINS/,$$d' $< > $(FLOW_OUT)/$*/pin_order_fails/cut.def
+	! scripts/pin_order $(FLOW_OUT)/$*/pin_order_fails/cut.def $(FLOW_OUT)/$*/pin_order_fails/cut.pins \
+	    > $(FLOW_OUT)/$*/pin_order_fails/cut.log 2>&1
+	grep 'ends inside its PINS section' $(FLOW_OUT)/$*/pin_order_fails/cut.log
+	@echo "pin-order-fails-$*: a pin off its edge and a layout cut off inside its pins fail, as they must"
+
+# hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of
+# each mode and the pin order of each edge
 HANDOFF_VIEWS = $(FLOW_OUT)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(FLOW_OUT)/$(1)/$(1)_$(corner).lib)
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
-handoff-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef $$(call HANDOFF_VIEWS,$$*) FORCE
+handoff-%: $(FLOW_OUT)/%/6_final.gds $(FLOW_OUT)/%/6_final.v $(FLOW_OUT)/%/6_final.spef $(FLOW_OUT)/%/6_final.pins \
+    $$(call HANDOFF_VIEWS,$$*) FORCE
 	rm -rf build/handoff/$* && mkdir -p build/handoff/$*
 	cp $(FLOW_OUT)/$*/6_final.gds build/handoff/$*/$*.gds
 	cp $(FLOW_OUT)/$*/6_final.v build/handoff/$*/$*.v
 	cp $(FLOW_OUT)/$*/6_final.spef build/handoff/$*/$*.spef
+	cp $(FLOW_OUT)/$*/6_final.pins build/handoff/$*/$*.pins
 	cp $(call HANDOFF_VIEWS,$*) build/handoff/$*/
 	cp $(call level_sdc,$*,common) $(call level_sdc,$*,func) $(call level_sdc,$*,shift) build/handoff/$*/
 	ls build/handoff/$*
