@@ -101,15 +101,19 @@ $(REV2_OUT)/%/6_final.png: $(REV2_OUT)/%/6_final.def flow/picture.tcl
 	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
 
-# hand-off views under the shape's own names: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-# and the SDC of each mode
+# hand-off views under the level's own names: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+# the SDC of each mode and the pin order of each edge; the top joins once its revision has a
+# folder of settings
+REV2_HANDOFF_LEVELS = $(SLICE_SHAPES) $(if $(wildcard flow/ttt_mapper_rev2),ttt_mapper)
 REV2_VIEWS = $(REV2_OUT)/$(1)/$(1)_rev2.lef $(foreach corner,SS TT FF,$(REV2_OUT)/$(1)/$(1)_rev2_$(corner).lib)
-handoff-rev2: $(foreach shape,$(SLICE_SHAPES),handoff-rev2-$(shape))
-handoff-rev2-%: $(REV2_OUT)/%/6_final.gds $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef $$(call REV2_VIEWS,$$*) FORCE
+handoff-rev2: $(foreach level,$(REV2_HANDOFF_LEVELS),handoff-rev2-$(level))
+handoff-rev2-%: $(REV2_OUT)/%/6_final.gds $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef $(REV2_OUT)/%/6_final.pins \
+    $$(call REV2_VIEWS,$$*) FORCE
 	rm -rf $(REV2_HANDOFF)/$* && mkdir -p $(REV2_HANDOFF)/$*
 	cp $(REV2_OUT)/$*/6_final.gds $(REV2_HANDOFF)/$*/$*.gds
 	cp $(REV2_OUT)/$*/6_final.v $(REV2_HANDOFF)/$*/$*.v
 	cp $(REV2_OUT)/$*/6_final.spef $(REV2_HANDOFF)/$*/$*.spef
+	cp $(REV2_OUT)/$*/6_final.pins $(REV2_HANDOFF)/$*/$*.pins
 	cp $(REV2_OUT)/$*/$*_rev2.lef $(REV2_HANDOFF)/$*/$*.lef
 	$(foreach corner,SS TT FF,cp $(REV2_OUT)/$*/$*_rev2_$(corner).lib $(REV2_HANDOFF)/$*/$*_$(corner).lib;)
 	cp $(call level_sdc,$*,common) $(call level_sdc,$*,func) $(call level_sdc,$*,shift) $(REV2_HANDOFF)/$*/
