@@ -36,7 +36,8 @@ $(REV2_OUT)/%/eco.sha: FORCE
 $(REV2_OUT)/%/finish.sha: FORCE
 	$(call content_stamp,$(call rev2_settings,$*) $(call rev2_closing,$*) flow/finish.tcl,$(PNR) $(FLOW_THREADS))
 $(REV2_OUT)/%/views.sha: FORCE
-	$(call content_stamp,$(call rev2_settings,$*) $(call level_files,$*,closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*),$(PNR))
+	$(call content_stamp,$(call rev2_settings,$*) $(call level_files,$*,closing.tcl) flow/abstract.tcl $(call SDC_FILES,$*) \
+	    $(wildcard $(PNR_VIEW_HOOKS)),$(PNR))
 
 # stages: the base's final layout without its fillers, taps, tree and repair buffers, then the
 # base's floorplan script on the revision's outline, and the closing stages
@@ -76,9 +77,10 @@ $(REV2_OUT)/%/6_final.odb: $(REV2_OUT)/%/finish.sha $(REV2_OUT)/%/6_eco.odb
 	grep -h '^6_final' $(@D)/6_final.log
 $(REV2_OUT)/%/6_final.def $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef: $(REV2_OUT)/%/6_final.odb ;
 
-# abstract and timing views, one corner a session; the files carry the revision's level name,
-# and the cell in them is the shape's
-rev2_view = $(call rev2_run,$(1)) THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl \
+# abstract and timing views, one corner a session, with the base's view hooks, so that they are
+# timed as sign-off reads the shape; the files carry the revision's level name, and the cell in
+# them is the shape's
+rev2_view = $(call rev2_run,$(1)) PNR_VIEW_HOOKS=$(PNR_VIEW_HOOKS) THREADS=$(FLOW_THREADS) CORNER=$(2) $(PNR) -no_splash -exit flow/abstract.tcl \
     > $(REV2_OUT)/$(1)/views_$(2).log 2>&1 || { grep -m 5 'ERROR\|Error' $(REV2_OUT)/$(1)/views_$(2).log; exit 1; }
 define rev2_views
 $(REV2_OUT)/$(1)/$(1)_rev2.lef $(REV2_OUT)/$(1)/$(1)_rev2_SS.lib &: $(REV2_OUT)/$(1)/views.sha $(REV2_OUT)/$(1)/6_final.odb
