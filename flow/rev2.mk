@@ -124,3 +124,98 @@ handoff-rev2-%: $(REV2_OUT)/%/6_final.gds $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/
 # the placed and routed revision against its floorplan and scan targets, with the revision's settings
 check-floorplan-rev2-%: $(REV2_OUT)/%/4_place.def FORCE
 	scripts/check_floorplan $*_rev2 $<
+
+# Second revision of the top: the base's final layout of ttt_mapper without its fillers, taps,
+# tree and repair buffers, laid out by the base's floorplan script around the revision's slice
+# shapes with every west, east and south pin at the base's coordinates, then the base's closing
+# stages. The shapes' views come from their own rules above.
+REV2_TOP := $(REV2_OUT)/ttt_mapper
+REV2_TOP_VIEWS := $(foreach shape,$(SLICE_SHAPES),$(REV2_OUT)/$(shape)/$(shape)_rev2.lef $(REV2_OUT)/$(shape)/$(shape)_rev2_SS.lib)
+REV2_TOP_FINAL_VIEWS := $(foreach shape,$(SLICE_SHAPES),$(REV2_OUT)/$(shape)/$(shape)_rev2_FF.lib)
+REV2_TOP_SHAPE_GDS := $(foreach shape,$(SLICE_SHAPES),$(REV2_OUT)/$(shape)/6_final.gds)
+rev2_top_files = flow/ttt_mapper_rev2/$(1) flow/ttt_mapper/$(1)
+rev2_top_closing = flow/corners.tcl $(call rev2_top_files,closing.tcl)
+rev2_top_stage = $(call rev2_run,ttt_mapper) THREADS=$(2) $(PNR) -no_splash -exit $(1) > $(3) 2>&1 || { grep -m 5 'ERROR\|Error' $(3); exit 1; }
+
+.PHONY: pin-compare pin-compare-fails signoff-rev2-ttt_mapper
+flow-rev2: flow-rev2-ttt_mapper
+
+# stamps
+$(REV2_TOP)/start.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) flow/ttt_mapper_rev2/start.tcl flow/rev2/chains.tcl,$(PNR))
+$(REV2_TOP)/floorplan.sha: FORCE | $(REV2_TOP_VIEWS)
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) $(call rev2_top_files,floorplan.tcl) $(call rev2_top_files,power.tcl) \
+	    $(call SDC_FILES,ttt_mapper) $(REV2_TOP_VIEWS),$(PNR))
+$(REV2_TOP)/place.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) flow/ttt_mapper_rev2/place.tcl flow/reports.tcl $(call SDC_FILES,ttt_mapper),$(PNR) $(FLOW_THREADS))
+$(REV2_TOP)/cts.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) $(rev2_top_closing) $(call rev2_top_files,clock.tcl) \
+	    $(call rev2_top_files,clock_trim.tcl) flow/ttt_mapper_rev2/cts.tcl flow/rev2/chains.tcl $(call SDC_FILES,ttt_mapper),$(PNR) $(FLOW_THREADS))
+$(REV2_TOP)/final_route.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) $(rev2_top_closing) flow/ttt_mapper/route.tcl,$(PNR) $(ROUTE_THREADS))
+$(REV2_TOP)/eco.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) $(rev2_top_closing) $(call rev2_top_files,clock_trim.tcl) \
+	    flow/ttt_mapper/eco.tcl,$(PNR) $(ROUTE_THREADS))
+$(REV2_TOP)/finish.sha: FORCE
+	$(call content_stamp,$(call rev2_settings,ttt_mapper) $(rev2_top_closing) flow/finish.tcl,$(PNR) $(FLOW_THREADS))
+
+# stages; the route check and the final stage are the slices' rules above
+$(REV2_TOP)/0_start.v: $(REV2_TOP)/start.sha $(subst %,ttt_mapper,$(REV2_BASE))
+	$(call rev2_top_stage,flow/ttt_mapper_rev2/start.tcl,$(FLOW_THREADS),$(@D)/0_start.log)
+	grep -h '^start' $(@D)/0_start.log
+
+$(REV2_TOP)/1_floorplan.odb: $(REV2_TOP)/floorplan.sha $(REV2_TOP)/0_start.v $(REV2_TOP_VIEWS)
+	$(call rev2_top_stage,flow/ttt_mapper_rev2/floorplan.tcl,$(FLOW_THREADS),$(@D)/1_floorplan.log)
+	grep -h '^outline\|^utilization\|^pins\|^macro\|^region' $(@D)/1_floorplan.log
+
+$(REV2_TOP)/4_place.odb: $(REV2_TOP)/place.sha $(REV2_TOP)/1_floorplan.odb
+	$(call rev2_top_stage,flow/ttt_mapper_rev2/place.tcl,$(FLOW_THREADS),$(@D)/4_place.log)
+	grep -h '^place\|^4_place: ' $(@D)/4_place.log
+
+$(REV2_TOP)/5_cts.odb: $(REV2_TOP)/cts.sha $(REV2_TOP)/4_place.odb $(REV2_TOP_FINAL_VIEWS)
+	$(call rev2_top_stage,flow/ttt_mapper_rev2/cts.tcl,$(FLOW_THREADS),$(@D)/5_cts.log)
+	grep -h '^scan\|^5_cts' $(@D)/5_cts.log
+
+$(REV2_TOP)/6_route.odb: $(REV2_TOP)/final_route.sha $(REV2_TOP)/5_cts.odb
+	$(call rev2_top_stage,flow/ttt_mapper/route.tcl,$(ROUTE_THREADS),$(@D)/6_route.log)
+	grep -h '^6_groute\|^route' $(@D)/6_route.log
+
+$(REV2_TOP)/6_eco.odb: $(REV2_TOP)/eco.sha $(REV2_TOP)/6_route.odb
+	$(call rev2_top_stage,flow/ttt_mapper/eco.tcl,$(ROUTE_THREADS),$(@D)/6_eco.log)
+	grep -h '^eco' $(@D)/6_eco.log
+
+# GDS with the revision's slice shapes, and pictures with their abstracts
+$(REV2_TOP)/6_final.gds: $(REV2_TOP)/6_final.def flow/gds.py $(REV2_TOP_SHAPE_GDS) $(REV2_TOP_VIEWS)
+	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=ttt_mapper GDS_TECH=$(ASAP7)/KLayout/asap7.lyt \
+	    GDS_LEFS="$(KIT_GDS_LEFS) $(filter %.lef,$(REV2_TOP_VIEWS))" GDS_CELLS="$(KIT_GDS_CELLS) $(REV2_TOP_SHAPE_GDS)" \
+	    GDS_ALLOW_EMPTY='^fake' $(KLAYOUT_PYTHON) flow/gds.py > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
+	tail -1 $(@D)/6_final_gds.log
+$(REV2_TOP)/4_place.png $(REV2_TOP)/6_final.png: $(REV2_TOP)/%.png: $(REV2_TOP)/%.def flow/picture.tcl $(REV2_TOP_VIEWS)
+	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS) $(REV2_TOP_VIEWS))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_ttt_mapper) PICTURE_FILE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture_$*.log 2>&1
+
+# the revision's sign-off, after both shapes'
+signoff-rev2-ttt_mapper: flow-rev2-ttt_mapper FORCE
+	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/ttt_mapper_rev2.toml
+
+# The west, east and south pins of the top's two final layouts, which must not differ. In make
+# signoff the base's sign-off runs come first, and the revision's layouts and the comparison after.
+REV2_CHECKS := build/rev2/checks
+REV2_PINS_BASE := $(FLOW_OUT)/ttt_mapper/6_final.def
+REV2_PINS_MOVED := cli0_data[0]
+signoff: pin-compare
+pin-compare: $(if $(filter signoff,$(MAKECMDGOALS)),signoff-ttt_mapper) $(REV2_TOP)/6_final.def \
+    $(patsubst %.odb,%.def,$(subst %,ttt_mapper,$(REV2_BASE)))
+	mkdir -p $(REV2_CHECKS)
+	tclsh scripts/compare_pins.tcl $(REV2_PINS_BASE) $(REV2_TOP)/6_final.def > $(REV2_CHECKS)/pins.log 2>&1 || status=$$?; \
+	cat $(REV2_CHECKS)/pins.log; \
+	$(call finished,$(REV2_CHECKS)/pins.log,compare_pins); \
+	$(call own_check,pin_comparison,[ $${status:-0} = 0 ])
+
+# the same comparison with one west pin of the revision moved up by one track
+pin-compare-fails: $(REV2_TOP)/6_final.def $(patsubst %.odb,%.def,$(subst %,ttt_mapper,$(REV2_BASE)))
+	mkdir -p $(REV2_CHECKS)/broken
+	tclsh scripts/break_def.tcl $< $(REV2_CHECKS)/broken/pin_moved.def move_pin '$(REV2_PINS_MOVED)' 0 0.128
+	! tclsh scripts/compare_pins.tcl $(REV2_PINS_BASE) $(REV2_CHECKS)/broken/pin_moved.def > $(REV2_CHECKS)/broken/pin_moved.log 2>&1
+	grep -F '  $(REV2_PINS_MOVED): ' $(REV2_CHECKS)/broken/pin_moved.log
+	@echo "pin-compare-fails: a moved pin of the revision fails, as it must"

@@ -1,0 +1,135 @@
+# The chip's bumps over the block keep their places, and every feed point of the base lies below
+# the revision's north edge.
+include = ["signoff/ttt_mapper.limits.toml", "signoff/ttt_mapper_feeds.toml"]
+design = "design.json"
+patience = 3
+
+[vars]
+layout = "build/rev2/flow/ttt_mapper/6_final"
+
+[files]
+synth = "build/synth/ttt_mapper/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# the second revision keeps the base's logic, apart from repair buffering and sizing, and every
+# pin's shapes where the base has them
+[frozen]
+start = "build/flow/ttt_mapper/6_final.def"
+keep = ["logic", "pins"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ttt_mapper_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ttt_mapper_shift.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[macro]]
+name = "ttt_slice_lower"
+lef = "build/rev2/flow/ttt_slice_lower/ttt_slice_lower_rev2.lef"
+gds = "build/rev2/flow/ttt_slice_lower/6_final.gds"
+lib = { slow = "build/rev2/flow/ttt_slice_lower/ttt_slice_lower_rev2_SS.lib", typical = "build/rev2/flow/ttt_slice_lower/ttt_slice_lower_rev2_TT.lib", fast = "build/rev2/flow/ttt_slice_lower/ttt_slice_lower_rev2_FF.lib" }
+report = "build/signoff/ttt_slice_lower_rev2/report.json"
+
+[[macro]]
+name = "ttt_slice_upper"
+lef = "build/rev2/flow/ttt_slice_upper/ttt_slice_upper_rev2.lef"
+gds = "build/rev2/flow/ttt_slice_upper/6_final.gds"
+lib = { slow = "build/rev2/flow/ttt_slice_upper/ttt_slice_upper_rev2_SS.lib", typical = "build/rev2/flow/ttt_slice_upper/ttt_slice_upper_rev2_TT.lib", fast = "build/rev2/flow/ttt_slice_upper/ttt_slice_upper_rev2_FF.lib" }
+report = "build/signoff/ttt_slice_upper_rev2/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.cross_addr*", "u_regs.u_ahb.cross_data*", "u_regs.u_ahb.cross_write*"]
+reason = "address, data and direction of a core-side access are held while the request is high, and the core takes them at the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.cross_rdata*"]
+reason = "read data are held while the acknowledge is high, and the AHB side takes them once the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.cross_req*", "u_regs.u_core.cross_ack*", "u_regs.u_core.event_toggle*", "u_regs.u_core.locked_level*", "u_regs.u_core.configured*", "u_slotmap.g_table*.u_table.active*"]
+reason = "the handshake's request and acknowledge, the event toggles and the locked, configured and active-page levels each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_rst_n"]
+modes = ["func"]
+reason = "both raw resets assert asynchronously and are released through a reset synchronizer in their own domain, and core_rst_n also reaches the AHB side through a two-stage synchronizer as core_up"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in shift mode; in func scan_en is 0, so the slices' scan inputs reach no flip-flop, which their timing views cannot show"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave treats SEQ and NONSEQ transfers alike, so only HTRANS[1], which marks a transfer, is read"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the layout flow after synthesis, and scan_out is tied low in the RTL"
+
+# The revision's outline: the base's width, and its height less the line DSP's 6% of 355.32 um.
+# The top's own utilization counts its cells, taps and SRAMs over its core less the slices' own
+# outlines (33,998.9 um2 each), where sign-off's figure counts each slice's whole bounding box
+# (534.222 by 84.78 um) among the macros.
+[[goal]]
+figure = "die_width_um"
+min = 550.254
+max = 550.254
+
+[[goal]]
+figure = "die_height_um"
+max = 334.0
+
+[[goal]]
+figure = "own_utilisation_pct"
+value = "(utilisation_pct * core_area_um2 / 100 - 4 * 45291.34) / (core_area_um2 - 4 * 33998.9) * 100"
+max = 58
+
+# coverage bars
+[limits]
+lines_percent = 90
+branches_percent = 90
