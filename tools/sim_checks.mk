@@ -104,3 +104,8 @@ request-latency-fails: $(LATENCY_LOGS)
 # scan shift on the second revision's netlist of a slice shape, whose chains keep the base's order
 scan-flush-rev2-%: build/rev2/flow/%/6_final.v FORCE
 	$(MAKE) --no-print-directory scan-flush-$* SCAN_NETLIST_$*=$< SIM_CHECKS_OUT=build/rev2/sim/checks
+
+# the same on the top's second revision, whose chains 6 to 37 run through both shapes' second revisions
+scan-flush-rev2-ttt_mapper: build/rev2/flow/ttt_mapper/6_final.v $(foreach shape,$(SLICE_SHAPES),build/rev2/flow/$(shape)/6_final.v) FORCE
+	$(MAKE) --no-print-directory scan-flush-ttt_mapper SCAN_NETLIST_ttt_mapper=$< \
+	    $(foreach shape,$(SLICE_SHAPES),SCAN_NETLIST_$(shape)=build/rev2/flow/$(shape)/6_final.v) SIM_CHECKS_OUT=build/rev2/sim/checks

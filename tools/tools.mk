@@ -58,8 +58,8 @@ bench-poppy: $(SLICE_MASTER_FILES) FORCE
 	    echo "pass $$run"; \
 	done
 
-# equivalence of each slice shape's second revision, whose netlist keeps the base's logic apart
-# from repair buffering and sizing, with the same RTL
+# equivalence of each level's second revision, the top's and each slice shape's, whose netlist
+# keeps the base's logic apart from repair buffering and sizing, with the same RTL
 build/eqcheck/rev2/%/in/ref.v: build/synth/%/inputs.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH) ref --top $* $(addprefix --lib ,$(CELL_LIBS_LVT) $(MACRO_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
