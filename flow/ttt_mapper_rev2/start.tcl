@@ -49,14 +49,36 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+proc buffer_names {} {
+    lmap inst [[ord::get_db_block] getInsts] {expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}
+}
 set before [llength [$block getInsts]]
 remove_buffers
 # the cells that the buffer removal leaves, delay cells among them, go only when named
-set left [lmap inst [$block getInsts] {expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+set left [buffer_names]
 if {[llength $left] > 0} {
     remove_buffers [get_cells $left]
 }
-puts "start: [expr {$before - [llength [$block getInsts]]}] buffers removed, [llength $left] of them by name"
+# The removal refuses some buffers, each named with its first driver that is no buffer.
+set kept [buffer_names]
+set sources [dict create]
+foreach name $kept {
+    set inst [$block findInst $name]
+    while {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+    }
+    dict incr sources [expr {[[$inst getMaster] isBlock] ? "a slice's output" : [[$inst getMaster] getName]}]
+}
+puts "start: [expr {$before - [llength [$block getInsts]]}] buffers removed, [llength $kept] kept[join [lmap {source count} $sources {format ", %d after %s" $count $source}] {}]"
 
 # every register, clock gate, SRAM and slice now hangs on a clock port's net or a clock gate's output
 set clock_nets [lmap port [dict keys $scan_chain_plan] {[$block findBTerm $port] getNet}]
