@@ -47,8 +47,9 @@ partner's.
 Each tap is trimmed so that the tap delay plus the shape's own latency is the
 same for all four slices, and every region of the top's registers is balanced
 to that sum. A shape's latency is the clock tree path of its timing view,
-which is written without a driving cell on the clock pin. The figures so far
-are at SS and come from layouts before the top was routed.
+which is written without a driving cell on the clock pin. The top's own
+timing views give the insertion delay of each clock in the same way. The
+figures below are at SS and come from layouts before the top was routed.
 
 .. list-table::
    :header-rows: 1
@@ -288,15 +289,38 @@ their order along the edge.
    * - ``core_clk``
      - south
      - M5
-     - middle of the edge
+     - middle of the edge, x 275.100 um
    * - resets, ``ahb_clk``, ``scan_en``, ``scan_mode``, AHB-Lite inputs
      - south
      - M5, 0.384 um
-     - west of ``core_clk``
+     - west of ``core_clk``, from x 251.676 um
    * - AHB-Lite outputs, ``ahb_irq``, ``scan_in``, ``scan_out``
      - south
      - M5, 0.384 um
-     - east of ``core_clk``
+     - east of ``core_clk``, up to x 317.724 um
+
+.. list-table:: Side pins of the top (y, um)
+   :header-rows: 1
+
+   * - Slice
+     - ``cliN_*``, west
+     - ``payN_*``, east
+   * - ``u_slice0``
+     - 56.076 to 62.748
+     - 56.076 to 61.212
+   * - ``u_slice1``
+     - 133.644 to 140.316
+     - 133.644 to 138.780
+   * - ``u_slice2``
+     - 211.212 to 217.884
+     - 211.212 to 216.348
+   * - ``u_slice3``
+     - 273.708 to 280.380
+     - 275.244 to 280.380
+
+In the strip, ``fw_*`` lie at y 1.488 to 3.948 um on the west edge, and
+``frm_*`` and ``dmp_*`` at y 1.488 to 4.092 um on the east edge. These
+positions were read from the final layout of run r08.
 
 The pins of ``u_slice3`` lie no higher than 10 um above its origin, and the
 edge column carries them up to the slice. No west or east pin lies above
@@ -341,7 +365,9 @@ are ``ttt_slice_lower``, ``ttt_slice_upper`` and ``ttt_mapper``.
    * - Abstract
      - ``LEVEL.lef``
      - the outline's bounding box, the pins, and obstructions over the real
-       outline cut into rectangles between the heights of its corners
+       outline cut into rectangles between the heights of its corners; the
+       kit's technology LEF has no overlap layer, so these obstructions carry
+       the outline
    * - Timing views
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - a timing model for each corner, each written in a session with that
@@ -363,6 +389,12 @@ are ``ttt_slice_lower``, ``ttt_slice_upper`` and ``ttt_mapper``.
        east edges from south to north, south and north edges from west to
        east), each with its layer and centre in um; supply pins are named
        apart
+
+The views of all three levels were built by these rules from the final
+layouts of run r08. The top's netlist and parasitics hold its own cells and
+nets and instantiate both shapes, whose views stand in their own folders.
+Flat timing reads each slice instance with its shape's netlist and
+parasitics.
 
 An edge of a rectilinear shape is each side of its outline, so a slice has
 twelve. ``scripts/pin_order`` writes the file from the final DEF and fails
@@ -391,10 +423,15 @@ Open items and estimates
      - The IR drop counts 3 mW for each ``fakeram_256x128`` and 1 mW for
        every smaller SRAM, as estimates.
    * - The top's layout
-     - The top has been placed on the interlocked floorplan and taken
-       through its tree stage, but has not been routed (run r07). Its GDS,
-       netlist, parasitics, abstract and timing views follow from the routed
-       layout and have not been built.
+     - The top did not route on the interlocked floorplan in run r07. Run
+       r08 routed it, and the top's open sign-off items stand in
+       ``signoff/pending``.
+   * - The top's abstract
+     - The abstract script keeps obstructions up to a level's highest
+       signal layer, which is M7 at the top, and the top's supply pins are
+       its M9 straps. The M8 straps of the top's mesh are therefore neither
+       pin nor obstruction in its LEF (hand-off of run r08), and a router at
+       the chip level can take M8 over them.
    * - The top's IR drop
      - Not measured on the interlocked floorplan. On the former rectangular
        floorplan (run r06) the project's own solve read 4.16% on VDD and 4.67%
@@ -413,8 +450,9 @@ Open items and estimates
        the revisions and the views of the second revision have not been
        built.
    * - Clock figures
-     - Latency and tap figures are at SS from run r07 before the top was
-       routed. None have been measured on extracted routes of the top, nor
-       at FF.
+     - The tap and latency figures above are at SS from run r07, before the
+       top was routed. The top's timing views of run r08 carry its insertion
+       delays at each corner, but the taps and the shapes' latencies have not
+       been measured on the top's extracted routes.
 
 ``signoff/pending`` lists every open sign-off item with its figure.
