@@ -67,7 +67,7 @@ rectangular floorplan, marked so.
 | Power | -- | lower 69.75 mW, upper 69.79 mW at TT with the workload's activity | r07 |
 | Coverage, lines and branches | 90% | lower 99.44% and 99.15% | r07 |
 | Mutants | sign-off's bars | lower 26 of 30 and 16 of 20 in control | r07 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | slices: `make handoff-ttt_slice_lower`, `-upper` (LEF with the rectilinear outline); top: not routed | r07 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | all three levels from their final layouts (`make handoff`; LEF with the rectilinear outline); second revision not built | r08 |
 | Sign-off | SIGNOFF PASS at every level | not reached: lower FAIL on the record check alone (27 passed); upper: slack, LVS and routing pass, the rest not run; top not run on the interlocked floorplan | r07 |
 
 The outline is derived in the specification (*Floorplan*) from the routed
@@ -103,7 +103,8 @@ make bench       # the ten bench runs in Verilator
 make model-check # the reference model's rate check
 make synth       # synthesis of the slice masters and the top
 make flow        # every level to GDS, with the slices' views for the top
-make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order of each level
+make handoff-rev2  # the same views of the second revision
 make signoff     # the whole sign-off run of each slice shape, then of the top, and the
                  # project's own measurements
 ```
