@@ -104,7 +104,7 @@ make model-check # the reference model's rate check
 make synth       # synthesis of the slice masters and the top
 make flow        # every level to GDS, with the slices' views for the top
 make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order of each level
-make handoff-rev2  # the same views of the second revision
+make handoff-rev2 # the same views of the second revision
 make signoff     # the whole sign-off run of each slice shape, then of the top, and the
                  # project's own measurements
 ```
