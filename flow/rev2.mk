@@ -105,8 +105,9 @@ $(REV2_OUT)/%/6_final.png: $(REV2_OUT)/%/6_final.def flow/picture.tcl
 
 # hand-off views under the level's own names: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
 # the SDC of each mode and the pin order of each edge; the top joins once its revision has a
-# folder of settings
+# folder of settings, and its abstract and timing views follow the shapes' rule
 REV2_HANDOFF_LEVELS = $(SLICE_SHAPES) $(if $(wildcard flow/ttt_mapper_rev2),ttt_mapper)
+$(foreach level,$(filter-out $(SLICE_SHAPES),$(REV2_HANDOFF_LEVELS)),$(eval $(call rev2_views,$(level))))
 REV2_VIEWS = $(REV2_OUT)/$(1)/$(1)_rev2.lef $(foreach corner,SS TT FF,$(REV2_OUT)/$(1)/$(1)_rev2_$(corner).lib)
 handoff-rev2: $(foreach level,$(REV2_HANDOFF_LEVELS),handoff-rev2-$(level))
 handoff-rev2-%: $(REV2_OUT)/%/6_final.gds $(REV2_OUT)/%/6_final.v $(REV2_OUT)/%/6_final.spef $(REV2_OUT)/%/6_final.pins \
