@@ -400,8 +400,8 @@ An edge of a rectilinear shape is each side of its outline, so a slice has
 twelve. ``scripts/pin_order`` writes the file from the final DEF and fails
 on a pin that lies on no edge or on a layout that it cannot read whole
 (``make pin-order-fails``). Comparing the files of both revisions shows each
-pin that moved. ``make compare-pins`` compares the top's west, east and south
-pins between the revisions and fails on any that moved.
+pin that moved. ``make pin-compare`` compares the top's west, east and south
+pins between the final layouts of both revisions and fails on any that moved.
 
 Open items and estimates
 ------------------------
@@ -445,10 +445,9 @@ Open items and estimates
        overlap of each pair by design. The item is listed as a fault of the
        tool, and the project's floorplan check compares the real outlines.
    * - Second revision
-     - The slice shapes have their own layout rules and sign-off
-       configurations. The top's second revision, the pin comparison between
-       the revisions and the views of the second revision have not been
-       built.
+     - Both slice shapes and the top have the second revision's layout rules
+       and sign-off configurations. Its final layouts, its views and the pin
+       comparison between the revisions have not been built.
    * - Clock figures
      - The tap and latency figures above are at SS from run r07, before the
        top was routed. The top's timing views of run r08 carry its insertion
