@@ -35,12 +35,15 @@ proc outline_rectangles {} {
 }
 
 # The block is obstructed on its own layers only: clock rules name every layer, and the writer
-# took them for layers in use, which closed the top's M7 over the slice.
+# took them for layers in use, which closed the top's M7 over the slice. The supply mesh below
+# the supply pins' layer stays obstructed, since the top's M8 straps are neither pin nor
+# routing layer.
 proc rectilinear_obstructions {path} {
-    global top_routing_layer
+    global top_routing_layer supply_pin_layer
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set highest [[$tech findLayer $top_routing_layer] getNumber]
+    set highest [expr {max([[$tech findLayer $top_routing_layer] getNumber], [[$tech findLayer $supply_pin_layer] getNumber] - 2)}]
+    set highest_name [lindex [lmap layer [$tech getLayers] {expr {[$layer getNumber] == $highest ? [$layer getName] : [continue]}}] 0]
     set rectangles [outline_rectangles]
     set die [$block getDieArea]
     set whole [format "RECT  0 0 %s %s ;" [microns [$die getDX]] [microns [$die getDY]]]
@@ -76,7 +79,7 @@ proc rectilinear_obstructions {path} {
     set handle [open $path w]
     puts -nonewline $handle [join $lines "\n"]
     close $handle
-    puts "abstract: obstructions up to $top_routing_layer over the outline in [llength $rectangles] rectangles"
+    puts "abstract: obstructions up to $highest_name over the outline in [llength $rectangles] rectangles"
 }
 
 set ::writing_views 1
