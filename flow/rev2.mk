@@ -138,7 +138,7 @@ rev2_top_files = flow/ttt_mapper_rev2/$(1) flow/ttt_mapper/$(1)
 rev2_top_closing = flow/corners.tcl $(call rev2_top_files,closing.tcl)
 rev2_top_stage = $(call rev2_run,ttt_mapper) THREADS=$(2) $(PNR) -no_splash -exit $(1) > $(3) 2>&1 || { grep -m 5 'ERROR\|Error' $(3); exit 1; }
 
-.PHONY: pin-compare pin-compare-fails signoff-rev2-ttt_mapper
+.PHONY: feed-points-rev2 pin-compare pin-compare-fails signoff-rev2-ttt_mapper
 flow-rev2: flow-rev2-ttt_mapper
 
 # stamps
@@ -194,6 +194,10 @@ $(REV2_TOP)/6_final.gds: $(REV2_TOP)/6_final.def flow/gds.py $(REV2_TOP_SHAPE_GD
 $(REV2_TOP)/4_place.png $(REV2_TOP)/6_final.png: $(REV2_TOP)/%.png: $(REV2_TOP)/%.def flow/picture.tcl $(REV2_TOP_VIEWS)
 	PICTURE_LEFS="$(filter %.lef,$(VIEW_LEFS) $(REV2_TOP_VIEWS))" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH_ttt_mapper) PICTURE_FILE=$@ \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/picture.tcl > $(@D)/picture_$*.log 2>&1
+
+# the top's supply feed points for the revision's sign-off, as for the base
+feed-points-rev2: $(REV2_TOP)/1_floorplan.odb
+	scripts/feed_points $(REV2_TOP)/1_floorplan.def M9 $(FEED_PITCH_UM) signoff/ttt_mapper_rev2_feeds.toml
 
 # the revision's sign-off, after both shapes'
 signoff-rev2-ttt_mapper: flow-rev2-ttt_mapper FORCE

@@ -1,6 +1,4 @@
-# The chip's bumps over the block keep their places, and every feed point of the base lies below
-# the revision's north edge.
-include = ["signoff/ttt_mapper.limits.toml", "signoff/ttt_mapper_feeds.toml"]
+include = ["signoff/ttt_mapper.limits.toml", "signoff/ttt_mapper_rev2_feeds.toml"]
 design = "design.json"
 patience = 3
 
