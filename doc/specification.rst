@@ -980,6 +980,44 @@ netlist and the register behind each scan output (design review R26). The
 trees are built to the base's clock regions, and the shift hold that remains
 is repaired by buffering.
 
+The top's second revision starts from the base's final layout, from which the
+fillers, taps, clock trunk and trees and every repair, hold and port buffer
+are taken out. The buffer removal keeps one buffer of each chain that runs
+through a slice, between the slice's scan output and the top's port (32 in
+run r08). The base's floorplan script then lays the netlist out around the
+revision's shapes. Each slice's origin lies on the block grid, which widens
+the channels, so channels of 8 um end the die at 334.8 um, above the
+334.0 um that the revision keeps (a trial floorplan of run r08). The top's
+channels are therefore planned at 7.9 um, and the die is 550.254 by
+333.990 um.
+
+.. list-table:: Slices in the top, second revision (um, run r08)
+   :header-rows: 1
+
+   * - Instance
+     - Origin, y
+     - Channel under it
+   * - ``u_slice0``
+     - 52.992
+     - 7.992, above the strip
+   * - ``u_slice1``
+     - 104.640
+     - 7.908, stepped
+   * - ``u_slice2``
+     - 197.376
+     - 7.956, straight
+   * - ``u_slice3``
+     - 249.024
+     - 7.908, stepped
+
+Every signal pin of the top is then put back on the base's shapes, so the
+client and payload ports of ``u_slice2`` stand 12.864 um above its pins,
+which the edge columns carry. The revision's own northern tenth begins at
+300.591 um, above every west and east pin. Placement and tree repair buffer
+and size cells but copy no gates, and the top's six chains keep the base's
+order. The pin comparison of both revisions' final layouts runs in
+``make signoff``, and its twin must fail on a copy with one pin moved.
+
 Power grid
 ----------
 
