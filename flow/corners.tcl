@@ -35,6 +35,9 @@ proc read_stage_corners {name tree} {
         set_propagated_clock [all_clocks]
     }
     source $platform/setRC.tcl
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
     stage_hook after_read
 }
 

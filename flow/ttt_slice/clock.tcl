@@ -53,6 +53,9 @@ proc region_of {x} {
 # sinks by region; the SRAMs' clock pins go apart, since they are clocked early
 set region_sinks [dict create]
 set region_registers [dict create]
+set region_plain [dict create]
+set gate_registers [dict create]
+set gate_region [dict create]
 set memory_sinks [dict create]
 set gated_nets {}
 foreach iterm [$clock_net getITerms] {
@@ -71,10 +74,13 @@ foreach iterm [$clock_net getITerms] {
         foreach gated [$gated_net getITerms] {
             if {[[$gated getMTerm] getIoType] eq "INPUT"} {
                 dict lappend region_registers $region [[$gated getInst] getName]/[[$gated getMTerm] getName]
+                dict lappend gate_registers [$inst getName] [[$gated getInst] getName]/[[$gated getMTerm] getName]
             }
         }
+        dict set gate_region [$inst getName] $region
     } else {
         dict lappend region_registers $region $pin
+        dict lappend region_plain $region $pin
     }
 }
 
@@ -154,8 +160,6 @@ clock_tree_synthesis -buf_list $clock_buffers -clk_nets $tap_nets \
     -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# Taps are balanced to the latest by pad buffers in front of them, since a region's latency
-# follows its deepest gated branch and the tree builder balances each tap alone.
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
@@ -163,15 +167,54 @@ proc mean_arrival {pins} {
     }
     return [expr {$total / [llength $pins]}]
 }
-set samples [dict create]
-dict for {region pins} $region_registers {
+
+proc sample_of {pins} {
+    global tap_balance_sample
     set step [expr {max(1, [llength $pins] / $tap_balance_sample)}]
     set sample {}
     for {set index 0} {$index < [llength $pins]} {incr index $step} {
         lappend sample [lindex $pins $index]
     }
-    dict set samples $region $sample
+    return $sample
 }
+
+# A gate whose registers the tree builder left early against the other registers of its region
+# gets pad buffers ahead of its clock pin. The builder hung the GMP loop's round gate straight on
+# its tap, and its 180 registers came 49 ps ahead of their region's others, which the paths into
+# them lost as setup slack (run r08).
+set plain_arrivals [dict map {region pins} $region_plain {mean_arrival [sample_of $pins]}]
+set gate_pads 0
+for {set round 0} {$round < $gate_balance_rounds} {incr round} {
+    set padded 0
+    dict for {gate pins} $gate_registers {
+        set region [dict get $gate_region $gate]
+        if {![dict exists $plain_arrivals $region]} {
+            continue
+        }
+        set early [expr {[dict get $plain_arrivals $region] - [mean_arrival [sample_of $pins]]}]
+        if {$early <= $tap_balance_tolerance} {
+            continue
+        }
+        set box [[$block findInst $gate] getBBox]
+        set pad [insert_buffer -buffer_cell $tap_pad_buffer -load_pins [list $gate/CLK] \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clock_gate_pad -net_name clock_gate_pad]
+        lappend spine_cells $pad
+        lappend spine_nets [[[$pad findITerm Y] getNet] getName]
+        puts [format "clock: %s %.1f ps early against its region, padded" $gate $early]
+        incr padded
+    }
+    if {$padded == 0} {
+        break
+    }
+    incr gate_pads $padded
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "clock: $gate_pads pad buffers ahead of gates"
+
+# Taps are balanced to the latest by pad buffers in front of them, since a region's latency
+# follows its deepest gated branch and the tree builder balances each tap alone.
+set samples [dict map {region pins} $region_registers {sample_of $pins}]
 set arrivals [dict map {region pins} $samples {mean_arrival $pins}]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set pads 0

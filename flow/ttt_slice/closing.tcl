@@ -7,11 +7,16 @@ set spine_wire_width *2
 set spine_wire_spacing *2
 set spine_clearance 1.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The platform's estimate for clock wires (51 ohm/um) is about three times the clock layers'
+# own, so the builder and the balance saw the long, lightly loaded branch of a gate as slow: the
+# GMP loop's round gate stood 9 ps late on estimates and 49 ps early once routed (run r08).
+set clock_wire_layer M5
 set clock_sink_cluster 24
 set clock_max_skew 25
 set tap_pad_buffer BUFx4_ASAP7_75t_L
 set tap_balance_tolerance 15
 set tap_balance_sample 200
+set gate_balance_rounds 3
 
 # SRAM clocks: a buffer beside the clock pins, fed from the trunk this many levels above the taps
 # (one level puts them about 185 ps ahead of the registers at the slow corner)
