@@ -138,7 +138,7 @@ rev2_top_files = flow/ttt_mapper_rev2/$(1) flow/ttt_mapper/$(1)
 rev2_top_closing = flow/corners.tcl $(call rev2_top_files,closing.tcl)
 rev2_top_stage = $(call rev2_run,ttt_mapper) THREADS=$(2) $(PNR) -no_splash -exit $(1) > $(3) 2>&1 || { grep -m 5 'ERROR\|Error' $(3); exit 1; }
 
-.PHONY: feed-points-rev2 pin-compare pin-compare-fails signoff-rev2-ttt_mapper
+.PHONY: feed-points-rev2 pin-compare pin-compare-fails
 flow-rev2: flow-rev2-ttt_mapper
 
 # stamps
@@ -199,9 +199,11 @@ $(REV2_TOP)/4_place.png $(REV2_TOP)/6_final.png: $(REV2_TOP)/%.png: $(REV2_TOP)/
 feed-points-rev2: $(REV2_TOP)/1_floorplan.odb
 	scripts/feed_points $(REV2_TOP)/1_floorplan.def M9 $(FEED_PITCH_UM) signoff/ttt_mapper_rev2_feeds.toml
 
-# the revision's sign-off, after both shapes'
-signoff-rev2-ttt_mapper: flow-rev2-ttt_mapper FORCE
-	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/ttt_mapper_rev2.toml
+# the revision's sign-off of each level, one at a time, the top's after both shapes'
+signoff-rev2-ttt_slice_upper: signoff-rev2-ttt_slice_lower
+signoff-rev2-ttt_mapper: signoff-rev2-ttt_slice_lower signoff-rev2-ttt_slice_upper
+signoff-rev2-%: flow-rev2-% FORCE
+	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*_rev2.toml
 
 # The west, east and south pins of the top's two final layouts, which must not differ. In make
 # signoff the base's sign-off runs come first, and the revision's layouts and the comparison after.
