@@ -207,13 +207,12 @@ route-check-%: $(FLOW_OUT)/%/6_route_check.log FORCE
 # continuous integration
 # .ci/run calls make -k -j 3 ci with four threads a step, twelve in all. The top's function
 # checks take longest, mostly in mutants, so they come first, and the layout chain next: the
-# top's layout starts from both routed masters' views. The top's interlocked floorplan has not
-# yet routed (run r07: its global routes overflow the channels and its detailed route does not
-# close), so its flow runs as far as the tree stage, and its gate-level checks wait for a route.
-CI_TOP_STAGE := $(FLOW_OUT)/ttt_mapper/5_cts.odb
-ci: function-ttt_mapper $(foreach master,$(SLICE_MASTERS),flow-$(master) route-check-$(master)) $(CI_TOP_STAGE) \
-    $(foreach master,$(SLICE_MASTERS),function-$(master) layout-$(master) eqcheck-$(master) scan-flush-$(master) scan-flush-fails-$(master)) \
-    $(foreach level,$(LEVELS),early-$(level)) check-floorplan check-floorplan-fails lint model-check \
+# top's layout starts from both routed masters' views. Every level goes through the whole flow
+# and its route, layout, equivalence and scan checks.
+ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(level)) \
+    $(foreach master,$(SLICE_MASTERS),function-$(master)) \
+    $(foreach level,$(LEVELS),layout-$(level) eqcheck-$(level) scan-flush-$(level) scan-flush-fails-$(level) early-$(level)) \
+    check-floorplan check-floorplan-fails pin-order-fails lint model-check \
     reset-sim request-latency reset-sim-fails request-latency-fails
 
 # the top's supply feed points for sign-off, at the chip's bump pitch on the M9 straps
