@@ -1084,9 +1084,20 @@ wide. Every spine cell stands clear of the SRAMs.
 
 Registers go to their region's tap by location. The tree builder builds the
 clock gates' output nets first and then each tap's tree, which then counts
-the delay behind each gate. Each tap is padded until its region's mean
-arrival lies within 15 ps of the latest region's. The spine then stays as
-built.
+the delay behind each gate. A gate whose registers arrive more than 15 ps
+ahead of the other registers of its region is padded ahead of its clock pin.
+Each tap is padded until its region's mean arrival lies within 15 ps of the
+latest region's. The spine then stays as built.
+
+The tree is built and balanced on estimated clock wires with the resistance
+of M5, where the clock is routed. The platform's default estimate for clock
+wires is about three times that, which made a gate's long and lightly loaded
+branch look slow. In the first layout of run r08 the GMP loop's round gate
+stood 9 ps late against its region on the estimates and 49 ps early once
+routed, so that its 180 accumulators were clocked 100 ps before
+``u_gmp.s0_first``. With the M5 estimate no gate lies more than 14 ps from
+its region once routed, and the mean register arrivals of the regions lie
+between 329 and 345 ps (lower) and 359 and 400 ps (upper) at SS.
 
 The SRAMs are clocked ahead of the registers, about 185 ps at SS in the trial
 runs. Their inputs then need no hold padding, because no SRAM input path is
@@ -1102,7 +1113,8 @@ stock tree's. The routed shapes of run r07 hold 6,057 and 6,698 hold cells,
 against 24,106 in r05: 895 and 846 on scan links (17,774 in r05) and none at
 the SRAMs (1,528). The regions' mean arrivals are padded to within 15 ps of
 each other, which still left 74 ps between a launch and a capture region on
-the GMP loop of the upper shape.
+the GMP loop of the upper shape in r07. Hold repair added 3,932 cells to the
+lower shape and 5,265 to the upper one in run r08.
 
 The slice's timing views are written from an SDC without a driving cell on
 the clock, one corner a session. Their clock tree path gives each shape's
