@@ -182,7 +182,7 @@ signoff: signoff-ttt_mapper
 	$(MAKE) -k sim-checks measurements
 signoff-ttt_slice_upper: signoff-ttt_slice_lower
 signoff-ttt_mapper: signoff-ttt_slice_lower signoff-ttt_slice_upper
-signoff-%: flow-% FORCE
+signoff-%: flow-% $$(SIGNOFF_VIEWS_$$*) FORCE
 	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*.toml
 
 # steps of the project's own

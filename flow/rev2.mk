@@ -199,9 +199,13 @@ $(REV2_TOP)/4_place.png $(REV2_TOP)/6_final.png: $(REV2_TOP)/%.png: $(REV2_TOP)/
 feed-points-rev2: $(REV2_TOP)/1_floorplan.odb
 	scripts/feed_points $(REV2_TOP)/1_floorplan.def M9 $(FEED_PITCH_UM) signoff/ttt_mapper_rev2_feeds.toml
 
-# the revision's sign-off of each level, one at a time, the top's after both shapes'
+# the revision's sign-off of each level, one at a time, the top's after both shapes'; in make
+# signoff they follow the base's runs
+signoff: signoff-rev2-ttt_mapper
+signoff-rev2-ttt_slice_lower: $(if $(filter signoff,$(MAKECMDGOALS)),signoff-ttt_mapper)
 signoff-rev2-ttt_slice_upper: signoff-rev2-ttt_slice_lower
 signoff-rev2-ttt_mapper: signoff-rev2-ttt_slice_lower signoff-rev2-ttt_slice_upper
+signoff-rev2-ttt_mapper: $(foreach shape,$(SLICE_SHAPES),$(call REV2_VIEWS,$(shape)))
 signoff-rev2-%: flow-rev2-% FORCE
 	$(SEPARATE) signoff run -j $(SIGNOFF_CORES) signoff/$*_rev2.toml
 
