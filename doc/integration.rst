@@ -49,7 +49,7 @@ same for all four slices, and every region of the top's registers is balanced
 to that sum. A shape's latency is the clock tree path of its timing view,
 which is written without a driving cell on the clock pin. The top's own
 timing views give the insertion delay of each clock in the same way. The
-figures below are at SS and come from layouts before the top was routed.
+figures below are at SS on extracted routes.
 
 .. list-table::
    :header-rows: 1
@@ -58,14 +58,14 @@ figures below are at SS and come from layouts before the top was routed.
      - Value
      - Run
    * - Mean register arrival by clock region inside a shape
-     - lower 416 to 435 ps, upper 460 to 480 ps
-     - r07, routed shapes
+     - lower 328.9 to 344.6 ps, upper 358.8 to 400.2 ps
+     - r08, final layouts of the shapes
    * - Tap delay plus shape latency, four slices
-     - 587.2 to 592.8 ps
-     - r07, the top's tree stage on global routes
+     - 633.4 to 641.8 ps
+     - r08, the top's ECO stage on its routed layout
    * - Mean arrival of the top's clock regions
-     - 638.0 to 649.8 ps
-     - r07, the top's tree stage on global routes
+     - 637.1 to 645.7 ps
+     - r08, the top's ECO stage on its routed layout
 
 Timing budgets at the ports
 ---------------------------
