@@ -10,8 +10,8 @@ revised floorplan, which keeps every SRAM upright in interlocking slice
 shapes, was read in the same way against the requirements and the whole
 plan, which added R22 to R26. The table keeps each failing case, its
 severity, the fix now in the specification (or the reason for none) and the
-test or run that covers it. No run record covers the current layouts yet.
-Bench runs are named by their ``+test`` plusarg.
+test or run that covers it. Run r08 covers the current layouts. Bench runs
+are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,9 @@ Bench runs are named by their ``+test`` plusarg.
      - Each slice counts at the top with the power of its own sign-off run,
        SRAMs included, drawn at its M6 pins, and the top mesh is sized for
        it.
-     - The top's sign-off power and drop checks (not yet run).
+     - The top's sign-off power check and ``ir-top`` (run r08): the top's
+       own drop, 3.885% (VDD) and 4.354% (VSS), misses its 2.0% share and is
+       listed in the pending list.
    * - R16
      - A ``fakeram_256x128`` turned by 90 degrees puts a real SRAM's fins and
        gates and its M4 in the forbidden direction of a FinFET process. The
