@@ -423,35 +423,35 @@ Open items and estimates
      - The IR drop counts 3 mW for each ``fakeram_256x128`` and 1 mW for
        every smaller SRAM, as estimates.
    * - The top's layout
-     - The top did not route on the interlocked floorplan in run r07. Run
-       r08 routed it, and the top's open sign-off items stand in
-       ``signoff/pending``.
-   * - The top's abstract
-     - The abstract script keeps obstructions up to a level's highest
-       signal layer, which is M7 at the top, and the top's supply pins are
-       its M9 straps. The M8 straps of the top's mesh are therefore neither
-       pin nor obstruction in its LEF (hand-off of run r08), and a router at
-       the chip level can take M8 over them.
+     - Run r08 routed the top with no router marker. Its whole sign-off run
+       failed one slew item at ``u_slice1/scan_out[3]``, which the upper
+       shape drives with a delay cell across ``u_slice0``. The slices'
+       outputs are driven by the cells that their repairs left, delay cells
+       on most of them, and are signed off with 4 fF each.
    * - The top's IR drop
-     - Not measured on the interlocked floorplan. On the former rectangular
-       floorplan (run r06) the project's own solve read 4.16% on VDD and 4.67%
-       on VSS against the top's 2.0%.
+     - The project's own solve of r08's layout reads 3.885% on VDD and
+       4.354% on VSS against the top's 2.0%, most of it in the M8 and M9
+       mesh between the bumps and the slices. The integration assumes the
+       chip's bumps every 43.2 um on each rail, VDD rows at 21.6 um and VSS
+       rows at 43.2 um from the block's origin.
    * - Global routes
-     - The slices' final global routes end with overflow (159 tracks in the
-       lower shape and 47 in the upper, run r07), which their detailed routes
-       cleared with no marker left. No check of the project's own judges it.
+     - The final global routes end with overflow (73 tracks in the lower
+       shape, 59 in the upper one and 65 at the top, run r08), which the
+       detailed routes cleared with no marker left. No check of the
+       project's own judges it.
    * - Macro check of the top
      - Sign-off's macro check compares bounding boxes and reports the
        overlap of each pair by design. The item is listed as a fault of the
        tool, and the project's floorplan check compares the real outlines.
+   * - Clock balance
+     - On sign-off's extraction of r08 the taps with each shape's latency
+       stand 12.1 ps apart at SS and 31.7 ps at FF, over the project's
+       10 ps, while sign-off's timing checks pass in both modes at every
+       corner.
    * - Second revision
-     - Both slice shapes and the top have the second revision's layout rules
-       and sign-off configurations. Its final layouts, its views and the pin
-       comparison between the revisions have not been built.
-   * - Clock figures
-     - The tap and latency figures above are at SS from run r07, before the
-       top was routed. The top's timing views of run r08 carry its insertion
-       delays at each corner, but the taps and the shapes' latencies have not
-       been measured on the top's extracted routes.
+     - Every level of the second revision is laid out, proved equivalent to
+       the RTL and scan-flushed, its hand-off views are built, and its top's
+       west, east and south pins equal the base's. It has not been through
+       sign-off.
 
 ``signoff/pending`` lists every open sign-off item with its figure.
