@@ -1242,7 +1242,8 @@ The slices are tested where they stand. The runs are:
    * - ``restart``
      - Every channel configuration written again in service with its own
        format, sixteen format changes between FC and SDI checked byte for byte,
-       then one client a slice stopped until its channel runs dry, its
+       then channels 0 and 11 of every slice changed to the other format and
+       back, then one client a slice stopped until its channel runs dry, its
        underflow flag, and the channel mapping again
 
 ``FIGURE payload_bytes_per_cycle`` is the lowest over the four slices of the

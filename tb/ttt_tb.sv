@@ -1137,6 +1137,23 @@ module ttt_tb;
         change_format(k, c, format, slot_rate(size, format, 0.9));
         client_run[k][c] = 1'b1;
       end
+
+    // the lowest and the highest channel of every slice change format and back
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        int c;
+        c = (i % 2 == 0) ? 0 : TB_CHANNELS - 1;
+        size = planned_pages[k].ts(c);
+        format = !client_sdi[k][c];
+        client_run[k][c] = 1'b0;
+        wait_cycles(8);
+        ahb_write(chan_cfg_address(k, c), {31'h0, format});
+        wait_cycles(40);
+        change_format(k, c, format, slot_rate(size, format, 0.9));
+        client_run[k][c] = 1'b1;
+      end
+      wait_cycles(200);
+    end
     rewrite_formats();
     wait_framer(framer_mf + 1, 100);
     if (realignments[0] + realignments[1] + realignments[2] + realignments[3] != realigned)
