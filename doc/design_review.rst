@@ -259,5 +259,6 @@ are named by their ``+test`` plusarg.
      - medium
      - The chains keep the base's order, the trees are built to the base's
        clock regions, and the remaining shift hold is repaired by buffering.
-     - Covered by the second revision's sign-off run: its frozen logic check
-       and ``scan-flush``.
+     - ``scan-flush-rev2`` and ``eqcheck-rev2`` at every level, which pass
+       on the second revision of run r08; its sign-off run with the frozen
+       logic check has not been run whole.

@@ -4,10 +4,9 @@ Run table
 Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
-``ttt_slice`` rows come from the slice's second whole run of r05, its
-``ttt_slice_lower`` and ``ttt_slice_upper`` rows from the shapes' layouts of
-r07, and sign-off's
-record check compares later runs with them.
+``ttt_slice`` rows come from the slice's second whole run of r05, and the rows
+of both shapes, the top and the second revision from the whole runs of r08.
+Sign-off's record check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +137,39 @@ record check compares later runs with them.
      - 45,433 (after the tree stage)
      - 462,273 router violations after three iterations
      - die 550.254 x 355.320 um (195,516 um²); 10,450 hold cells at the tree stage
+   * - r08
+     - slice, lower shape
+     - GDS; whole sign-off, SIGNOFF PASS
+     - +86.8 (sign-off; flow's reading -5.3)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 73 (final global route; detailed route clean)
+     - 0 router markers; DRC, routing and LVS pass at sign-off
+     - shape's core 35,314.7 um²; 50.93% utilization; 3,932 hold cells
+   * - r08
+     - slice, upper shape
+     - GDS; whole sign-off, SIGNOFF PASS
+     - +40.0 (sign-off; flow's reading -71.9)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 59 (final global route; detailed route clean)
+     - 0 router markers; DRC, routing and LVS pass at sign-off
+     - shape's core 35,314.7 um²; 50.95% utilization; 5,265 hold cells
+   * - r08
+     - top
+     - GDS; whole sign-off, FAIL on one slew item
+     - +38.1 (sign-off; flow's reading -56.3)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 65 (final global route; detailed route clean)
+     - 0 router markers; routing and LVS pass at sign-off; DRC had not finished when this row was written
+     - die 550.254 x 355.320 um (195,516 um²); 14,334 hold cells
+   * - r08
+     - second revision, every level
+     - GDS; equivalence, scan flush, pin comparison; sign-off not run
+     - flow's reading: lower -17.8, upper -33.4, top -85.2
+     - lower -17.8, upper -1,202.5, top -3,680.2 (flow)
+     - flow's reading: +3.4, +4.3, +2.1 (FF)
+     - 125, 112, 635 (final global route; detailed route clean)
+     - 0 router markers at every level
+     - die 550.254 x 333.990 um (183,779 um²); shapes at 53.81% and 54.07%

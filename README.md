@@ -11,29 +11,22 @@ regeneration loop filter. The slices are hardened in two interlocking shapes,
 `u_slice3`), so that every SRAM stands upright. It is built in ASAP7 for a
 1,399.68 MHz core clock.
 
-![Placed top level: the top strip at the south, two pairs of interlocked slices above it](runs/r07_ttt_mapper_place.png)
+![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r08_ttt_mapper_final.png)
 
-**The design is not signed off.** Both slice shapes have been laid out from
-the synthesized netlist to GDS with every SRAM upright and routed against the
-kit's abstracts, and went through sign-off (run r07). The lower shape's whole
-run passed 27 of 28 checks, among them slack, routing, DRC and LVS, and failed
-only the record check, since the new master had no row in `runs/signoff.csv`
-yet (recorded since). The upper shape's whole run was stopped three times to
-keep memory for the runs beside it, and its slack, LVS and routing checks,
-run alone, pass. The top has been placed on the
-interlocked floorplan and taken through its tree stage, but it does not
-route: the placer blocks each pair's whole bounding boxes, so the top's own
-cells stand only in the strip, the two straight channels and the edge
-columns, and after the tree stage its global routes overflow the edge columns
-beside the straight channel between the pairs. The top's last routed layout
-(r06) had rectangular slices with turned SRAMs and is no longer the design.
-The misses stand in `signoff/pending` with their figures.
-
-The slices' figures below come from their layouts of commit 5323f5b (views
-from 30641cc). A later commit deepened the slices' pins to their layer's
-minimum area, which the route check had found short on four unread inputs;
-the layouts it gives passed CI (route check, and sign-off's macros, grid
-and slack checks), not yet a whole sign-off run.
+**The design is not signed off.** Both slice shapes passed their whole
+sign-off runs (SIGNOFF PASS, run r08). The top was routed on the interlocked
+floorplan with no router marker and its whole run passed timing in every
+mode and corner, routing and LVS, but failed one electrical item: the
+slew at `u_slice1/scan_out[3]`, which the upper shape drives with a delay cell
+across the lower slice, is 0.351 ns against 0.32 ns. Its macro check (the
+interlocked pairs' bounding boxes overlap by design) and sign-off's IR drop
+(each slice's power drawn at one point) are listed as faults of the tool. The
+project's own solve of the top's drop reads 3.885% (VDD) and 4.354% (VSS)
+against 2.0%, the taps' balance misses its 10 ps at both corners, and the
+final global routes end with overflow. The second revision is laid out at
+every level, proved equivalent, scan-flushed and pin-compared, but has not
+been through sign-off. Every miss stands in `signoff/pending` with its
+figure, and release 1.0 has not been made.
 
 The RTL is frozen at commit 165d8f1. The one change since is the top's
 instantiation of the two slice masters, whose RTL files are generated from
@@ -41,43 +34,42 @@ the slice's (design review R24).
 
 ## Targets and results
 
-Figures of the slices are from their whole sign-off runs of r07; the top's
-are from r07 where the top reached the stage, else from r06 on the former
-rectangular floorplan, marked so.
+The figures come from run r08: the layouts built by the scripts of commit
+0359580, which later commits leave unchanged, with the Makefile's seven
+threads a stage, the second revision's layouts built from them, and the
+sign-off runs and measurements recorded in `runs/r08_interlocked_top.rst`.
+The bench's `restart` run was extended after those runs (commit 15b36cb).
+Figures that rest on the SRAMs' typical-only views are estimates. CI's run
+time has not been measured on these layouts.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +50.6 ps, upper +10.3 ps (sign-off, func); the flow's own timer reads 90 to 105 ps worse; top: not routed (tree stage on overflowing global routes, flow's reading -1,225 ps) | r07 |
-| Hold at SS, TT and FF | met | lower +9.3 ps, upper +8.8 ps at FF (sign-off); top: not routed | r07 |
-| Flat timing across the hierarchy | met | not measured on the interlocked floorplan; r06 (rectangular): all met | r06 |
-| Clock skew | top registers on port paths within 5% of the period of the mean | top's tree stage: taps plus each shape's latency within 5.5 ps (587.2 to 592.8 ps), clock regions' means within 12 ps (638.0 to 649.8 ps) at SS on global routes; not measured on extracted routes | r07 |
-| Fabric clock | 2.000 ns | met at the top in r06; not routed in r07 | r06 |
-| Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs; `CHANNELS` = 12 | r05 |
-| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | bench, ten runs |
-| Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | r05 |
-| SLVT share | at most 32% of cells | lower 17.47%, upper 15.40% of each routed shape's cells; the top is not laid out | r07 |
-| Partition utilization | 54% | 51.27% (lower) and 51.30% (upper) over each shape's own core, routed (`scripts/check_floorplan`) | r07 |
-| Channels between partitions | at most 12 um | 10.044 to 10.104 um, the stepped channels included (floorplan check on the placed top) | r07 |
-| Outline | 1.55 wide as tall, die at most 196,000 um² | 550.254 by 355.320 um (1.549), 195,516 um²; shapes 534.222 um wide, band 67.5 um, 84.78 um at the tooth | r07 |
-| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright (R0 or MY); slices: routing and LVS pass at sign-off | r07 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | slices: held, 0 router markers; top: not routed | r07 |
-| Global routes | no overflow | lower 159 tracks, upper 47 tracks (0 markers after the detailed route); top 45,433 tracks after its tree stage | r07 |
-| Hold cells in a slice | at their causes | lower 6,057, upper 6,698 (24,106 in r05), `scripts/hold_causes.tcl` | r07 |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top), at TT and 0.7 V | lower 0.90% (VDD) and 0.94% (VSS); upper not run; top: not run on the interlocked floorplan (r06: 4.16% and 4.67% by the project's own solve) | r07 |
-| Power | -- | lower 69.75 mW, upper 69.79 mW at TT with the workload's activity | r07 |
-| Coverage, lines and branches | 90% | lower 99.44% and 99.15% | r07 |
-| Mutants | sign-off's bars | lower 26 of 30 and 16 of 20 in control | r07 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | all three levels from their final layouts (`make handoff`; LEF with the rectilinear outline); second revision not built | r08 |
-| Sign-off | SIGNOFF PASS at every level | not reached: lower FAIL on the record check alone (27 passed); upper: slack, LVS and routing pass, the rest not run; top not run on the interlocked floorplan | r07 |
-
-The outline is derived in the specification (*Floorplan*) from the routed
-slice of r05 at 54%; with the spine and its scan reorder the routed slices
-hold about 18,000 fewer hold cells than r05's, so they stand at 51.3%.
-
-The router reached every SRAM pin through the kit's abstracts. The transcode
-buffers' abstract leaves M4 open just inside the macro beside its supply
-stripes, so the floorplan adds routing obstructions that leave those pins
-reachable along M4 from outside only, as the other SRAMs' abstracts do.
+| Target | Specification | Base | Second revision | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +86.8 ps, upper +40.0 ps, top +38.1 ps (sign-off, both modes) | not signed off; the flow's own reading, which keeps a crosstalk allowance, is lower -17.8 ps, upper -33.4 ps, top -85.2 ps (base: -5.3, -71.9, -56.3 ps) | r08 |
+| Hold at SS, TT and FF | met | lower +9.8 ps, upper +9.3 ps, top +5.9 ps at FF (sign-off) | not signed off | r08 |
+| Fabric clock | 2.000 ns | met (sign-off's slack check of the top, 42 of 42 items) | not signed off | r08 |
+| Flat timing across the hierarchy, both modes at SS and FF | met | func: setup +40.0 ps (SS) and +190.6 ps (FF), hold +22.8 ps (SS) and -7.1 ps (FF) at the top's `dmp_*` port registers, missed; shift at SS: +446.0 and +17.0 ps; shift at FF not finished (`make flat-timing`) | not measured | r08 |
+| Port registers' clock | within 5% of the period (35.7 ps) of the mean | top 9.9 ps spread and 10.5 ps offset at SS, 6.6 and 11.6 ps at FF; lower 12.2 and 10.0 ps, upper 25.1 and 23.8 ps at SS (`make clock-skew`) | not measured | r08 |
+| Tap delay plus shape latency | equal (the project's 10 ps) | 12.1 ps apart at SS and 31.7 ps at FF: missed | not measured | r08 |
+| Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r05, r08 |
+| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`, sign-off's bench) | the same RTL | r08 |
+| Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | the same RTL | r05 |
+| SLVT share | at most 32% of cells | lower 19.82%, upper 15.26%, top 14.89%, whole block 17.08% (`make slvt-share`) | not measured | r08 |
+| Partition utilization | 54% (second revision at most 58%) | 50.93% (lower) and 50.95% (upper) of each shape's own core: missed, see the pending list | 53.81% and 54.07% | r08 |
+| Channels between partitions | at most 12 um | 10.044 to 10.104 um, the stepped channels included | 7.908 to 7.992 um | r08 |
+| Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright (R0 or MY); routing and LVS pass at sign-off at every level; the top's macro check fails on the pairs' bounding boxes (a fault of the tool), the floorplan check's outline comparison passes | all 18 upright (floorplan check) | r08 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r08 |
+| Global routes | no overflow | lower 73, upper 59, top 65 tracks: missed (cause and trials in the run record) | lower 125, upper 112, top 635 tracks | r08 |
+| Hold cells in a slice | at their causes | lower 3,932, upper 5,265 (24,106 in r05) | not counted | r08 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.898% and 0.941%, upper 0.876% and 0.925% (sign-off); top 3.885% (VDD) and 4.354% (VSS) by the project's solve: missed; sign-off reads 7.798% and 6.933% with each slice's power at one point (a fault of the tool) | not measured | r08 |
+| Power | -- | lower 68.76 mW, upper 69.93 mW, top 317.35 mW with its four slices (sign-off's power check of the same layout, run on its own), at TT with the workload's activity | not measured | r08 |
+| Coverage, lines and branches | 90% | 99.44% and 99.15% (slices) | the same RTL | r08 |
+| Mutants | sign-off's bars | slices 26 of 30 and 16 of 20 in control; top 30 of 30 caught in the draw over all modules (3 by a run that hung) and 17 of 20 in control; eight survivors have no test yet | the same RTL | r08 |
+| Equivalence to the RTL | proved | every level (eqcheck) | every level (eqcheck); sign-off's frozen logic check not run | r08 |
+| Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | the same (`make scan-flush-rev2-LEVEL`) | r08 |
+| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make pin-compare`) | r08 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | every level (`make handoff`) | every level (`make handoff-rev2`) | r08 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS; top: electrical FAIL; macros and IR drop open on tool rows; DRC had not finished when this table was written | not run: both attempts on the lower shape were stopped by the kernel for lack of memory beside the base's top | r08 |
 
 ## Layout of the repository
 
@@ -87,34 +79,35 @@ reachable along M4 from outside only, as the other SRAMs' abstracts do.
 | `sim/` | the project's own simulation models of the four SRAM macros and the clock gate |
 | `model/`, `tb/` | the reference model, its rate check, and the self-checking testbench of `ttt_mapper` |
 | `constraints/` | SDC of each level and mode |
-| `flow/`, `scripts/` | layout scripts of each level and the floorplan check |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `flow/`, `scripts/` | layout scripts of each level and revision, and the project's own checks |
+| `signoff/` | sign-off configuration of each level and revision, the locked limits and the pending list |
 | `doc/` | specification, interface manual, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, layout pictures and sign-off report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Use
 
 ```
 make ci          # the test command: lint, model check, sign-off function checks, synthesis,
-                 # both slice shapes to GDS and the top to its tree stage, route and floorplan
-                 # checks, early sign-off, equivalence, and the simulation checks
+                 # every level to GDS, route and floorplan checks, early sign-off,
+                 # equivalence, and the simulation checks
 make bench       # the ten bench runs in Verilator
 make model-check # the reference model's rate check
 make synth       # synthesis of the slice masters and the top
 make flow        # every level to GDS, with the slices' views for the top
+make flow-rev2   # the second revision of both shapes and the top, from the base's layouts
 make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order of each level
 make handoff-rev2 # the same views of the second revision
-make signoff     # the whole sign-off run of each slice shape, then of the top, and the
-                 # project's own measurements
+make signoff     # the whole sign-off run of each slice shape, then of the top, then the same
+                 # for the second revision, the pin comparison and the project's own measurements
 ```
 
-The sign-off layouts of runs r05 to r07 were built with
-`make FLOW_THREADS=8 ROUTE_THREADS=8 flow`; from run r08 the Makefile's own
-default is seven threads a stage (`FLOW_THREADS=7 ROUTE_THREADS=7`), so that
-two levels build side by side on a 15-core machine and `make signoff` gives the
-recorded layouts. Each layout stage repeats exactly at a fixed thread count,
-and another count gives another layout; CI builds at four threads a stage.
+The Makefile builds each layout stage with seven threads
+(`FLOW_THREADS=7 ROUTE_THREADS=7`), so that two levels build side by side on
+a 15-core machine. Each stage repeats exactly at a fixed thread count, and
+another count gives another layout; CI builds at four threads a stage. The
+whole sign-off runs need about 20 GB each, so `make signoff` runs them one at
+a time.
 
 The build folder is `build/`. The project needs the installed design tools
 listed in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts,
