@@ -307,7 +307,14 @@ last checks (101 minutes)::
 Both shapes drew the same mutants. The eight that survive lie where run
 r04's survivors lay: the GMP lane select and an accumulator's upper bit, a
 client restart, the packer's fill times and fill start, the elastic buffer's
-grant mask and the divider's channel. They have no test yet.
+grant mask and the divider's channel. After the runs the bench's ``restart``
+run was extended to change channels 0 and 11 of every slice to the other
+format and back; it fails on the restart mutant applied by hand to a copy of
+the RTL (31 mismatches) and passes on the RTL. A run that loads the packer
+with one fast channel beside slow channels that complete together killed
+three of the packer's mutants the same way, but took the bench over the
+specification's 40 seconds (47 s in sign-off's bench check), so it was not
+added. The others have no test yet.
 
 Sign-off of the top
 -------------------

@@ -64,7 +64,7 @@ time has not been measured on these layouts.
 | Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.898% and 0.941%, upper 0.876% and 0.925% (sign-off); top 3.885% (VDD) and 4.354% (VSS) by the project's solve: missed; sign-off reads 7.798% and 6.933% with each slice's power at one point (a fault of the tool) | not measured | r08 |
 | Power | -- | lower 68.76 mW, upper 69.93 mW, top 317.35 mW with its four slices (sign-off's power check of the same layout, run on its own), at TT with the workload's activity | not measured | r08 |
 | Coverage, lines and branches | 90% | 99.44% and 99.15% (slices) | the same RTL | r08 |
-| Mutants | sign-off's bars | slices 26 of 30 and 16 of 20 in control; top 30 of 30 caught in the draw over all modules (3 by a run that hung) and 17 of 20 in control; eight survivors have no test yet | the same RTL | r08 |
+| Mutants | sign-off's bars | slices 26 of 30 and 16 of 20 in control; top 30 of 30 caught in the draw over all modules (3 by a run that hung) and 17 of 20 in control. Of the slices' eight survivors one, a client restart on channel 11, has a test since (commit 15b36cb); the others and the top's three have none | the same RTL | r08 |
 | Equivalence to the RTL | proved | every level (eqcheck) | every level (eqcheck); sign-off's frozen logic check not run | r08 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | the same (`make scan-flush-rev2-LEVEL`) | r08 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make pin-compare`) | r08 |
