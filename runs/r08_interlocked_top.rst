@@ -379,7 +379,8 @@ The project's own measurements on the top's sign-off layout
      - func SS: setup +40.0 ps, hold +22.8 ps; func FF: setup +190.6 ps,
        hold -7.1 ps (TNS -163.7 ps) from the ``dmp_*`` inputs into
        ``u_dmp_port.data``, missed; shift SS: setup +446.0 ps, hold
-       +17.0 ps; shift FF: not finished when this record was written
+       +17.0 ps; shift FF: setup +575.0 ps, hold -10.4 ps (TNS -260.7 ps) at
+       the same registers, missed
    * - ``ir-top``
      - VDD 3.885% at ``u_lpf_state0`` (27.2 mV), 3.278% at the strip's
        cells, 2.180% at the slices' pins; VSS 4.354% (30.5 mV), 3.796% and

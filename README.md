@@ -47,7 +47,7 @@ time has not been measured on these layouts.
 | Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +86.8 ps, upper +40.0 ps, top +38.1 ps (sign-off, both modes) | not signed off; the flow's own reading, which keeps a crosstalk allowance, is lower -17.8 ps, upper -33.4 ps, top -85.2 ps (base: -5.3, -71.9, -56.3 ps) | r08 |
 | Hold at SS, TT and FF | met | lower +9.8 ps, upper +9.3 ps, top +5.9 ps at FF (sign-off) | not signed off | r08 |
 | Fabric clock | 2.000 ns | met (sign-off's slack check of the top, 42 of 42 items) | not signed off | r08 |
-| Flat timing across the hierarchy, both modes at SS and FF | met | func: setup +40.0 ps (SS) and +190.6 ps (FF), hold +22.8 ps (SS) and -7.1 ps (FF) at the top's `dmp_*` port registers, missed; shift at SS: +446.0 and +17.0 ps; shift at FF not finished (`make flat-timing`) | not measured | r08 |
+| Flat timing across the hierarchy, both modes at SS and FF | met | func: setup +40.0 ps (SS) and +190.6 ps (FF), hold +22.8 ps (SS) and -7.1 ps (FF) at the top's `dmp_*` port registers, missed; shift: setup +446.0 ps (SS) and +575.0 ps (FF), hold +17.0 ps (SS) and -10.4 ps (FF) at the same registers, missed (`make flat-timing`) | not measured | r08 |
 | Port registers' clock | within 5% of the period (35.7 ps) of the mean | top 9.9 ps spread and 10.5 ps offset at SS, 6.6 and 11.6 ps at FF; lower 12.2 and 10.0 ps, upper 25.1 and 23.8 ps at SS (`make clock-skew`) | not measured | r08 |
 | Tap delay plus shape latency | equal (the project's 10 ps) | 12.1 ps apart at SS and 31.7 ps at FF: missed | not measured | r08 |
 | Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r05, r08 |
