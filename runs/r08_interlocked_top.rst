@@ -320,11 +320,11 @@ Sign-off of the top
 -------------------
 
 ``signoff run -j 8 signoff/ttt_mapper.toml --record``, after both shapes'
-runs, from 14:58; its DRC check had not finished when this record was written::
+runs, from 14:58 to 18:52 (3 hours 54 minutes, DRC most of it)::
 
    PASS  lock, size, structure, design, bench, equiv, crossings, coverage, placement, rtl
    PASS  gatesim, grid, parasitics, slack (42 of 42), corners, power, exceptions, constrained
-   PASS  clocks, sdc, routing, mutants, lvs
+   PASS  clocks, sdc, routing, mutants, lvs, drc, levels, goals
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 2 pins over; worst rebuffer47220/A 0.3523 ns (at most 0.32), u_slice1/scan_out[3] 0.351 ns (at most 0.32)
            fail slew/shift/SS: the same two pins
@@ -333,7 +333,8 @@ runs, from 14:58; its DRC check had not finished when this record was written::
    OPEN  ir           0 of 2 items passed
            fail drop/VDD: 7.7976 % (at most 2), 54.6 mV at u_slice3 (265.712, 310.05) [open: tool: ...]
            fail drop/VSS: 6.933 % (at most 2), 48.5 mV at u_slice1 (265.712, 154.53) [open: tool: ...]
-   DRC          running (the deck draws 404 windows of the die)
+           note (drc): the deck ran on 404 of the die's 2016 windows; 230063 markers lie in 16 rules that stock blocks break too
+   SIGNOFF FAIL ttt_mapper (not signed off): 26 passed; failed: electrical; open: macros, ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The slew miss lies on the net from ``u_slice1``'s ``scan_out[3]`` pin. The
 upper shape's shift hold repair left a delay cell, ``HB1xp67``

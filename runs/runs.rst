@@ -162,7 +162,7 @@ Sign-off's record check compares later runs with them.
      - 0
      - +5.9 (FF, sign-off)
      - 65 (final global route; detailed route clean)
-     - 0 router markers; routing and LVS pass at sign-off; DRC had not finished when this row was written
+     - 0 router markers; routing and LVS pass at sign-off; DRC passes on 404 of 2,016 windows
      - die 550.254 x 355.320 um (195,516 um²); 14,334 hold cells
    * - r08
      - second revision, every level

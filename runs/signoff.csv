@@ -1,18 +1,18 @@
 name,figure,value
 ttt_mapper,bench_payload_bytes_per_cycle,10
-ttt_mapper,cell_area_um2,10570.9
-ttt_mapper,core_area_um2,166681
-ttt_mapper,die_area_um2,167682
+ttt_mapper,cell_area_um2,10387.4
+ttt_mapper,core_area_um2,194436
+ttt_mapper,die_area_um2,195516
 ttt_mapper,excepted_endpoints,400
 ttt_mapper,exceptions,15
-ttt_mapper,hold_slack_ns,0.009795
+ttt_mapper,hold_slack_ns,0.00594
 ttt_mapper,max_delays_ns,0.714449
 ttt_mapper,period_ns,0.714449
-ttt_mapper,power_mw,312.567
-ttt_mapper,setup_slack_ns,0.048773
-ttt_mapper,synth_cells,42113
+ttt_mapper,power_mw,317.352
+ttt_mapper,setup_slack_ns,0.038068
+ttt_mapper,synth_cells,42154
 ttt_mapper,timed_endpoints,54811
-ttt_mapper,wire_length_um,593545
+ttt_mapper,wire_length_um,600494
 ttt_slice,bench_payload_bytes_per_cycle,10
 ttt_slice,cell_area_um2,15570.6
 ttt_slice,core_area_um2,30482.4

@@ -16,7 +16,8 @@ regeneration loop filter. The slices are hardened in two interlocking shapes,
 **The design is not signed off.** Both slice shapes passed their whole
 sign-off runs (SIGNOFF PASS, run r08). The top was routed on the interlocked
 floorplan with no router marker and its whole run passed timing in every
-mode and corner, routing and LVS, but failed one electrical item: the
+mode and corner, routing, LVS and DRC, 26 checks in all, but failed one
+electrical item: the
 slew at `u_slice1/scan_out[3]`, which the upper shape drives with a delay cell
 across the lower slice, is 0.351 ns against 0.32 ns. Its macro check (the
 interlocked pairs' bounding boxes overlap by design) and sign-off's IR drop
@@ -50,7 +51,7 @@ time has not been measured on these layouts.
 | Flat timing across the hierarchy, both modes at SS and FF | met | func: setup +40.0 ps (SS) and +190.6 ps (FF), hold +22.8 ps (SS) and -7.1 ps (FF) at the top's `dmp_*` port registers, missed; shift: setup +446.0 ps (SS) and +575.0 ps (FF), hold +17.0 ps (SS) and -10.4 ps (FF) at the same registers, missed (`make flat-timing`) | not measured | r08 |
 | Port registers' clock | within 5% of the period (35.7 ps) of the mean | top 9.9 ps spread and 10.5 ps offset at SS, 6.6 and 11.6 ps at FF; lower 12.2 and 10.0 ps, upper 25.1 and 23.8 ps at SS (`make clock-skew`) | not measured | r08 |
 | Tap delay plus shape latency | equal (the project's 10 ps) | 12.1 ps apart at SS and 31.7 ps at FF: missed | not measured | r08 |
-| Size | about 310,000 cells, 18 SRAMs | 307,293 synthesized (4 x 66,269 + 42,113); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r05, r08 |
+| Size | about 310,000 cells, 18 SRAMs | 307,230 synthesized (4 x 66,269 + 42,154); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r08 |
 | Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`, sign-off's bench) | the same RTL | r08 |
 | Request-to-word latency | at most 12 cycles | 10 cycles on every slice (`make request-latency`) | the same RTL | r05 |
 | SLVT share | at most 32% of cells | lower 19.82%, upper 15.26%, top 14.89%, whole block 17.08% (`make slvt-share`) | not measured | r08 |
@@ -62,14 +63,14 @@ time has not been measured on these layouts.
 | Global routes | no overflow | lower 73, upper 59, top 65 tracks: missed (cause and trials in the run record) | lower 125, upper 112, top 635 tracks | r08 |
 | Hold cells in a slice | at their causes | lower 3,932, upper 5,265 (24,106 in r05) | not counted | r08 |
 | Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.898% and 0.941%, upper 0.876% and 0.925% (sign-off); top 3.885% (VDD) and 4.354% (VSS) by the project's solve: missed; sign-off reads 7.798% and 6.933% with each slice's power at one point (a fault of the tool) | not measured | r08 |
-| Power | -- | lower 68.76 mW, upper 69.93 mW, top 317.35 mW with its four slices (sign-off's power check of the same layout, run on its own), at TT with the workload's activity | not measured | r08 |
+| Power | -- | lower 68.76 mW, upper 69.93 mW, top 317.35 mW with its four slices, at TT with the workload's activity | not measured | r08 |
 | Coverage, lines and branches | 90% | 99.44% and 99.15% (slices) | the same RTL | r08 |
 | Mutants | sign-off's bars | slices 26 of 30 and 16 of 20 in control; top 30 of 30 caught in the draw over all modules (3 by a run that hung) and 17 of 20 in control. Of the slices' eight survivors one, a client restart on channel 11, has a test since (commit 15b36cb); the others and the top's three have none | the same RTL | r08 |
 | Equivalence to the RTL | proved | every level (eqcheck) | every level (eqcheck); sign-off's frozen logic check not run | r08 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | the same (`make scan-flush-rev2-LEVEL`) | r08 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make pin-compare`) | r08 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | every level (`make handoff`) | every level (`make handoff-rev2`) | r08 |
-| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS; top: electrical FAIL; macros and IR drop open on tool rows; DRC had not finished when this table was written | not run: both attempts on the lower shape were stopped by the kernel for lack of memory beside the base's top | r08 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS; top SIGNOFF FAIL: 26 passed, electrical failed, macros and IR drop open on tool rows | not run: both attempts on the lower shape were stopped by the kernel for lack of memory beside the base's top | r08 |
 
 ## Layout of the repository
 
