@@ -5,7 +5,8 @@ Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
 ``ttt_slice`` rows come from the slice's second whole run of r05, and the rows
-of both shapes, the top and the second revision from the whole runs of r08.
+of both shapes and the top from the whole runs of r08. The second revision
+has no rows yet.
 Sign-off's record check compares later runs with them.
 
 .. list-table::
