@@ -83,10 +83,63 @@ dict for {master names} $copies {
     }
 }
 
-# The top's constraints are read with the clock tree built, so that the port delays count from the
-# mean arrival at the registers of every level.
+# The top's constraints are read with the clock tree built. Their port delays count from the
+# register nearest the mean clock arrival, which the top's own run finds among the top's registers
+# alone, since there each partition is a block. In the flat run every partition's registers are
+# visible too and would move the reference, so the constraints are
+# read from a run-time copy whose port reference is taken from the top's own registers.
+proc flat_port_reference {clock} {
+    global partition_copies
+    set all [::clock_arrival::latencies]
+    if {![dict exists $all $clock]} {
+        error "flat_port_reference: $clock reaches no register"
+    }
+    set pins [dict filter [dict get $all $clock] script {pin corners} {
+        set name [sta::get_full_name $pin]
+        expr {[lsearch -exact $partition_copies [lindex [split $name /] 0]] == -1}
+    }]
+    if {![dict size $pins]} {
+        error "flat_port_reference: $clock reaches no register of the top's own"
+    }
+    set means {}
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict lappend means $corner $time
+        }
+    }
+    set means [dict map {corner values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} {
+            continue
+        }
+        set off 0
+        dict for {corner time} [dict get $rising $clock] {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts [format "flat: ports of %s count from %s, %.1f ps from the mean of %d registers of the top" \
+        $clock $label [sta::time_sta_ui $off] [dict size $pins]]
+    return [list -clock $clock -reference_pin $pin]
+}
+set partition_copies [concat {*}[dict values $copies]]
+set handle [open $root/constraints/${top}_$mode.sdc]
+set text [read $handle]
+close $handle
+set references [regsub -all {\[at_mean_arrival } $text {[flat_port_reference } text]
+set folders [regsub -all {\[file dirname \[info script\]\]} $text [list $root/constraints] text]
+if {$references == 0 || $folders == 0} {
+    error "the top's $mode constraints changed: $references port references and $folders own folders replaced"
+}
+set copy [file rootname $report]_ports.sdc
+set handle [open $copy w]
+puts -nonewline $handle $text
+close $handle
 set ::clock_tree_built 1
-read_sdc $root/constraints/${top}_$mode.sdc
+read_sdc $copy
 set_propagated_clock [all_clocks]
 
 # Pins that the constraints name inside a copy are module pins in a flat run, which the timer
