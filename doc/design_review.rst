@@ -10,8 +10,8 @@ revised floorplan, which keeps every SRAM upright in interlocking slice
 shapes, was read in the same way against the requirements and the whole
 plan, which added R22 to R26. The table keeps each failing case, its
 severity, the fix now in the specification (or the reason for none) and the
-test or run that covers it. Run r08 covers the current layouts. Bench runs
-are named by their ``+test`` plusarg.
+test or run that covers it. Runs r08 (slice shapes) and r09 (top) cover the
+current layouts. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +147,8 @@ are named by their ``+test`` plusarg.
      - Each slice counts at the top with the power of its own sign-off run,
        SRAMs included, drawn at its M6 pins, and the top mesh is sized for
        it.
-     - The top's sign-off power check and ``ir-top`` (run r08): the top's
-       own drop, 3.885% (VDD) and 4.354% (VSS), misses its 2.0% share and is
+     - The top's sign-off power check and ``ir-top`` (run r09): the top's
+       own drop, 3.884% (VDD) and 4.353% (VSS), misses its 2.0% share and is
        listed in the pending list.
    * - R16
      - A ``fakeram_256x128`` turned by 90 degrees puts a real SRAM's fins and
@@ -260,5 +260,5 @@ are named by their ``+test`` plusarg.
      - The chains keep the base's order, the trees are built to the base's
        clock regions, and the remaining shift hold is repaired by buffering.
      - ``scan-flush-rev2`` and ``eqcheck-rev2`` at every level, which pass
-       on the second revision of run r08; its sign-off run with the frozen
-       logic check has not been run whole.
+       on the second revision of runs r08 and r09 (top); its sign-off run
+       with the frozen logic check has not been run whole.

@@ -61,11 +61,11 @@ figures below are at SS on extracted routes.
      - lower 328.9 to 344.6 ps, upper 358.8 to 400.2 ps
      - r08, final layouts of the shapes
    * - Tap delay plus shape latency, four slices
-     - 633.4 to 641.8 ps
-     - r08, the top's ECO stage on its routed layout
+     - 641.0 to 652.1 ps
+     - r09, the top's ECO stage on its routed layout
    * - Mean arrival of the top's clock regions
-     - 637.1 to 645.7 ps
-     - r08, the top's ECO stage on its routed layout
+     - 643.1 to 653.0 ps
+     - r09, the top's ECO stage on its routed layout
 
 Timing budgets at the ports
 ---------------------------
@@ -423,20 +423,26 @@ Open items and estimates
      - The IR drop counts 3 mW for each ``fakeram_256x128`` and 1 mW for
        every smaller SRAM, as estimates.
    * - The top's layout
-     - Run r08 routed the top with no router marker. Its whole sign-off run
-       failed one slew item at ``u_slice1/scan_out[3]``, which the upper
-       shape drives with a delay cell across ``u_slice0``. The slices'
-       outputs are driven by the cells that their repairs left, delay cells
-       on most of them, and are signed off with 4 fF each.
+     - Run r09 routed the top with no router marker. Its whole sign-off
+       run passed 23 checks, with macros and IR drop open on their tool
+       rows, and was stopped by the kernel for lack of memory before LVS and
+       DRC had reported. The slices' outputs are driven by the cells that
+       their repairs left, delay cells on most of them, and are signed off
+       with 4 fF each. The top therefore routes the upper shapes' status and
+       scan outputs, which cross the lower shape on M7, at three times the
+       M7 spacing; the worst slew is 0.237 ns against 0.32 ns.
    * - The top's IR drop
-     - The project's own solve of r08's layout reads 3.885% on VDD and
-       4.354% on VSS against the top's 2.0%, most of it in the M8 and M9
-       mesh between the bumps and the slices. The integration assumes the
+     - The project's own solve of r09's layout reads 3.884% on VDD and
+       4.353% on VSS against the top's 2.0%, most of it in the M8 and M9
+       mesh between the bumps and the slices. A mesh of 2.0 um straps every
+       7.2 um read 1.437% and 1.544% and passed sign-off's timing and
+       electrical checks; its whole run was stopped for lack of memory as
+       well, and it has not been taken. The integration assumes the
        chip's bumps every 43.2 um on each rail, VDD rows at 21.6 um and VSS
        rows at 43.2 um from the block's origin.
    * - Global routes
      - The final global routes end with overflow (73 tracks in the lower
-       shape, 59 in the upper one and 65 at the top, run r08), which the
+       shape and 59 in the upper one in run r08, 50 at the top in run r09), which the
        detailed routes cleared with no marker left. No check of the
        project's own judges it.
    * - Macro check of the top
@@ -444,8 +450,8 @@ Open items and estimates
        overlap of each pair by design. The item is listed as a fault of the
        tool, and the project's floorplan check compares the real outlines.
    * - Clock balance
-     - On sign-off's extraction of r08 the taps with each shape's latency
-       stand 12.1 ps apart at SS and 31.7 ps at FF, over the project's
+     - On sign-off's extraction of r09 the taps with each shape's latency
+       stand 25.6 ps apart at SS and 38.1 ps at FF, over the project's
        10 ps, while sign-off's timing checks pass in both modes at every
        corner.
    * - Second revision

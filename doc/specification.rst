@@ -877,6 +877,12 @@ still blocks a macro's whole bounding box, so no cell of the top stands in a
 stepped channel. The top's cells stand in the strip, the straight channels and
 the edge columns, never inside a slice's outline, and the routes to an upper
 slice's south pins reach the stepped channel on M7 over the lower slice.
+Those routes run about 60 um from pins 0.192 um apart, and the upper shape
+drives most of its outputs with the delay cells of its hold repair. The top
+therefore routes the 56 status and scan outputs of each upper slice with
+three times the M7 spacing. Without that rule one scan output took 12.7 of
+its 14.6 fF from its neighbours, and its slew of 0.351 ns broke the 0.32 ns
+limit (run r08).
 
 The project's floorplan check compares the real outlines from the abstracts,
 and the top's cells against them (design review R22). Sign-off's macro check

@@ -174,3 +174,30 @@ Sign-off's record check compares later runs with them.
      - 125, 112, 635 (final global route; detailed route clean)
      - 0 router markers at every level
      - die 550.254 x 333.990 um (183,779 um²); shapes at 53.81% and 54.07%
+   * - r09
+     - top, outputs spaced (taken)
+     - GDS; whole sign-off stopped by the kernel for lack of memory before LVS and DRC
+     - +38.7 (sign-off; flow's reading -54.9)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 50 (final global route; detailed route clean)
+     - 0 router markers; routing passes at sign-off; LVS and DRC not judged
+     - die 550.254 x 355.320 um (195,516 um²); 14,389 hold cells
+   * - r09
+     - top, outputs spaced and dense mesh (not taken)
+     - GDS; whole sign-off stopped by the kernel for lack of memory before routing, LVS and DRC
+     - +21.8 (sign-off; flow's reading -76.5)
+     - 0
+     - +12.3 (FF, sign-off)
+     - 78 (final global route; detailed route clean)
+     - 0 router markers; routing, LVS and DRC not judged
+     - die as above; the top's own drop 1.437% and 1.544%
+   * - r09
+     - second revision, top
+     - GDS; equivalence, pin comparison; sign-off not run
+     - flow's reading -112.0
+     - -6,373.6 (flow)
+     - flow's reading -1.9 (FF)
+     - 542 (final global route; detailed route clean)
+     - 0 router markers
+     - die 550.254 x 333.990 um (183,779 um²)
