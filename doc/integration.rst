@@ -391,7 +391,7 @@ are ``ttt_slice_lower``, ``ttt_slice_upper`` and ``ttt_mapper``.
        apart
 
 The views of all three levels were built by these rules from the final
-layouts of run r08. The top's netlist and parasitics hold its own cells and
+layouts of runs r08 (both shapes) and r09 (the top). The top's netlist and parasitics hold its own cells and
 nets and instantiate both shapes, whose views stand in their own folders.
 Flat timing reads each slice instance with its shape's netlist and
 parasitics.

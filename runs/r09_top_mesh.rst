@@ -176,7 +176,10 @@ shapes' own trees do and the trunk's wire does not. The partition check
 (``make check-partitions``: outlines, channels and each partition's
 utilization) passed on the layout. eqcheck proves the top's final netlist equivalent to
 the RTL, and ``make scan-flush-ttt_mapper`` flushes all 38 chains through
-both shapes.
+both shapes. The flat timing check still fails, as it must, on slices
+whose wires carry a hundred times their capacitance
+(``make flat-timing-fails``), and the hand-off views of the top and of the
+second revision's top were built again (``make handoff handoff-rev2``).
 
 The second revision
 -------------------

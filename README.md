@@ -76,7 +76,7 @@ estimates. CI's run time has not been measured on these layouts.
 | Equivalence to the RTL | proved | every level (eqcheck; the top's r09 layout also by sign-off's equivalence check) | every level (eqcheck, the top on r09); sign-off's frozen logic check not run | r08, r09 |
 | Scan chains | every chain flushed | 38 chains at the top (r09), 8 in each shape (r08) (`make scan-flush`) | the same (`make scan-flush-rev2-LEVEL`; the top on r09) | r08, r09 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make pin-compare`) | r09 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | every level (`make handoff`) | every level (`make handoff-rev2`) | r08 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | every level (`make handoff`; the top's built again on r09) | every level (`make handoff-rev2`; the top's on r09) | r08, r09 |
 | Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r08); top no verdict (r09): 23 checks passed, macros and IR drop open on tool rows, LVS and DRC not judged because the kernel stopped the run for lack of memory (r08's layout passed both) | not run | r08, r09 |
 
 ## Layout of the repository
