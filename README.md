@@ -113,9 +113,10 @@ make signoff     # the whole sign-off run of each slice shape, then of the top, 
 The Makefile builds each layout stage with seven threads
 (`FLOW_THREADS=7 ROUTE_THREADS=7`), so that two levels build side by side on
 a 15-core machine. Each stage repeats exactly at a fixed thread count, and
-another count gives another layout; CI builds at four threads a stage. The
-whole sign-off runs need about 20 GB each, so `make signoff` runs them one at
-a time.
+another count gives another layout; CI builds at four threads a stage. A slice
+shape's whole sign-off run needs about 25 GB, and the top's more than the
+47 GB of the machine that built r09, whose kernel stopped both of its runs
+at 46.6 GB; `make signoff` runs them one at a time.
 
 The build folder is `build/`. The project needs the installed design tools
 listed in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts,
