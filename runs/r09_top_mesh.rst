@@ -1,5 +1,5 @@
-r09: the upper shapes' outputs spaced, and a dense mesh that sign-off could not trace
-=====================================================================================
+r09: the upper shapes' outputs spaced, and two top runs stopped for lack of memory
+====================================================================================
 
 The top was laid out again from its synthesized netlist on the slice shapes
 of r08, which are unchanged and keep their whole runs of r08. Two layouts
@@ -53,7 +53,7 @@ from its floorplan.
      - -56.3 ps, -1.6 ps
      - -54.9 ps, +1.2 ps
      - -76.5 ps, +1.6 ps
-   * - Sign-off (``--only slack,electrical``): setup, hold
+   * - Sign-off: setup, hold (r08's whole run; r09 ``--only slack,electrical``)
      - +38.1 ps, +5.9 ps
      - +38.7 ps, +7.1 ps
      - +21.8 ps, +12.3 ps
@@ -125,8 +125,8 @@ top has none; both are listed in the pending list. Nothing was written to
 ``runs/signoff.csv``, whose top rows stay r08's.
 
 A run of LVS and DRC alone on the same layout (``signoff run --only
-lvs,drc -j 8``, in its own folder) was
-started after the measurements; its result is not part of this record.
+lvs,drc -j 8``, in its own folder) was started after the measurements; its
+result is not part of this record.
 
 The project's measurements
 --------------------------
@@ -170,13 +170,13 @@ drifted apart: the ECO stage's extraction read the northern pair 11 to
 14 ps early and trimmed ``u_slice2`` with two cells and ``u_slice3`` with
 one, while sign-off's extraction reads that pair 17 to 24 ps late after the
 trims. The two extractions disagree on the trunk's north end by about 30 ps,
-and a trim on sign-off's own parasitics was not tried. At FF no trim by
-delay cells can hold both corners, since the cells scale between them as the
-shapes' own trees do and the trunk's wire does not. The partition check
-(``make check-partitions``: outlines, channels and each partition's
-utilization) passed on the layout. eqcheck proves the top's final netlist equivalent to
-the RTL, and ``make scan-flush-ttt_mapper`` flushes all 38 chains through
-both shapes. The flat timing check still fails, as it must, on slices
+and a trim on sign-off's own parasitics was not tried. Delay cells scale
+between the corners as the shapes' own trees do and the trunk's wire does
+not, so by r08's figures the best trim by cells alone would leave about
+15 ps at each corner. The partition check (``make check-partitions``:
+outlines, channels and each partition's utilization) passed on the layout.
+eqcheck proves the top's final netlist equivalent to the RTL, and ``make
+scan-flush-ttt_mapper`` flushes all 38 chains through both shapes. The flat timing check still fails, as it must, on slices
 whose wires carry a hundred times their capacitance
 (``make flat-timing-fails``), and the hand-off views of the top and of the
 second revision's top were built again (``make handoff handoff-rev2``).
@@ -186,9 +186,10 @@ The second revision
 
 The second revision's top starts from the base's final database, so it was
 laid out again on the taken scripts (``make flow-rev2-ttt_mapper``) on the
-shapes of r08's second revision. The flow read setup -112.0 ps at SS (r08's second revision: -85.2 ps) and
-hold -1.9 ps at FF (+2.1 ps), with 0 router markers and 542 tracks of final
-global route overflow (635). Its west, east and south pins match the base's
-(``make pin-compare``, 0 differences), and eqcheck proves its netlist
-equivalent to the RTL. It has not been through
-sign-off.
+shapes of r08's second revision. The flow read setup -112.0 ps at SS
+(r08's second revision: -85.2 ps) and hold -1.9 ps at FF (+2.1 ps), with
+0 router markers and 542 tracks of final global route overflow (635). Its
+west, east and south pins match the base's (``make pin-compare``,
+0 differences), eqcheck proves its netlist equivalent to the RTL, and its
+38 chains flush (``make scan-flush-rev2-ttt_mapper``). It has not been
+through sign-off.
