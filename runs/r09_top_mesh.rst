@@ -125,8 +125,13 @@ top has none; both are listed in the pending list. Nothing was written to
 ``runs/signoff.csv``, whose top rows stay r08's.
 
 A run of LVS and DRC alone on the same layout (``signoff run --only
-lvs,drc -j 8``, in its own folder) was started after the measurements; its
-result is not part of this record.
+lvs,drc -j 8``, in its own folder, with nothing else beside it once the
+hand-off views were built) began its DRC windows 56 minutes in, before LVS,
+with the sign-off process at 8.7 GB. 25 minutes later 49 of the 404 windows
+were judged and the process stood at 20 to 24 GB. At that rate DRC alone
+takes about 3.3 hours, more than the session had left, so its result is not
+part of this record. Each judged window holds about 900 markers of the
+deck's via rules (``V7.M8.AUX.2`` the most), which r08's run passed.
 
 The project's measurements
 --------------------------
