@@ -130,8 +130,8 @@ hand-off views were built) began its DRC windows 56 minutes in, before LVS,
 with the sign-off process at 8.7 GB. 25 minutes later 49 of the 404 windows
 were judged and the process stood at 20 to 24 GB. At that rate DRC alone
 takes about 3.3 hours, more than the session had left, so its result is not
-part of this record. Each judged window holds about 900 markers of the
-deck's via rules (``V7.M8.AUX.2`` the most), which r08's run passed.
+part of this record. The first window's report holds 921 items, most of
+them of the deck's auxiliary via rules (``V7.M8.AUX.2`` 357 times).
 
 The project's measurements
 --------------------------
