@@ -128,9 +128,10 @@ A run of LVS and DRC alone on the same layout (``signoff run --only
 lvs,drc -j 8``, in its own folder, with nothing else beside it once the
 hand-off views were built) began its DRC windows 56 minutes in, before LVS,
 with the sign-off process at 8.7 GB. 25 minutes later 49 of the 404 windows
-were judged and the process stood at 20 to 24 GB. At that rate DRC alone
-takes about 3.3 hours, more than the session had left, so its result is not
-part of this record. The first window's report holds 921 items, most of
+were judged and the process stood at 20 to 24 GB. The kernel stopped this
+run too, 92 minutes in, with 88 windows judged and the process at 46.6 GB,
+so sign-off's DRC stage alone outgrows the machine on this layout, and LVS,
+which it had not reached, has no verdict either. The first window's report holds 921 items, most of
 them of the deck's auxiliary via rules (``V7.M8.AUX.2`` 357 times).
 
 The project's measurements

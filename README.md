@@ -20,7 +20,8 @@ spacing, which took its worst slew from 0.351 ns to 0.237 ns against
 0.32 ns. Its whole run passed 23 checks, slack in every mode and corner,
 electrical, routing and power among them, with macros and IR drop open on
 their tool rows, but it was stopped by the kernel for lack of memory before
-LVS and DRC had reported, so the top has no verdict on this layout. The
+LVS and DRC had reported, as was a run of LVS and DRC alone, so the top has
+no verdict on this layout. The
 project's own solve of the top's drop reads 3.884% (VDD) and 4.353% (VSS)
 against 2.0%. A denser mesh read 1.437% and 1.544% and passed sign-off's
 timing and electrical checks, but its whole run was stopped the same way, and
