@@ -126,11 +126,14 @@ KIT_GDS_CELLS := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)
 KIT_GDS_LEFS := $(TECH_LEF) $(filter-out $(TECH_LEF),$(VIEW_LEFS))
 GDS_CELLS_ttt_slice_lower := $(KIT_GDS_CELLS)
 GDS_CELLS_ttt_slice_upper := $(KIT_GDS_CELLS)
-GDS_CELLS_ttt_mapper := $(KIT_GDS_CELLS) $(foreach shape,$(SLICE_SHAPES),$(FLOW_OUT)/$(shape)/6_final.gds)
+GDS_BUILT_ttt_mapper := $(foreach shape,$(SLICE_SHAPES),$(FLOW_OUT)/$(shape)/6_final.gds)
+GDS_CELLS_ttt_mapper := $(KIT_GDS_CELLS) $(GDS_BUILT_ttt_mapper)
 GDS_LEFS_ttt_slice_lower := $(KIT_GDS_LEFS)
 GDS_LEFS_ttt_slice_upper := $(KIT_GDS_LEFS)
 GDS_LEFS_ttt_mapper := $(KIT_GDS_LEFS) $(SLICE_ABSTRACTS)
-$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(filter $(FLOW_OUT)/%,$$(GDS_CELLS_$$*))
+# a static pattern, because an implicit rule may not stand twice in one chain (the top's GDS on
+# the slices')
+$(foreach level,$(LEVELS),$(FLOW_OUT)/$(level)/6_final.gds): $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.def flow/gds.py $$(GDS_BUILT_$$*)
 	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$* GDS_TECH=$(ASAP7)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS_$*)" \
 	    GDS_CELLS="$(GDS_CELLS_$*)" GDS_ALLOW_EMPTY='^fake' $(KLAYOUT_PYTHON) flow/gds.py \
 	    > $(@D)/6_final_gds.log 2>&1 || { tail -5 $(@D)/6_final_gds.log; exit 1; }
