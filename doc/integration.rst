@@ -25,7 +25,8 @@ Clocks and resets
 
 ``core_clk`` enters at the middle of the south edge and must come from the
 OTN reference multiplied by 72 (1,399.68 MHz). ``ahb_clk`` is the fabric
-clock, 500 MHz, asynchronous to it. Both resets may be asserted
+clock, asynchronous to it, at 500 MHz in ``func``, and no other rate is
+supported. Both resets may be asserted
 asynchronously, and each is released inside the block through a synchronizer
 in its own domain. A master on the AHB-Lite port sees wait states until the
 AHB side is out of reset (two ``ahb_clk`` cycles after ``ahb_rst_n`` rises).

@@ -26,8 +26,8 @@ Clocks and resets
        two-stage synchronizer in ``core_clk``.
    * - ``ahb_clk``
      - in
-     - AHB-Lite clock, 500 MHz in ``func``, 100 MHz in ``shift``. Asynchronous
-       to ``core_clk``.
+     - AHB-Lite clock, 500 MHz in ``func``, where no other rate is supported,
+       and 100 MHz in ``shift``. Asynchronous to ``core_clk``.
    * - ``ahb_rst_n``
      - in
      - AHB reset, active low. Asserted asynchronously, released through a
@@ -44,8 +44,9 @@ under *Resets*. The short form for a user of the ports is:
   registers get an ERROR response.
 * After ``core_rst_n`` rises, core-side AHB accesses are held with wait
   states until the register file has written its kept configuration into
-  the core again. The framer's requests are taken from the fourth rising edge
-  of ``core_clk`` after ``core_rst_n`` rises. No mapping takes place until the timing generator has
+  the core again. ``frm_*``, ``dmp_*`` and client words are taken from the
+  fourth rising edge of ``core_clk`` after ``core_rst_n`` rises. No mapping
+  takes place until the timing generator has
   locked again and the core is configured.
 * While the AHB side is in reset, the slave accepts no transfer: it drives
   ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_irq`` = 0. The core keeps
@@ -113,7 +114,9 @@ buffer. The sum of the client rates of a slice, counted
 after transcoding, must stay below the rate of the tributary slots that the
 slice's active slot map gives them. A channel whose code groups arrive faster
 than its slots carry fills its elastic buffer, which then drops whole words
-and sets the channel's overflow flag.
+and sets the channel's overflow flag. A client sends at a steady rate. One
+that stops runs its channel dry, and when it resumes its channel can drop
+whole words, with the overflow flag, until its Cm has followed.
 
 Payload (east edge)
 -------------------
@@ -201,7 +204,9 @@ JC2, most significant bit first, from an all-zero register and with no final
 inversion. CRC-5 uses x^5 + x + 1 over the 10 bits of ΣCnD in the same way.
 A slot that has no owner in the announced page, and every slot while the
 timing generator is out of lock, is answered with Cm = 0 and ΣCnD = 0, with
-valid CRCs (both 0).
+valid CRCs (both 0). A slot owned by a channel at or above ``CHANNELS``
+carries 0x00, and its JC requests are answered with Cm = 0 and ΣCnD = 0, as
+a slot without owner.
 
 Demapper updates (east edge)
 ----------------------------
@@ -251,8 +256,8 @@ Frequency words (west edge)
 Each update that is not dropped gives exactly one frequency word, in the
 order in which the updates arrived. Its value is given by the loop filter's
 arithmetic in the specification. The delay from update to word is not fixed.
-At the ports it is 16 cycles when the filter is idle, plus 8 cycles for each
-earlier update whose frequency word has not yet been sent. An update is
+A frequency word comes 16 cycles after its update, or 8 cycles after the
+previous frequency word, whichever is later. An update is
 dropped when 64 updates are waiting at the start of its cycle. A clear in the
 same cycle as a drop leaves the count at 1. ``fw_client`` and ``fw_word`` are 0
 while ``fw_valid`` is 0.
@@ -308,10 +313,12 @@ registers take only word accesses; a smaller access to them gets ERROR.
 
 An AHB-side register answers with no wait state. A write to a core-side
 register is posted: its data phase ends at once when the crossing to the core
-is idle, and otherwise waits until it is. Reads of core-side configuration
-are answered from the kept copy on the AHB side with no wait state. Reads of
-core-side status wait for a round trip through the crossing, about 8
-``ahb_clk`` cycles.
+is idle, and otherwise waits until it is. ``MF_LENGTH`` and ``COMMIT`` writes
+take one wait state, in which their write data is checked, also when the
+crossing is idle. Reads of core-side configuration are answered from the kept
+copy on the AHB side with no wait state when the crossing is idle, and
+otherwise wait until it is. Reads of core-side status wait for a round trip
+through the crossing, about 8 ``ahb_clk`` cycles.
 
 Every access to a core-side register gets ERROR while the core is in reset
 (``STATUS.core_up`` = 0). It waits while the register file replays the
@@ -354,7 +361,9 @@ register acts in the core domain and that the AHB side keeps a copy of it.
      - W1C
      - 0
      - [0] lock lost, [1] lock regained, [2] configuration replayed,
-       [3] request clash, [7:4] page switch done for slices 0 to 3.
+       [3] request clash, [7:4] page switch done for slices 0 to 3. Lock
+       regained is set by every lock, the first after a reset included. The
+       end of lock that a core reset causes does not set lock lost.
    * - 0x000C
      - ``IRQ_ENABLE``
      - AHB
@@ -486,8 +495,9 @@ Where requests meet
        slice's active page from the core. ``SLOT_ACTIVE`` returns the kept
        copy, which is 0 until software writes the page and commits. A switch
        that was pending when the AHB reset came still takes place in the
-       core; software waits for it (``SLOT_ACTIVE`` of the slice changes) or
-       resets the core as well.
+       core. Software waits for it (its switch-done bit in ``IRQ_STATUS`` is
+       set) or resets the core as well. Software that cannot know whether a
+       switch was pending waits two multiframes.
    * - Two AHB transfers back to back to core-side registers
      - The second waits until the first has crossed. Both take effect in
        order.

@@ -98,8 +98,9 @@ datapath, not at all, because no ASAP7 scan flip-flop has an asynchronous
 reset. The synchronized core reset passes one pipeline register in the top and is
 registered once more in each slice before it fans out, so a slice leaves
 reset two cycles after the top's core logic. After ``core_rst_n`` rises, the
-synchronized reset releases after the second rising edge; ``frm_*`` and
-``dmp_*`` are taken from the third edge and client words from the fourth.
+synchronized reset releases after the second rising edge. ``frm_*``,
+``dmp_*`` and client words are taken from the fourth rising edge of
+``core_clk`` after ``core_rst_n`` rises.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -126,6 +127,8 @@ seen. A switch that was pending when the core reset came is cancelled: the
 committed page stays active and the standby page keeps what software wrote.
 Traffic resumes without software action once the timing generator has locked
 again.
+Until the replay has written a channel's format it decodes as FC, so an SDI
+client that sends meanwhile can set its ``SLICE_ERRORS`` bit.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
@@ -278,9 +281,10 @@ Elastic buffers
 
   A word that finds its channel's 32 words taken is dropped and sets the
   channel's overflow flag. While the channel's Cm is 0, both in the word
-  being computed and in the word being mapped, the buffer keeps only the
-  newest 16 words: the byte position jumps to the first of them and F becomes
-  256, wherever the older words are. This holds about 256 bytes ready for the
+  being computed and in the word being mapped, each word that reaches the
+  buffer while the channel holds more than 240 bytes leaves only the newest
+  16 words: the byte position jumps to the first of them and F becomes 256,
+  wherever the older words are. This holds about 256 bytes ready for the
   first mapped multiframe. A bank also writes in its read cycle when no
   channel asks for a read.
 
@@ -499,7 +503,7 @@ a client start from the nominal state h0 = h1 = h2 = h3 = r, I = 0 and F = t,
 which gives ``fw_word`` = {r, 8'h00}. An update reads two words of the first
 SRAM and four of the second and writes them back, 8 SRAM cycles with the
 state spread this way, so the filter takes one update each 8 cycles. Updates
-wait in a queue of 64 entries, one per client. Updates leave the queue at
+wait in a queue of 64 entries. Updates leave the queue at
 least 8 cycles apart, and the accesses are scheduled so that every write-back
 of an update lands before the next update reads the same word. An update for
 a client whose previous update is still in the pipeline therefore reads the
@@ -609,7 +613,8 @@ output into a register.
      - south
      - configuration write: addresses 0 to 15 set the format of that
        channel (data bit 0); address 16 clears the flags of the channels
-       whose data bit is 1
+       whose data bit is 1. A clear registered by the slice at edge e clears
+       ``stat_*`` at edge e + 1, and an event in that cycle keeps its flag.
    * - ``stat_ovf[15:0]``, ``stat_ufl[15:0]``, ``stat_err[15:0]``
      - out
      - south
