@@ -162,14 +162,21 @@ A request that is sampled at rising edge k of ``core_clk`` is answered at
 rising edge k + LAT, with LAT = 10: at that edge every ``payN_valid`` is 1 and
 ``payN_data`` holds the word. In the cycles that answer no request,
 ``payN_valid`` is 0. Both kinds of request may come in any cycle, also in
-consecutive cycles, with one limit: the framer sends at most one JC request
-in any 32 consecutive requests. A cycle without a payload request leaves a
-client's bytes in its elastic buffer, and a channel on all 80 slots gathers
-about 10 bytes in each such cycle, so JC requests in a burst would overflow
-the 512-byte buffer. A framer of the full multiframe sends one JC request in
-each frame of 1,520 words. ``frm_word`` and ``frm_oh`` must not be high in the same
-cycle. If they are, the payload word is answered, the JC request is dropped,
-and the ``request_clash`` flag of ``STATUS`` is set.
+consecutive cycles, and the framer sends at most one JC request in any 32
+consecutive requests. A framer of the full multiframe sends one JC request in
+each frame of 1,520 words. ``frm_word`` and ``frm_oh`` must not be high in the
+same cycle. If they are, the payload word is answered, the JC request is
+dropped, and the ``request_clash`` flag of ``STATUS`` is set.
+
+The framer requests at a steady cadence. The number of ``core_clk`` cycles in
+a multiframe, which stands for the server rate, may differ from that of the
+multiframe before by at most one cycle, and at most one cycle in a row may
+pass without a payload request. GMP maps in each multiframe what it measured
+in the one before, and a cycle without a payload request leaves a client's
+bytes in its elastic buffer, about 10 bytes for a channel on all 80 slots, so
+a larger change or a longer run can overflow or drain a channel that uses its
+slots nearly in full. These limits hold at every legal client rate. They are
+derived in the specification (*Framer cadence*), not measured.
 
 Word w of a multiframe, counted from the marker, carries in lane j the byte of
 tributary slot TS ((10 w + j) mod 80) + 1. A multiframe has ``MF_LENGTH``

@@ -407,6 +407,39 @@ in a page when it owns an entry. From the commit until the core reports the
 swap, the slice's ``switch_pending`` bit is set and writes to its standby
 page get ERROR, so that the page that goes live is the one committed.
 
+Framer cadence
+~~~~~~~~~~~~~~
+
+The number of ``core_clk`` cycles in a multiframe stands for the server rate.
+Each multiframe maps what a channel was offered between the two set words
+before it, which lie mostly in the multiframe before, so the fill follows a
+change of that number with a lag. A multiframe that is Δ cycles longer than
+the one before leaves rΔ more bytes in the buffer, where r is the client's
+rate in bytes a cycle. The multiframe after it maps the old measure and adds
+rΔ again, and the halving takes the 2rΔ back over the multiframes that
+follow. A shorter multiframe takes as much from the fill. A cycle without a
+payload request leaves r bytes that the mapping takes back only later in the
+multiframe, so a run of G such cycles moves the fill by rG from its course.
+
+A client's rate is below that of its slots, M/8 bytes a payload request, so r
+is below 10 bytes a cycle. The margin is smallest for a channel on all 80
+slots. Its fill settles near 356 bytes and falls by up to 240 bytes (3M)
+within a short multiframe at a steady cadence, which leaves 116 bytes against
+the 96 bytes (1.2M) that its staging and refill reads hold, a margin of 20
+bytes. The same margin is taken for a fill that rises. A change of one cycle
+takes 2r from it, just under 20 bytes, and a cycle without a payload request
+that follows another one takes r more than the single cycles of the JC
+requests. The bytes moved do not depend on ``MF_LENGTH``, and the fall of 3M
+is that of a short multiframe. At every legal client rate and every
+``MF_LENGTH`` from 1,024 to 121,600 the design therefore absorbs:
+
+* a change of at most one cycle in the number of cycles of a multiframe from
+  one multiframe to the next;
+* runs of at most one cycle without a payload request.
+
+These figures are derived from the sizes above, not measured. A channel on
+fewer slots has a wider margin at a lower rate and absorbs more.
+
 Timing generator and lock
 -------------------------
 
