@@ -97,7 +97,7 @@ flip-flop resets synchronously from the synchronized reset, or, in pure
 datapath, not at all, because no ASAP7 scan flip-flop has an asynchronous
 reset. The synchronized core reset passes one pipeline register in the top and is
 registered once more in each slice before it fans out, so a slice leaves
-reset two cycles after the top's core logic. After ``core_rst_n`` rises, the
+reset one cycle after the top's core logic. After ``core_rst_n`` rises, the
 synchronized reset releases after the second rising edge. ``frm_*``,
 ``dmp_*`` and client words are taken from the fourth rising edge of
 ``core_clk`` after ``core_rst_n`` rises.
