@@ -34,7 +34,7 @@ Clocks and resets
        two-stage synchronizer in ``ahb_clk``.
 
 A core reset alone and an AHB reset alone are described in the specification
-under *Clocks, modes and resets*. The short form for a user of the ports is:
+under *Core reset alone* and *AHB reset alone*. The short form for a user of the ports is:
 
 * While ``core_rst_n`` is low, ``payN_valid``, ``payN_data``, ``fw_valid``,
   ``fw_client`` and ``fw_word`` are 0, the frequency words from the second
