@@ -127,25 +127,34 @@ proc clock_region {x y} {
     return $side$below
 }
 
-# sampled register clock pins of each region, once
+# Sampled register clock pins of each region, once. A region that the sampling misses, such as an
+# edge column with a few dozen registers, takes all of its own.
 proc region_pins {region} {
     if {![info exists ::region_samples]} {
         set ::region_samples [dict create]
+        set ::region_registers [dict create]
         set index 0
         foreach pin [all_registers -clock core_clk -clock_pins] {
             set name [get_full_name $pin]
-            if {[string match u_slice* $name] || [string match *u_icg/* $name] || [incr index] % $::balance_sample} {
+            if {[string match u_slice* $name] || [string match *u_icg/* $name]} {
                 continue
             }
             set iterm [[ord::get_db_block] findITerm $name]
             set box [$iterm getBBox]
-            dict lappend ::region_samples [clock_region [microns [$box xMin]] [microns [$box yMin]]] $name
+            set place [clock_region [microns [$box xMin]] [microns [$box yMin]]]
+            dict lappend ::region_registers $place $name
+            if {[incr index] % $::balance_sample == 0} {
+                dict lappend ::region_samples $place $name
+            }
         }
     }
-    if {![dict exists $::region_samples $region]} {
-        return {}
+    if {[dict exists $::region_samples $region]} {
+        return [dict get $::region_samples $region]
     }
-    return [dict get $::region_samples $region]
+    if {[dict exists $::region_registers $region]} {
+        return [dict get $::region_registers $region]
+    }
+    return {}
 }
 
 proc mean_region_arrival {region} {

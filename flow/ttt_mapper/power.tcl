@@ -22,9 +22,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name slices -macro -cells $slice_masters -halo $block_halo -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# the loop filter's SRAMs, upright: the strip's M5 straps cross their M4 stripes
-define_pdn_grid -name upright -macro -cells $lpf_macros -orient {R0 R180 MX MY} \
-    -halo $macro_grid_halo -voltage_domains CORE
-add_pdn_connect -grid upright -layers {M4 M5}
+# The loop filter's SRAMs stand upright with their pins facing east. Dense M5 straps over each one
+# join its M4 stripes to the strip's M6 straps, and stop short of the pin edge, so that the pins and
+# the hold band beside them keep their access.
+lassign $macro_strap_m5 width spacing pitch offset
+foreach master_name $lpf_macros {
+    set macro_width [expr {[[[ord::get_db] findMaster $master_name] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set straps [expr {int(($macro_width - $macro_pin_clearance - $offset - 2 * $width - $spacing) / $pitch) + 1}]
+    define_pdn_grid -name upright_$master_name -macro -cells $master_name -orient {R0 R180 MX MY} \
+        -halo $macro_grid_halo -voltage_domains CORE
+    add_pdn_stripe -grid upright_$master_name -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+        -number_of_straps $straps
+    add_pdn_connect -grid upright_$master_name -layers {M4 M5}
+    add_pdn_connect -grid upright_$master_name -layers {M5 M6}
+}
 
 pdngen

@@ -66,12 +66,21 @@ set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.5}
 set strap_m7 {0.544 0.224 10.8 2.0}
-set strap_m8 {1.6 1.0 21.6 4.0}
-set strap_m9 {1.6 1.0 21.6 4.0}
+# The chip's bumps stand every 43.2 um on each rail, VSS half a pitch from VDD in both directions, so
+# a bump row or column of one rail falls on every multiple of 21.6 um from the die's origin. The M8
+# and M9 pairs are centred on every multiple of 7.2 um, which puts a strap of each rail 1.5 um from
+# each of its bumps. Both layers take the kit's maximum width of 2.0 um.
+set mesh_pitch 7.2
+set mesh_pair_offset [expr {$mesh_pitch - (2.0 + 1.0) / 2}]
+set strap_m8 [list 2.0 1.0 $mesh_pitch [expr {$mesh_pair_offset - [lindex $core_margin 0]}]]
+set strap_m9 [list 2.0 1.0 $mesh_pitch [expr {$mesh_pair_offset - [lindex $core_margin 2]}]]
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 # macro grids stop short of the cut rows, so that the rail beside a macro still meets the core's straps
 set macro_grid_halo {0.54 0.27}
+# M5 straps over the loop filter's SRAMs, clear of their pin edge
+set macro_strap_m5 {0.12 0.072 1.08 0.3}
+set macro_pin_clearance 2.0
 
 # scan: four chains in the core clock and two in the AHB clock; the slices' chains pass through
 set scan_chain_plan {core_clk {4 0} ahb_clk {2 4}}
