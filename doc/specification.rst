@@ -357,7 +357,10 @@ word S = 32 of multiframe n the slice takes for each channel:
 * F, its fill: the bytes that the channel holds in its elastic buffer, its
   write queue, its staging and the reads between them. F rises by 16 for
   each word that the buffer takes, and falls by each byte mapped, by 16 for
-  each word discarded, and by the staging bytes cleared.
+  each word discarded, and by the staging bytes cleared;
+* whether the channel starts: its current Cm is 0 and no byte was offered to
+  it in the window before, between the set words of multiframes n - 2 and
+  n - 1.
 
 The timing generator then sends the ts of every channel in the next page with
 words S + 1 to S + 16. With M that ts, the next set is
@@ -365,7 +368,7 @@ words S + 1 to S + 16. With M that ts, the next set is
 .. code-block:: text
 
    T = W + floor((F - 256) / 2) - floor(M / 8)
-   Cm = 0,           ΣCnD = 0          if M = 0 or T < 0
+   Cm = 0,           ΣCnD = 0          if M = 0, T < 0 or the channel starts
    Cm = P,           ΣCnD = 0          if floor(T / M) > P
    Cm = floor(T/M),  ΣCnD = T - Cm * M otherwise
 
@@ -381,6 +384,15 @@ The divisions run one channel at a time, 17 cycles each, and end long before
 word 512. The next set is forced to 0 when the set word is computed
 while the timing generator is out of lock. The sets swap when the word index
 wraps to 0.
+
+A client may start anywhere in a multiframe, so the window in which it starts
+can hold any part of its rate, and the 256 bytes that the trim holds cannot
+make up for a Cm taken from it. A channel that starts is therefore held at
+Cm = 0 for one more multiframe, and its first real Cm comes from a window that
+its client filled from the start. Until that Cm is used the trim holds F at
+256 or less. The client's data starts in the second multiframe after the one
+in which its first word is offered, or in the third when that word comes after
+the set word.
 
 A JC request reads the announcement registers. The slice copies each
 channel's next set into them when the framer requests word 512 of a
@@ -1208,7 +1220,7 @@ specification and the interface manual, with a reference model that predicts
 every client byte stream, every payload word from the Cm that the JC words
 announce, every JC word and every frequency word. The payload checker works as
 the far-end demapper. It also fails a channel whose client sends while its
-slots carry Cm = 0 for three locked multiframes, and an announced Cm and ΣCnD
+slots carry Cm = 0 for four locked multiframes, and an announced Cm and ΣCnD
 that no fill and offered-word count can give under the rule of *Cm and ΣCnD*.
 The slices are tested where they stand. The runs are:
 

@@ -318,9 +318,10 @@ module ttt_gmp #(
     end
 
     // W and F at the set word
-    wire        snapshot_clk;
-    reg  [16:0] offered_snap [0:CHANNELS-1];
-    reg  [8:0]  half_fill    [0:CHANNELS-1];
+    wire                snapshot_clk;
+    reg  [16:0]         offered_snap [0:CHANNELS-1];
+    reg  [8:0]          half_fill    [0:CHANNELS-1];
+    reg  [CHANNELS-1:0] start_window;
 
     ttt_clock_gate u_snapshot_gate (
         .clk         (core_clk),
@@ -329,10 +330,14 @@ module ttt_gmp #(
         .gated_clk   (snapshot_clk)
     );
 
+    // a channel at Cm 0 that was offered nothing in the window before keeps its next Cm at 0,
+    // because its client may have started within this window, and a W of part of its rate would
+    // overflow the buffer in the first mapped multiframe
     always @(posedge snapshot_clk) begin
         for (m = 0; m < CHANNELS; m = m + 1) begin
             offered_snap[m] <= offered[m];
             half_fill[m] <= fill[m][9:1];
+            start_window[m] <= cm_zero_early[m] && offered_snap[m] == 17'd0;
         end
     end
 
@@ -383,16 +388,19 @@ module ttt_gmp #(
     reg [16:0] offered_chan;
     reg [8:0]  half_fill_chan;
     reg [6:0]  ts_chan;
+    reg        start_chan;
 
     always @* begin
         offered_chan = 17'd0;
         half_fill_chan = 9'd0;
         ts_chan = 7'd0;
+        start_chan = 1'b0;
         for (m = 0; m < CHANNELS; m = m + 1) begin
             if (divide_chan == m[3:0]) begin
                 offered_chan = offered_snap[m];
                 half_fill_chan = half_fill[m];
                 ts_chan = ts[m];
+                start_chan = start_window[m];
             end
         end
     end
@@ -440,7 +448,7 @@ module ttt_gmp #(
             total <= total_next;
             divisor <= ts_chan;
         end else if (divide_step == 5'd1) begin
-            result_zero <= divisor == 7'd0 || total_rounded[21];
+            result_zero <= divisor == 7'd0 || total_rounded[21] || start_chan;
             result_full <= total_rounded[20:14] >= divisor;
             remainder <= total_rounded[20:14];
             dividend <= total_rounded[13:0];
