@@ -66,6 +66,7 @@
       "+test=disparity",
       "+test=slotmap",
       "+test=jc",
+      "+test=late_start",
       "+test=lpf",
       "+test=ahb",
       "+test=codes",

@@ -1251,6 +1251,10 @@ The slices are tested where they stand. The runs are:
        multiframe, writes during a pending switch
    * - ``jc``
      - Cm changing every multiframe, checked against its announcement
+   * - ``late_start``
+     - One SDI channel on 40 slots in every slice, its client silent, then
+       starting at 10% to 99% of its slots in mid-multiframe, just after and
+       just before a set word; overflow and underflow flags stay clear
    * - ``lpf``
      - Bursts over the queue, back-to-back updates of one client, the first
        update of every client after reset

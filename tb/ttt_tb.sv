@@ -705,6 +705,66 @@ module ttt_tb;
       check_flags(k);
   endtask
 
+  // One SDI channel on 40 slots in every slice, its client silent and trimmed, then starting at
+  // its own framer word: in mid-multiframe, just after and just before the set word, and late,
+  // at rates across the legal range.
+  task automatic run_late_start();
+    int channel [SLICES] = '{3, 0, 7, 11};
+    int start_mf [SLICES] = '{0, 0, 0, 1};
+    int start_word [SLICES] = '{353, 2, 620, 990};
+    real share [SLICES] = '{0.90, 0.99, 0.10, 0.95};
+    int burst [SLICES] = '{1, 1, 5, 1};
+    int length = 1024;
+    int mapped = 4;
+    int started;
+    longint effective;
+    longint first;
+    logic [31:0] flags;
+    // other lengths and start words, for runs outside the bench
+    void'($value$plusargs("late_length=%d", length));
+    for (int k = 0; k < SLICES; k++)
+      void'($value$plusargs($sformatf("late_word%0d=%%d", k), start_word[k]));
+    if (length > 1024)
+      watchdog_cycles = 20 * longint'(length) + 40000;
+    start_up(length);
+    for (int k = 0; k < SLICES; k++) begin
+      client_sdi[k][channel[k]] = 1'b1;
+      planned_pages[k] = scattered_page('{channel[k]}, '{40}, 90 + k);
+    end
+    start_traffic();
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
+
+    // the channels announce Cm 0 while their clients are silent
+    first = effective + 2;
+    started = 0;
+    while (started < SLICES) begin
+      @(negedge core_clk);
+      for (int k = 0; k < SLICES; k++) begin
+        if (!client_run[k][channel[k]] && (framer_mf > first + start_mf[k] || (framer_mf == first + start_mf[k] && framer_word >= start_word[k]))) begin
+          start_channel(k, channel[k], 1'b1, slot_rate(40, 1'b1, share[k]), burst[k], 0);
+          started++;
+          note($sformatf("slice %0d channel %0d starts at %0.0f%% of its slots at framer word %0d of multiframe %0d",
+                         k, channel[k], 100.0 * share[k], framer_word, framer_mf));
+        end
+      end
+    end
+
+    // every stream is carried whole from the trim on: no overflow, no underflow
+    wait_framer(first + 2 + mapped, 40);
+    for (int k = 0; k < SLICES; k++) begin
+      $display("slice %0d channel %0d Cm by multiframe: %p", k, channel[k], cm_log[k][channel[k]]);
+      ahb_read(REG_SLICE_FLAGS + 4 * k, flags);
+      if (flags != 32'h0)
+        fail($sformatf("SLICE_FLAGS%0d is 0x%08h after a start at framer word %0d: overflow 0x%04h, underflow 0x%04h",
+                       k, flags, start_word[k], flags[15:0], flags[31:16]), 1'b1);
+      if (cm_log[k][channel[k]].size() == 0 || cm_log[k][channel[k]][$] == 0)
+        fail($sformatf("slice %0d channel %0d maps nothing %0d multiframes after its client started", k, channel[k], mapped), 1'b1);
+    end
+  endtask
+
   task automatic run_markers();
     int channels [$];
     int sizes [$];
@@ -1584,6 +1644,7 @@ module ttt_tb;
       "slotmap": run_slotmap();
       "restart": run_restart();
       "jc": run_jc();
+      "late_start": run_late_start();
       "lpf": run_lpf();
       "ahb": run_ahb();
       default: fail($sformatf("unknown test '%s'", test_name));
