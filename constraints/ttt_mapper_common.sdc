@@ -21,9 +21,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 
 # raw resets
-# Both resets assert asynchronously and are released through their own synchronizers, and
-# core_rst_n is also synchronized into ahb_clk. The bound lets an assertion reach every first
-# stage within one core period, and hold is not checked against an asynchronous edge.
+# Both resets assert asynchronously and are released through their own synchronizers. The
+# bound lets an assertion reach every first stage within one core period, and hold is not
+# checked against an asynchronous edge.
 set_max_delay -ignore_clock_latency 714.449 -from [get_ports {core_rst_n ahb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n}]
 

@@ -76,14 +76,14 @@ reason = "read data are held while the acknowledge is high, and the AHB side tak
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb.cross_req*", "u_regs.u_core.cross_ack*", "u_regs.u_core.event_toggle*", "u_regs.u_core.locked_level*", "u_regs.u_core.configured*", "u_slotmap.g_table*.u_table.active*"]
-reason = "the handshake's request and acknowledge, the event toggles and the locked, configured and active-page levels each cross through a two-stage synchronizer"
+from = ["u_regs.u_ahb.cross_req*", "u_regs.u_core.cross_ack*", "u_regs.u_core.event_toggle*", "u_regs.u_core.locked_level*", "u_regs.u_core.configured*", "u_slotmap.g_table*.u_table.active*", "u_regs.u_core.reset_flag*", "u_regs.u_ahb.reset_ack*"]
+reason = "the handshake's request and acknowledge, the event toggles, the locked, configured and active-page levels, and the core reset's flag and its acknowledge each cross through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ahb_rst_n"]
 modes = ["func"]
-reason = "both raw resets assert asynchronously and are released through a reset synchronizer in their own domain, and core_rst_n also reaches the AHB side through a two-stage synchronizer as core_up"
+reason = "both raw resets assert asynchronously and are released through a reset synchronizer in their own domain and reach nothing else, and the AHB side learns of a core reset from a flag that the synchronized core reset sets"
 
 [[crossing]]
 scheme = "static"

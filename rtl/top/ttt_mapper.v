@@ -1,9 +1,6 @@
 module ttt_mapper (
     input  wire         core_clk,
-    // the AHB side also samples the raw core reset as data, to see the core go down at once
-    /* verilator lint_off SYNCASYNCNET */
     input  wire         core_rst_n,
-    /* verilator lint_on SYNCASYNCNET */
     input  wire         ahb_clk,
     input  wire         ahb_rst_n,
     input  wire         scan_en,
@@ -343,7 +340,6 @@ module ttt_mapper (
     ttt_regs u_regs (
         .ahb_clk          (ahb_clk),
         .ahb_rst_n        (ahb_sync_rst_n),
-        .core_rst_raw_n   (core_rst_n),
         .ahb_hsel         (ahb_hsel),
         .ahb_haddr        (ahb_haddr),
         .ahb_htrans       (ahb_htrans),

@@ -1,7 +1,6 @@
 module ttt_regs (
     input  wire        ahb_clk,
     input  wire        ahb_rst_n,
-    input  wire        core_rst_raw_n,
     input  wire        ahb_hsel,
     input  wire [15:0] ahb_haddr,
     input  wire [1:0]  ahb_htrans,
@@ -49,7 +48,10 @@ module ttt_regs (
     output wire        configured
 );
 
-    wire        core_up;
+    wire        reset_flag_core;
+    wire        reset_flag;
+    wire        reset_ack;
+    wire        reset_ack_core;
     wire        cross_req;
     wire        cross_req_core;
     wire [10:0] cross_addr;
@@ -70,11 +72,11 @@ module ttt_regs (
     ttt_sync #(
         .WIDTH       (1),
         .RESET_VALUE (1'b0)
-    ) u_core_up_sync (
+    ) u_flag_sync (
         .clk   (ahb_clk),
         .rst_n (ahb_rst_n),
-        .d     (core_rst_raw_n),
-        .q     (core_up)
+        .d     (reset_flag_core),
+        .q     (reset_flag)
     );
 
     // resets high so that a fresh AHB side waits for the core's acknowledge to be seen low
@@ -129,6 +131,16 @@ module ttt_regs (
         .q     (cross_req_core)
     );
 
+    ttt_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_reset_ack_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (reset_ack),
+        .q     (reset_ack_core)
+    );
+
     ttt_regs_ahb u_ahb (
         .ahb_clk       (ahb_clk),
         .ahb_rst_n     (ahb_rst_n),
@@ -143,7 +155,8 @@ module ttt_regs (
         .ahb_hresp     (ahb_hresp),
         .ahb_hrdata    (ahb_hrdata),
         .ahb_irq       (ahb_irq),
-        .core_up       (core_up),
+        .reset_flag    (reset_flag),
+        .reset_ack     (reset_ack),
         .configured    (configured_ahb),
         .locked        (locked_ahb),
         .event_toggle  (event_toggle),
@@ -166,6 +179,8 @@ module ttt_regs (
         .cross_ack        (cross_ack_core),
         .cross_rdata      (cross_rdata),
         .event_toggle     (event_toggle_core),
+        .reset_flag       (reset_flag_core),
+        .reset_ack        (reset_ack_core),
         .locked_level     (locked_core),
         .configured       (configured_core),
         .mf_length        (mf_length),

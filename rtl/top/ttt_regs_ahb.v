@@ -15,7 +15,8 @@ module ttt_regs_ahb (
     output reg         ahb_hresp,
     output reg  [31:0] ahb_hrdata,
     output reg         ahb_irq,
-    input  wire        core_up,
+    input  wire        reset_flag,
+    output reg         reset_ack,
     input  wire        configured,
     input  wire        locked,
     input  wire [6:0]  event_toggle,
@@ -156,13 +157,27 @@ module ttt_regs_ahb (
     wire        commit_clash = |(ahb_hwdata[3:0] & switch_pending);
     wire        slot_locked  = switch_pending[access_addr[11:10]];
 
+    // core reset report
+    // core_up falls when the core's reset flag is seen and rises when the acknowledge drops after the
+    // flag has cleared, and the core stays quiet until it sees that drop; it also stays low until the
+    // synchronizers have filled after an AHB reset
+    wire core_up = ~reset_flag & ~reset_ack & ~cross_fresh;
+
+    always @(posedge ahb_clk) begin
+        if (!ahb_rst_n) begin
+            reset_ack <= 1'b0;
+        end else begin
+            reset_ack <= reset_flag;
+        end
+    end
+
     // crossing state
     wire write_launch   = write_core;
     wire cross_idle     = ~cross_req & ~cross_drain;
     wire core_ready     = core_up & configured & cross_idle & ~write_launch;
     wire status_capture = cross_req & cross_ack & ~cross_write;
 
-    // the core_up test waits for the synchronizers to fill after an AHB reset
+    // no ERROR before the synchronizers have filled after an AHB reset
     wire access_error = ~(ahb_side | core_side)
                       | size_error
                       | (access_write & read_only)

@@ -8,6 +8,8 @@ module ttt_regs_core (
     output reg         cross_ack,
     output reg  [31:0] cross_rdata,
     output reg  [6:0]  event_toggle,
+    output reg         reset_flag,
+    input  wire        reset_ack,
     output reg         locked_level,
     output reg         configured,
     output reg  [16:0] mf_length,
@@ -51,8 +53,23 @@ module ttt_regs_core (
     reg [2:0]  event_phase;
     reg [6:0]  event_hold;
 
+    // reset report
+    // every core reset sets the flag, and until the AHB side's acknowledge has risen and fallen
+    // again the core takes no request and changes no toggle, so that neither a request from before
+    // the reset nor the toggles that it cleared reach a side that has not seen the reset
+    wire quiet = reset_flag | reset_ack;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            reset_flag <= 1'b1;
+        end else if (reset_ack) begin
+            reset_flag <= 1'b0;
+        end
+    end
+
     // request capture
-    wire request_start = cross_req & ~request_seen;
+    // the request is followed while quiet, so one still high when the quiet ends is not new
+    wire request_start = cross_req & ~request_seen & ~quiet;
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -174,9 +191,9 @@ module ttt_regs_core (
     end
 
     // events leave at most every eight cycles, so that a burst of pulses cannot toggle a bit back before
-    // ahb_clk has sampled it
+    // ahb_clk has sampled it; events of the quiet time are held until it ends
     wire [6:0] event_pulse   = {swap_done, req_clash, lock_gained, lock_lost};
-    wire       event_release = event_phase == 3'd0;
+    wire       event_release = (event_phase == 3'd0) & ~quiet;
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -208,9 +225,16 @@ module ttt_regs_core (
         if (!core_rst_n)
             reset_seen <= 1'b1;
 
+    // a request seen in the last quiet cycle would be lost
+    reg quiet_before;
+
+    always @(posedge core_clk)
+        quiet_before <= quiet;
+
     always @(posedge core_clk) begin
         if (core_rst_n && reset_seen) begin
             assert (!(request_start && cross_ack));
+            assert (!(quiet_before && !quiet && request_seen));
         end
     end
 `endif
