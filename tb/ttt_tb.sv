@@ -170,6 +170,30 @@ module ttt_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  // the last rising edge of core_clk and the period between the last two, in ns
+  real core_rise_ns = 0.0;
+  real core_rise_period_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_rise_ns > 0.0)
+      core_rise_period_ns = $realtime - core_rise_ns;
+    core_rise_ns = $realtime;
+  end
+
+  // cycle of the framer's last marker and the cycles between the last two
+  longint marker_cycle = 0;
+  longint marker_period = 0;
+  longint marker_mf = -1;
+
+  always @(negedge core_clk) begin
+    if (framer_run && framer_mf != marker_mf) begin
+      if (marker_mf >= 0)
+        marker_period = cycle - marker_cycle;
+      marker_cycle = cycle;
+      marker_mf = framer_mf;
+    end
+  end
+
   longint resume_cycle = 0;
 
   always @(negedge core_clk) begin
@@ -1382,6 +1406,241 @@ module ttt_tb;
     check_kept_pages("after both resets");
   endtask
 
+  // rising edges of core_clk in the window of width ns from start_ns
+  function automatic int core_edges_in(real start_ns, real width_ns);
+    real edge_ns;
+    int count;
+    count = 0;
+    edge_ns = core_rise_ns + core_rise_period_ns;
+    while (edge_ns <= start_ns)
+      edge_ns += core_rise_period_ns;
+    while (edge_ns < start_ns + width_ns) begin
+      count++;
+      edge_ns += core_rise_period_ns;
+    end
+    return count;
+  endfunction
+
+  // no marker from first to last cycles from now, with a margin for the JC requests
+  function automatic bit clear_of_markers(longint first, longint last);
+    longint next;
+    if (marker_period == 0)
+      return 1'b0;
+    next = marker_cycle + marker_period;
+    while (next < cycle + first - 24)
+      next += marker_period;
+    return next > cycle + last + 24;
+  endfunction
+
+  // core_rst_n low for width ns. With after_ahb at 0 or more the pulse starts that many ns after
+  // a rising edge of ahb_clk, the first at which it covers exactly edges rising edges of core_clk
+  // (any number for edges below 0); otherwise it starts at once.
+  task automatic core_glitch(real width, real after_ahb, int edges, output int covered);
+    real start_ns;
+    int tries;
+    if (after_ahb >= 0.0) begin
+      tries = 0;
+      do begin
+        @(posedge ahb_clk);
+        covered = core_edges_in($realtime + after_ahb, width);
+        tries++;
+      end while (edges >= 0 && covered != edges && tries < 100);
+      if (edges >= 0 && covered != edges)
+        fail($sformatf("bench: no rising edge of ahb_clk lets a %0.3f ns pulse cover %0d core_clk edges", width, edges));
+      #(after_ahb);
+    end
+    start_ns = $realtime;
+    covered = core_edges_in(start_ns, width);
+    client_pause = 1'b1;
+    core_rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    configured_seen = 1'b0;
+    core_assert_cycle = cycle;
+    lock_reset();
+    for (int k = 0; k < SLICES; k++)
+      maps[k].cancel();
+    #(width);
+    core_rst_n = 1'b1;
+    // the checkers take the reset as long as the outputs need to settle
+    while (cycle < core_assert_cycle + RESET_SETTLE)
+      @(negedge core_clk);
+    core_reset_active = 1'b0;
+    core_release_cycle = cycle;
+    // the clients come back once the replay has set the channel formats
+    resume_cycle = cycle + 600;
+  endtask
+
+  // the core reset seen and the configuration replayed
+  task automatic wait_replay(string what);
+    wait_status(1, 1'b0);
+    wait_status(1, 1'b1);
+    note($sformatf("configured %0d cycles after the release of %s", cycle - core_release_cycle, what));
+  endtask
+
+  // locked again, and the first multiframe with client data mapped, before the next reset
+  task automatic wait_mapped();
+    int waited;
+    waited = 0;
+    while (!locked && waited < 6000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_framer(lock_gained_mf + 2, 60);
+  endtask
+
+  // the replay done, and the timing generator locked again
+  task automatic recover(string what);
+    logic [31:0] status;
+    wait_replay(what);
+    wait_mapped();
+    ahb_read(REG_STATUS, status);
+    if (status[2:0] != 3'b111)
+      fail($sformatf("STATUS is 0x%02h after %s: the timing generator never locked at the kept MF_LENGTH of %0d", status, what,
+                     mf_length));
+  endtask
+
+  // the event bits after a core reset of a few core_clk edges, with odd numbers of events since the last reset
+  task automatic event_trial(real width, int edges);
+    logic [31:0] status;
+    logic [31:0] flags;
+    int gains;
+    int covered;
+    string what;
+    while (!clear_of_markers(0, 80))
+      @(negedge core_clk);
+    gains = lock_gains;
+    core_glitch(width, 0.2, edges, covered);
+    what = $sformatf("a %0.3f ns core reset over %0d core_clk edges", width, covered);
+    wait_replay(what);
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_IRQ_STATUS, flags);
+    note($sformatf("after the replay that follows %s: STATUS 0x%02h, IRQ_STATUS 0x%02h", what, status[7:0], flags[7:0]));
+    if (status[3])
+      fail($sformatf("STATUS.request_clash set after the replay that follows %s, with no clash since", what));
+    if (flags[7:3] != 5'h0 || flags[0])
+      fail($sformatf("IRQ_STATUS is 0x%02h after the replay that follows %s, expected 0x04", flags[7:0], what));
+    if (flags[1] && lock_gains == gains)
+      fail($sformatf("lock regained flagged %0d cycles after %s, before the timing generator can lock", cycle - core_release_cycle, what));
+    if (!flags[2])
+      fail($sformatf("no configuration-replayed flag after %s", what));
+    wait_mapped();
+    ahb_expect(REG_IRQ_STATUS, 32'h06);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+  endtask
+
+  // a commit of every slice, then a short core reset delay ns after its data phase; the reset cancels it
+  task automatic commit_trial(real delay, real width);
+    longint effective;
+    logic [31:0] value;
+    int covered;
+    string what;
+    wait_framer(framer_mf + 1, 150);
+    commit(4'hF, effective);
+    #(delay);
+    core_glitch(width, -1.0, -1, covered);
+    what = $sformatf("a %0.3f ns core reset %0.1f ns after the COMMIT", width, delay);
+    recover(what);
+    wait_framer(effective + 1, 200);
+    ahb_read(REG_STATUS, value);
+    if (value[11:8] != 4'h0)
+      fail($sformatf("switch_pending is %b after %s", value[11:8], what));
+    ahb_read(REG_IRQ_STATUS, value);
+    if (value[7:4] != 4'h0)
+      fail($sformatf("page switch done flagged for slices %b after %s, which cancels the switch", value[7:4], what));
+    for (int k = 0; k < SLICES; k++)
+      for (int s = k; s < SLOTS; s += 9) begin
+        ahb_read(slot_active_address(k, s), value);
+        if (value != maps[k].active().entry(s))
+          fail($sformatf("SLOT_ACTIVE%0d,%0d reads 0x%02h after %s, expected 0x%02h", k, s, value, what, maps[k].active().entry(s)));
+      end
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+  endtask
+
+  // a core reset of hold cycles, then a short one offset ns after its release, while the replay runs
+  task automatic replay_trial(int hold, real offset, real width, int edges);
+    logic [31:0] status;
+    longint offset_cycles;
+    real release_ns;
+    int covered;
+    string what;
+    offset_cycles = longint'(offset / period_ns);
+    while (!(clear_of_markers(0, hold + 8 + RESET_GUARD) && clear_of_markers(hold + offset_cycles, hold + offset_cycles + 16 + RESET_GUARD)))
+      @(negedge core_clk);
+    client_pause = 1'b1;
+    core_reset_pulse(hold);
+    release_ns = $realtime;
+    #(offset);
+    if (offset >= 20.0) begin
+      ahb_read(REG_STATUS, status);
+      if (status[1])
+        fail($sformatf("bench: the replay after a core reset of %0d cycles had ended %0.0f ns after the release", hold, offset));
+    end
+    core_glitch(width, 0.15, edges, covered);
+    what = $sformatf("a %0.3f ns core reset over %0d core_clk edges, %0.0f ns after a core reset of %0d cycles", width, covered,
+                     $realtime - release_ns, hold);
+    note(what);
+    recover(what);
+  endtask
+
+  task automatic run_short_reset();
+    int channels [$];
+    int sizes [$];
+    bit sdi [$];
+    longint effective;
+    start_up(1024);
+    for (int k = 0; k < SLICES; k++) begin
+      channels = '{k, k + 4};
+      sizes = '{3, 2};
+      sdi = '{k % 2 == 1, 1'b0};
+      plan_slice(k, channels, sizes, sdi, 0.9, 91 + k);
+    end
+    start_traffic();
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
+    wait_framer(effective + 1, 100);
+
+    // one switch a slice, one clash and one lock since the last reset, flags cleared
+    framer_clash = 1'b1;
+    while (framer_clash)
+      @(negedge core_clk);
+    wait_cycles(100);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    ahb_expect(REG_IRQ_STATUS, 32'h0);
+    ahb_expect(REG_STATUS, 32'h7, 32'hF0F);
+    event_trial(1.3, 2);
+
+    // one lock and one clash since the last reset
+    framer_clash = 1'b1;
+    while (framer_clash)
+      @(negedge core_clk);
+    wait_cycles(100);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    event_trial(2.9, 4);
+
+    // standby pages that differ from the active ones, committed and cancelled
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, page_minus(maps[k].active(), k + 4));
+    commit_trial(0.0, 0.05);
+    commit_trial(1.0, 0.65);
+    commit_trial(12.0, 1.2);
+
+    // a short reset while the replay writes the kept copies
+    replay_trial(5, 0.0, 0.3, 1);
+    replay_trial(5, 30.0, 0.05, 0);
+    replay_trial(100, 250.0, 0.3, 1);
+    replay_trial(20, 700.0, 0.65, 1);
+    replay_trial(60, 1200.0, 1.6, 2);
+    for (int k = 0; k < SLICES; k++)
+      for (int s = 0; s < SLOTS; s += 11)
+        ahb_expect(slot_address(k, s), maps[k].standby().entry(s));
+    ahb_expect(REG_MF_LENGTH, 1024);
+    wait_framer(framer_mf + 2, 5);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
+  endtask
+
   task automatic run_ahb();
     logic [31:0] value;
     ttt_ahb_transfer batch [$];
@@ -1586,6 +1845,7 @@ module ttt_tb;
       "jc": run_jc();
       "lpf": run_lpf();
       "ahb": run_ahb();
+      "short_reset": run_short_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(40);
