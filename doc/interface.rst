@@ -41,8 +41,12 @@ under *Resets*. The short form for a user of the ports is:
   rising edge of ``core_clk`` after it falls and the payload ports from the
   third, and the client bus, the framer
   inputs and the demapper inputs are ignored. AHB accesses to core-side
-  registers get an ERROR response.
-* After ``core_rst_n`` rises, core-side AHB accesses are held with wait
+  registers get an ERROR response while ``STATUS.core_up`` is 0.
+* A ``core_rst_n`` pulse of any length, down to a fraction of a ``core_clk``
+  cycle, resets the core as a long one does and is followed by the replay.
+  ``STATUS.core_up`` is 0 from about 5 ns after ``core_rst_n`` falls until
+  about 10 ns after it rises, and for at least 10 ns.
+* After ``STATUS.core_up`` rises, core-side AHB accesses are held with wait
   states until the register file has written its kept configuration into
   the core again. The framer's requests are taken from the fourth rising edge
   of ``core_clk`` after ``core_rst_n`` rises. No mapping takes place until the timing generator has
@@ -314,7 +318,8 @@ core-side status wait for a round trip through the crossing, about 8
 ``ahb_clk`` cycles.
 
 Every access to a core-side register gets ERROR while the core is in reset
-(``STATUS.core_up`` = 0). It waits while the register file replays the
+or its reset is being reported to the AHB side (``STATUS.core_up`` = 0). It
+waits while the register file replays the
 configuration (``STATUS.configured`` = 0 with ``core_up`` = 1).
 
 Registers
@@ -460,10 +465,19 @@ Where requests meet
        the next multiframe's set word. ``switch_pending`` stays set from the
        write until the swap, and ``SLOT`` writes of that slice get ERROR
        meanwhile.
-   * - A core reset while a switch is pending
+   * - A core reset of any length while a switch is pending or its
+       ``COMMIT`` is still crossing
      - The switch is cancelled. The replay restores both pages, the
        committed page active, and ``switch_pending`` clears without a
        switch-done interrupt.
+   * - A core reset during the replay
+     - The replay starts again from the beginning when ``STATUS.core_up``
+       rises again, and ``STATUS.configured`` is set only at the end of a
+       whole replay.
+   * - A core reset and the events that set ``IRQ_STATUS`` bits
+     - An event in the last few cycles before the reset can be lost. The
+       reset itself sets no bit but configuration replayed, whatever events
+       came since the previous reset.
    * - Two demapper updates for one client while the first is still in the
        loop filter
      - The second starts from the state that the first leaves. The result

@@ -109,11 +109,29 @@ and of the channel configuration, ``MF_LENGTH`` and ``LPF_GAIN`` in the core,
 the timing generator (which leaves lock), the loop filter pipeline, its queue
 and its per-client valid bits, and the core half of every crossing. While it
 is asserted the slices ignore the client bus, the framer inputs and the
-demapper inputs, and drive the payload and frequency-word outputs to zero.
+demapper inputs, and drive the payload and frequency-word outputs to zero. A
+``core_rst_n`` pulse of any length resets the core, because its reset
+synchronizer clears asynchronously, and every core reset is followed by a
+whole replay.
 
-The AHB side sees the core reset through ``core_up``, the raw core reset
-synchronized into ``ahb_clk``. While ``core_up`` is 0, every access to a
-core-side register gets ERROR and a crossing in progress is abandoned. When
+The AHB side learns of a core reset from the core's own synchronized reset,
+never from the pin. Each core reset sets a flag in the core side of ``regs``,
+which crosses into ``ahb_clk`` through a synchronizer. The AHB side answers
+with an acknowledge, the core clears the flag when it sees the acknowledge,
+and the AHB side drops the acknowledge when it sees the flag clear.
+``core_up`` is 0 from the flag being seen until the acknowledge drops. From
+its reset until it sees the acknowledge drop, the core side takes no request
+and changes no event toggle, and events of that time are sent after it. Both
+sides therefore take in the same resets, and no request or event toggle from
+before a reset is taken after it.
+
+``core_up`` falls 2 ``core_clk`` and then 2 ``ahb_clk`` rising edges after
+``core_rst_n`` falls. It rises 6 ``core_clk`` and then 3 ``ahb_clk`` rising
+edges after ``core_rst_n`` rises, but never before the flag and the
+acknowledge have made their round trip, 10 to 16 ns after ``core_rst_n``
+fell. Each synchronizer can take one edge more where it resolves late. While
+``core_up`` is 0, every access to a core-side register gets ERROR, a crossing
+in progress is abandoned and the replay sequencer is cleared. When
 ``core_up`` rises, the replay sequencer walks the kept copies in a fixed
 order (``MF_LENGTH``, ``LPF_GAIN``, the 64 ``CHAN_CFG`` registers, the two
 physical pages of each slice's slot map, the active-page select of each slice)
@@ -122,8 +140,11 @@ then writes the internal ``configured`` command, which sets the core's
 ``configured`` level. That level, synchronized into ``ahb_clk``, is
 ``STATUS.configured``. Core-side accesses from software wait with
 ``ahb_hreadyout`` = 0 from the rise of ``core_up`` until ``configured`` is
-seen. A switch that was pending when the core reset came is cancelled: the
-committed page stays active and the standby page keeps what software wrote.
+seen. A core reset during a replay starts it again from the beginning. A
+configuration write that is still crossing when the core reset comes is in
+the kept copies and is replayed. A switch that was pending when the core reset
+came, or whose ``COMMIT`` was still crossing, is cancelled: the committed page
+stays active and the standby page keeps what software wrote.
 Traffic resumes without software action once the timing generator has locked
 again.
 
@@ -525,7 +546,8 @@ takes the read data and drops the request, and the core drops the
 acknowledge when it sees that. Events from the core (lock lost, lock regained,
 page switch done for each slice, request clash) cross as toggles through
 synchronizers, and levels (``locked``, ``configured``, the active page of
-each slice) through synchronizers.
+each slice) through synchronizers. The core reset crosses as a flag with an
+acknowledge of its own (see *Core reset alone*).
 
 Partition interface
 -------------------
@@ -1251,6 +1273,13 @@ The slices are tested where they stand. The runs are:
        then channels 0 and 11 of every slice changed to the other format and
        back, then one client a slice stopped until its channel runs dry, its
        underflow flag, and the channel mapping again
+   * - ``short_reset``
+     - Core resets of 50 ps to 2.9 ns. Resets over 2 and 4 ``core_clk``
+       edges after odd numbers of switches, clashes and locks, with the event
+       bits checked after the replay. Resets 0 to 12 ns after a ``COMMIT`` of
+       every slice, whose switch must be cancelled. Resets up to 1.2 us into
+       the replay that follows a core reset of 5 to 100 cycles, after which
+       the core must lock at the kept ``MF_LENGTH`` and map again
 
 ``FIGURE payload_bytes_per_cycle`` is the lowest over the four slices of the
 payload bytes delivered and matched against the model, divided by the cycles
