@@ -69,7 +69,8 @@
       "+test=lpf",
       "+test=ahb",
       "+test=codes",
-      "+test=restart"
+      "+test=restart",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",

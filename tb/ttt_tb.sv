@@ -577,6 +577,52 @@ module ttt_tb;
   endtask
 
 
+  // Channel 0 on 71 slots maps its first multiframe while channels 4 and 5, one slot each, are
+  // still at Cm 0 and trim on every word that they take.
+  task automatic run_refill();
+    // rates of channels 1 to 9 as shares of one slot
+    real shares [9] = '{0.60, 0.95, 0.65, 0.95, 0.95, 0.85, 0.75, 0.90, 0.62};
+    int channels [$];
+    int sizes [$];
+    bit sdi [$];
+    longint effective;
+    longint mf;
+    start_up(1024);
+    channels = '{0};
+    sizes = '{71};
+    sdi = '{1'b1};
+    for (int c = 1; c < 10; c++) begin
+      channels.push_back(c);
+      sizes.push_back(1);
+      sdi.push_back(1'b1);
+    end
+    plan_slice(1, channels, sizes, sdi, 0.84, 91, 1'b1);
+    for (int c = 1; c < 10; c++) begin
+      client_rate[1][c] = slot_rate(1, 1'b1, shares[c - 1]);
+      client_rate_odd[1][c] = client_rate[1][c];
+    end
+    start_traffic();
+    write_page(1, planned_pages[1]);
+
+    // clients 4 and 5 send nothing from before one set word to after the next, so the first
+    // Cm of the page is 0 for them while their buffers hold 16 words
+    mf = framer_mf + 1;
+    wait_framer(mf, 1000);
+    client_run[1][4] = 1'b0;
+    client_run[1][5] = 1'b0;
+    wait_framer(mf + 1, 60);
+    commit(4'b0010, effective);
+    wait_framer(effective - 1, 100);
+    client_run[1][4] = 1'b1;
+    client_run[1][5] = 1'b1;
+    finish_commit(4'b0010, effective);
+    wait_framer(effective + 2, 5);
+    if (cm_log[1][0].size() == 0 || cm_log[1][4].size() == 0 || cm_log[1][5].size() == 0
+        || cm_log[1][0][0] == 0 || cm_log[1][4][0] != 0 || cm_log[1][5][0] != 0)
+      fail("bench: channels 4 and 5 are not at Cm 0 in the first multiframe that maps channel 0", 1'b1);
+    check_flags(1);
+  endtask
+
   task automatic run_lpf();
     ttt_random random;
     int drops_before;
@@ -1586,6 +1632,7 @@ module ttt_tb;
       "jc": run_jc();
       "lpf": run_lpf();
       "ahb": run_ahb();
+      "refill": run_refill();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(40);
