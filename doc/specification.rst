@@ -291,12 +291,66 @@ Elastic buffers
 ``stage``
   Keeps up to four 16-byte words per channel, refilled by elastic buffer
   reads, and places each lane's byte by a byte crossbar, with byte select and
-  channel select in separate pipeline stages. A channel is refilled when its
-  staging has room for a word. Among the channels whose next word is in the
-  bank of the cycle, the grant goes to those that have read the fewest words
-  ahead (one, then two, then three), rotating within each class, because a
-  plain rotation let a 25-slot channel run dry while 15 slow channels asked
-  at once. Staging bytes are read 4 cycles after their position is fixed.
+  channel select in separate pipeline stages. Staging bytes are read 4 cycles
+  after their position is fixed, which is the time from a read's grant to its
+  word in the staging, so a word granted in the cycle that maps its first
+  byte still comes in time.
+
+  A channel asks for a read while fewer than four of its words are read ahead
+  of its byte position and its next word is in the bank of the cycle. With a
+  words read ahead, at least 16a - 15 of its bytes are staged. The read
+  pointer never stays behind the byte position: when a trim, or bytes taken
+  before their word landed, move the position past it, the pointer moves to
+  the position's word in the same cycle, and the words in between are never
+  read. The staging counts them as landed when the moved position reaches it.
+
+  The margin of a request is the number of cycles for which the staged bytes
+  last at the most, with every round of the channel taken as data. A channel
+  of ts slots takes at most min(ts, 10) bytes in a word and ts bytes in any 8
+  words, so with B = 16a - 15 the margin is the larger of
+  floor(B / min(ts, 10)) and 8 floor(B / ts), and it is 0 once the position
+  has reached an unread word. The grant goes to the request of the lowest
+  class, rotating within the class:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Class
+       - Requests
+       - Margin (cycles)
+     * - 0
+       - a <= 1 and ts >= 17
+       - 0
+     * - 1
+       - a <= 1 and 2 <= ts <= 16, or a <= 0 and ts = 1
+       - 0
+     * - 2
+       - a = 2 and ts >= 17
+       - 1 or more
+     * - 3
+       - a = 3 and ts >= 34
+       - 3
+     * - 4
+       - a = 1 and ts = 1, a = 2 and 9 <= ts <= 16, or a = 3 and
+         17 <= ts <= 33
+       - 8
+     * - 5
+       - a = 2 and ts <= 8, or a = 3 and ts <= 16
+       - 16 or more
+     * - 6
+       - Cm = 0
+       - none
+
+  A channel at Cm = 0 takes no byte, so it asks last, however few words it
+  has read ahead. It counts as at Cm = 0 while the words being computed and
+  mapped are both at Cm = 0. Its ts is that of the page in use, and the larger
+  of two pages while those words lie in different multiframes. This is the
+  service bound of the refill: a request waits only for requests of classes
+  with no larger margin, first for the lower classes and then for one turn of
+  the rotation in its own. The mapping takes at most 10 bytes a cycle, so
+  reads fall due at no more than 0.625 a cycle, and a channel asks for each
+  word when it has three words read ahead, 3 cycles (ts of 34 or more) to 264
+  cycles (ts = 1) before the margin of that word ends.
 
 ``pay_tx``
   Holds computed words in an output FIFO of 32 words, forms JC words, and

@@ -165,6 +165,7 @@ module ttt_slice_upper #(
     wire [127:0]           ram1_rdata;
     wire [CHANNELS-1:0]    trim_ready;
     wire [CHANNELS*6-1:0]  consume_word;
+    wire [CHANNELS*21-1:0] next_set;
     wire [CHANNELS-1:0]    offer;
     wire [CHANNELS-1:0]    accept;
     wire                   trim_valid;
@@ -187,6 +188,13 @@ module ttt_slice_upper #(
         .pk_word       (pk_word),
         .trim_ready    (trim_ready),
         .consume_word  (consume_word),
+        .sch_valid     (sch_valid),
+        .sch_first     (sch_first),
+        .sch_set       (sch_set),
+        .sch_stuff     (sch_stuff),
+        .sch_ts_chan   (sch_ts_chan),
+        .sch_ts        (sch_ts),
+        .next_set      (next_set),
         .offer         (offer),
         .accept        (accept),
         .overflow      (overflow),
@@ -235,7 +243,6 @@ module ttt_slice_upper #(
     wire [39:0]            map_owner;
     wire [39:0]            map_offset;
     wire [CHANNELS*10-1:0] map_position;
-    wire [CHANNELS*21-1:0] next_set;
 
     ttt_gmp #(
         .CHANNELS (CHANNELS)
