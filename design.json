@@ -71,7 +71,8 @@
       "+test=ahb",
       "+test=codes",
       "+test=restart",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",
