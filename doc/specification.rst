@@ -437,7 +437,8 @@ word S = 32 of multiframe n the slice takes for each channel:
   write queue, its staging and the reads between them. F rises by 16 for
   each word that the buffer takes, and falls by each byte mapped, by 16 for
   each word discarded, and by the staging bytes cleared;
-* whether the channel starts: its current Cm is 0 and no byte was offered to
+* whether the channel starts: its current Cm is 0, it held less than one word
+  (F below 16) at the set word of multiframe n - 1, and no byte was offered to
   it in the window before, between the set words of multiframes n - 2 and
   n - 1.
 
@@ -469,9 +470,11 @@ can hold any part of its rate, and the 256 bytes that the trim holds cannot
 make up for a Cm taken from it. A channel that starts is therefore held at
 Cm = 0 for one more multiframe, and its first real Cm comes from a window that
 its client filled from the start. Until that Cm is used the trim holds F at
-256 or less. The client's data starts in the second multiframe after the one
-in which its first word is offered, or in the third when that word comes after
-the set word.
+256 or less. A client fast enough to give T of at least M from one window's
+bytes has its data start in the second multiframe after the one in which its
+first word is offered, or in the third when that word comes after the set
+word. A slower client waits until its trimmed bytes raise T to M. It may skip
+windows, but it then holds its bytes, so it is never taken as starting again.
 
 A JC request reads the announcement registers. The slice copies each
 channel's next set into them when the framer requests word 512 of a

@@ -330,14 +330,15 @@ module ttt_gmp #(
         .gated_clk   (snapshot_clk)
     );
 
-    // a channel at Cm 0 that was offered nothing in the window before keeps its next Cm at 0,
-    // because its client may have started within this window, and a W of part of its rate would
-    // overflow the buffer in the first mapped multiframe
+    // A channel at Cm 0 that held less than a word and was offered nothing in the window before
+    // keeps its next Cm at 0, because its client may have started within this window, and a W of
+    // part of its rate would overflow the buffer in the first mapped multiframe. A slow client that
+    // skips windows holds its trimmed bytes, so it is not taken as starting again.
     always @(posedge snapshot_clk) begin
         for (m = 0; m < CHANNELS; m = m + 1) begin
             offered_snap[m] <= offered[m];
             half_fill[m] <= fill[m][9:1];
-            start_window[m] <= cm_zero_early[m] && offered_snap[m] == 17'd0;
+            start_window[m] <= cm_zero_early[m] && offered_snap[m] == 17'd0 && half_fill[m] < 9'd8;
         end
     end
 
