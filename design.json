@@ -66,13 +66,11 @@
       "+test=disparity",
       "+test=slotmap",
       "+test=jc",
-      "+test=late_start",
+      "+test=starts",
       "+test=lpf",
       "+test=ahb",
       "+test=codes",
-      "+test=restart",
-      "+test=short_reset",
-      "+test=refill"
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1350,7 +1350,15 @@ The slices are tested where they stand. The runs are:
        payload_bytes_per_cycle``
    * - ``resets``
      - Each reset alone in mid-traffic, an access in the first cycle after
-       each, a partly written standby page across a core reset
+       each, a partly written standby page across a core reset. Then both
+       resets, two small channels a slice, whose configuration is replayed
+       before the timing generator can lock again, and core resets of 50 ps
+       to 2.9 ns. Resets over 2 and 4 ``core_clk`` edges after odd numbers of
+       switches, clashes and locks, with the event bits checked after the
+       replay. Resets 0 to 12 ns after a ``COMMIT`` of every slice, whose
+       switch must be cancelled. Resets up to 1.2 us into the replay that
+       follows a core reset of 5 to 100 cycles, after which the core must
+       lock at the kept ``MF_LENGTH`` and map again
    * - ``markers``
      - Late, early and missing markers, stuff and JC checks while out of
        lock, relock, the first locked multiframe
@@ -1365,10 +1373,14 @@ The slices are tested where they stand. The runs are:
        multiframe, writes during a pending switch
    * - ``jc``
      - Cm changing every multiframe, checked against its announcement
-   * - ``late_start``
-     - One SDI channel on 40 slots in every slice, its client silent, then
-       starting at 10% to 99% of its slots in mid-multiframe, just after and
-       just before a set word; overflow and underflow flags stay clear
+   * - ``starts``
+     - Slice 1 maps its first multiframe of an SDI channel on 71 slots while
+       two channels of one slot beside it, whose clients paused across a set
+       word, are at Cm = 0 and trim. Then slices 0, 2 and 3 carry SDI
+       channels on 40 slots, two of them in slice 0, whose clients are silent
+       and then start at 10% to 99% of their slots in mid-multiframe, just
+       after and just before a set word. Overflow and underflow flags stay
+       clear
    * - ``lpf``
      - Bursts over the queue, back-to-back updates of one client, the first
        update of every client after reset
@@ -1381,13 +1393,6 @@ The slices are tested where they stand. The runs are:
        then channels 0 and 11 of every slice changed to the other format and
        back, then one client a slice stopped until its channel runs dry, its
        underflow flag, and the channel mapping again
-   * - ``short_reset``
-     - Core resets of 50 ps to 2.9 ns. Resets over 2 and 4 ``core_clk``
-       edges after odd numbers of switches, clashes and locks, with the event
-       bits checked after the replay. Resets 0 to 12 ns after a ``COMMIT`` of
-       every slice, whose switch must be cancelled. Resets up to 1.2 us into
-       the replay that follows a core reset of 5 to 100 cycles, after which
-       the core must lock at the kept ``MF_LENGTH`` and map again
 
 ``FIGURE payload_bytes_per_cycle`` is the lowest over the four slices of the
 payload bytes delivered and matched against the model, divided by the cycles

@@ -406,6 +406,10 @@ module ttt_tb;
     core_rst_n = 1'b0;
     core_reset_active = 1'b1;
     configured_seen = 1'b0;
+    core_assert_cycle = cycle;
+    lock_reset();
+    for (int k = 0; k < SLICES; k++)
+      maps[k] = new();
     ahb_reset_request = 1'b1;
     wait_cycles(20);
     ahb_reset_request = 1'b0;
@@ -600,53 +604,6 @@ module ttt_tb;
     end
   endtask
 
-
-  // Channel 0 on 71 slots maps its first multiframe while channels 4 and 5, one slot each, are
-  // still at Cm 0 and trim on every word that they take.
-  task automatic run_refill();
-    // rates of channels 1 to 9 as shares of one slot
-    real shares [9] = '{0.60, 0.95, 0.65, 0.95, 0.95, 0.85, 0.75, 0.90, 0.62};
-    int channels [$];
-    int sizes [$];
-    bit sdi [$];
-    longint effective;
-    longint mf;
-    start_up(1024);
-    channels = '{0};
-    sizes = '{71};
-    sdi = '{1'b1};
-    for (int c = 1; c < 10; c++) begin
-      channels.push_back(c);
-      sizes.push_back(1);
-      sdi.push_back(1'b1);
-    end
-    plan_slice(1, channels, sizes, sdi, 0.84, 91, 1'b1);
-    for (int c = 1; c < 10; c++) begin
-      client_rate[1][c] = slot_rate(1, 1'b1, shares[c - 1]);
-      client_rate_odd[1][c] = client_rate[1][c];
-    end
-    start_traffic();
-    write_page(1, planned_pages[1]);
-
-    // clients 4 and 5 send nothing from before one set word to after the next, so the first
-    // Cm of the page is 0 for them while their buffers hold 16 words
-    mf = framer_mf + 1;
-    wait_framer(mf, 1000);
-    client_run[1][4] = 1'b0;
-    client_run[1][5] = 1'b0;
-    wait_framer(mf + 1, 60);
-    commit(4'b0010, effective);
-    wait_framer(effective - 1, 100);
-    client_run[1][4] = 1'b1;
-    client_run[1][5] = 1'b1;
-    finish_commit(4'b0010, effective);
-    wait_framer(effective + 2, 5);
-    if (cm_log[1][0].size() == 0 || cm_log[1][4].size() == 0 || cm_log[1][5].size() == 0
-        || cm_log[1][0][0] == 0 || cm_log[1][4][0] != 0 || cm_log[1][5][0] != 0)
-      fail("bench: channels 4 and 5 are not at Cm 0 in the first multiframe that maps channel 0", 1'b1);
-    check_flags(1);
-  endtask
-
   task automatic run_lpf();
     ttt_random random;
     int drops_before;
@@ -775,63 +732,113 @@ module ttt_tb;
       check_flags(k);
   endtask
 
-  // One SDI channel on 40 slots in every slice, its client silent and trimmed, then starting at
-  // its own framer word: in mid-multiframe, just after and just before the set word, and late,
-  // at rates across the legal range.
-  task automatic run_late_start();
-    int channel [SLICES] = '{3, 0, 7, 11};
-    int start_mf [SLICES] = '{0, 0, 0, 1};
-    int start_word [SLICES] = '{353, 2, 620, 990};
-    real share [SLICES] = '{0.90, 0.99, 0.10, 0.95};
-    int burst [SLICES] = '{1, 1, 5, 1};
+  // Slice 1: channel 0 on 71 slots maps its first multiframe while channels 4 and 5, one slot
+  // each, are still at Cm 0 and trim on every word that they take. Then slices 0, 2 and 3: SDI
+  // channels on 40 slots, their clients silent and trimmed, then each starting at its own framer
+  // word, in mid-multiframe, just after and just before the set word, and late, at rates across
+  // the legal range.
+  task automatic run_starts();
+    // rates of slice 1's channels 1 to 9 as shares of one slot
+    real shares [9] = '{0.60, 0.95, 0.65, 0.95, 0.95, 0.85, 0.75, 0.90, 0.62};
+    // late starts, two of them on slice 0
+    int slice [4] = '{0, 0, 2, 3};
+    int channel [4] = '{3, 0, 7, 11};
+    int start_mf [4] = '{0, 0, 0, 1};
+    int start_word [4] = '{353, 2, 620, 990};
+    real share [4] = '{0.90, 0.99, 0.10, 0.95};
+    int burst [4] = '{1, 1, 5, 1};
     int length = 1024;
     int mapped = 4;
     int started;
+    int channels [$];
+    int sizes [$];
+    bit sdi [$];
     longint effective;
+    longint mf;
     longint first;
     logic [31:0] flags;
     // other lengths and start words, for runs outside the bench
     void'($value$plusargs("late_length=%d", length));
-    for (int k = 0; k < SLICES; k++)
-      void'($value$plusargs($sformatf("late_word%0d=%%d", k), start_word[k]));
+    for (int v = 0; v < 4; v++)
+      void'($value$plusargs($sformatf("late_word%0d=%%d", v), start_word[v]));
     if (length > 1024)
       watchdog_cycles = 20 * longint'(length) + 40000;
     start_up(length);
-    for (int k = 0; k < SLICES; k++) begin
-      client_sdi[k][channel[k]] = 1'b1;
-      planned_pages[k] = scattered_page('{channel[k]}, '{40}, 90 + k);
+    channels = '{0};
+    sizes = '{71};
+    sdi = '{1'b1};
+    for (int c = 1; c < 10; c++) begin
+      channels.push_back(c);
+      sizes.push_back(1);
+      sdi.push_back(1'b1);
+    end
+    plan_slice(1, channels, sizes, sdi, 0.84, 91, 1'b1);
+    for (int c = 1; c < 10; c++) begin
+      client_rate[1][c] = slot_rate(1, 1'b1, shares[c - 1]);
+      client_rate_odd[1][c] = client_rate[1][c];
     end
     start_traffic();
-    for (int k = 0; k < SLICES; k++)
-      write_page(k, planned_pages[k]);
-    commit(4'hF, effective);
-    finish_commit(4'hF, effective);
+    write_page(1, planned_pages[1]);
 
-    // the channels announce Cm 0 while their clients are silent
+    // Clients 4 and 5 of slice 1 send nothing from before one set word to after the next, so the
+    // first Cm of the page is 0 for them while their buffers hold 16 words. The late starts are
+    // set up after this commit, since a refill that starves channel 0 shows only at some phases
+    // of its clients against the go-live.
+    mf = framer_mf + 1;
+    wait_framer(mf, 1000);
+    client_run[1][4] = 1'b0;
+    client_run[1][5] = 1'b0;
+    wait_framer(mf + 1, 60);
+    commit(4'b0010, effective);
+    wait_framer(effective - 1, 100);
+    client_run[1][4] = 1'b1;
+    client_run[1][5] = 1'b1;
+    finish_commit(4'b0010, effective);
+
+    // a second late channel takes the slots that the first leaves
+    for (int v = 0; v < 4; v++) begin
+      client_sdi[slice[v]][channel[v]] = 1'b1;
+      ahb_write(chan_cfg_address(slice[v], channel[v]), 32'h1);
+      if (v > 0 && slice[v] == slice[v - 1])
+        planned_pages[slice[v]] = page_plus(planned_pages[slice[v]], channel[v], 40, 90 + v);
+      else
+        planned_pages[slice[v]] = scattered_page('{channel[v]}, '{40}, 90 + slice[v]);
+    end
+    write_page(0, planned_pages[0]);
+    write_page(2, planned_pages[2]);
+    write_page(3, planned_pages[3]);
+    commit(4'b1101, effective);
+    finish_commit(4'b1101, effective);
+
+    // the late channels announce Cm 0 while their clients are silent
     first = effective + 2;
     started = 0;
-    while (started < SLICES) begin
+    while (started < 4) begin
       @(negedge core_clk);
-      for (int k = 0; k < SLICES; k++) begin
-        if (!client_run[k][channel[k]] && (framer_mf > first + start_mf[k] || (framer_mf == first + start_mf[k] && framer_word >= start_word[k]))) begin
-          start_channel(k, channel[k], 1'b1, slot_rate(40, 1'b1, share[k]), burst[k], 0);
+      for (int v = 0; v < 4; v++) begin
+        if (!client_run[slice[v]][channel[v]] && (framer_mf > first + start_mf[v] || (framer_mf == first + start_mf[v] && framer_word >= start_word[v]))) begin
+          start_channel(slice[v], channel[v], 1'b1, slot_rate(40, 1'b1, share[v]), burst[v], 0);
           started++;
           note($sformatf("slice %0d channel %0d starts at %0.0f%% of its slots at framer word %0d of multiframe %0d",
-                         k, channel[k], 100.0 * share[k], framer_word, framer_mf));
+                         slice[v], channel[v], 100.0 * share[v], framer_word, framer_mf));
         end
       end
     end
 
     // every stream is carried whole from the trim on: no overflow, no underflow
     wait_framer(first + 2 + mapped, 40);
+    if (cm_log[1][0].size() == 0 || cm_log[1][4].size() == 0 || cm_log[1][5].size() == 0
+        || cm_log[1][0][0] == 0 || cm_log[1][4][0] != 0 || cm_log[1][5][0] != 0)
+      fail("bench: channels 4 and 5 of slice 1 are not at Cm 0 in the first multiframe that maps channel 0", 1'b1);
+    for (int v = 0; v < 4; v++) begin
+      $display("slice %0d channel %0d Cm by multiframe: %p", slice[v], channel[v], cm_log[slice[v]][channel[v]]);
+      if (cm_log[slice[v]][channel[v]].size() == 0 || cm_log[slice[v]][channel[v]][$] == 0)
+        fail($sformatf("slice %0d channel %0d maps nothing %0d multiframes after its client started", slice[v], channel[v], mapped), 1'b1);
+    end
     for (int k = 0; k < SLICES; k++) begin
-      $display("slice %0d channel %0d Cm by multiframe: %p", k, channel[k], cm_log[k][channel[k]]);
       ahb_read(REG_SLICE_FLAGS + 4 * k, flags);
       if (flags != 32'h0)
-        fail($sformatf("SLICE_FLAGS%0d is 0x%08h after a start at framer word %0d: overflow 0x%04h, underflow 0x%04h",
-                       k, flags, start_word[k], flags[15:0], flags[31:16]), 1'b1);
-      if (cm_log[k][channel[k]].size() == 0 || cm_log[k][channel[k]][$] == 0)
-        fail($sformatf("slice %0d channel %0d maps nothing %0d multiframes after its client started", k, channel[k], mapped), 1'b1);
+        fail($sformatf("SLICE_FLAGS%0d is 0x%08h: overflow 0x%04h, underflow 0x%04h", k, flags, flags[15:0], flags[31:16]), 1'b1);
     end
   endtask
 
@@ -1332,6 +1339,8 @@ module ttt_tb;
     ttt_ahb_transfer second;
     logic [31:0] status;
     int half;
+    // the short resets that follow take about 62,000 cycles
+    watchdog_cycles = 120000;
     start_up(1024);
     channels = '{0, 1, 2, 3, 4, 5};
     sizes = '{5, 5, 5, 5, 5, 5};
@@ -1510,6 +1519,7 @@ module ttt_tb;
     for (int k = 0; k < SLICES; k++)
       check_flags(k);
     check_kept_pages("after both resets");
+    short_resets();
   endtask
 
   // rising edges of core_clk in the window of width ns from start_ns
@@ -1688,11 +1698,20 @@ module ttt_tb;
     recover(what);
   endtask
 
-  task automatic run_short_reset();
+  // Core resets of 50 ps to 2.9 ns. They follow both resets and get traffic and a configuration of
+  // their own, because the event checks need a replay that ends before the timing generator locks
+  // again, and the replay of a larger configuration takes longer.
+  task automatic short_resets();
     int channels [$];
     int sizes [$];
     bit sdi [$];
     longint effective;
+    client_pause = 1'b1;
+    for (int k = 0; k < SLICES; k++)
+      for (int c = 0; c < TB_CHANNELS; c++) begin
+        client_run[k][c] = 1'b0;
+        client_sdi[k][c] = 1'b0;
+      end
     start_up(1024);
     for (int k = 0; k < SLICES; k++) begin
       channels = '{k, k + 4};
@@ -1949,11 +1968,9 @@ module ttt_tb;
       "slotmap": run_slotmap();
       "restart": run_restart();
       "jc": run_jc();
-      "late_start": run_late_start();
+      "starts": run_starts();
       "lpf": run_lpf();
       "ahb": run_ahb();
-      "short_reset": run_short_reset();
-      "refill": run_refill();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(40);
