@@ -1339,6 +1339,10 @@ announce, every JC word and every frequency word. The payload checker works as
 the far-end demapper. It also fails a channel whose client sends while its
 slots carry Cm = 0 for four locked multiframes, and an announced Cm and ΣCnD
 that no fill and offered-word count can give under the rule of *Cm and ΣCnD*.
+A slow client, whose first real Cm waits until its trimmed bytes raise T to M,
+gets a longer limit from the run: four multiframes plus those in which it
+offers 256 bytes and one burst. Such a channel must have client bytes checked
+by the end of the run.
 The slices are tested where they stand. The runs are:
 
 .. list-table::
@@ -1382,7 +1386,9 @@ The slices are tested where they stand. The runs are:
        word, are at Cm = 0 and trim. Then slices 0, 2 and 3 carry SDI
        channels on 40 slots, two of them in slice 0, whose clients are silent
        and then start at 10% to 99% of their slots in mid-multiframe, just
-       after and just before a set word. Overflow and underflow flags stay
+       after and just before a set word. Beside them two SDI channels of one
+       slot start at 10% (a burst of five words every fifth window) and 40%,
+       and the run lasts until both map. Overflow and underflow flags stay
        clear
    * - ``lpf``
      - Bursts over the queue, back-to-back updates of one client, the first

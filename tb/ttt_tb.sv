@@ -732,24 +732,44 @@ module ttt_tb;
       check_flags(k);
   endtask
 
+  localparam int LATE = 6;
+
+  // A client at a share of its ts slots offers about share * P * M bytes a multiframe (M = ts).
+  // At Cm 0 its first real Cm needs T = W + floor((F - 256) / 2) - floor(M / 8) of M or more, so
+  // a fill near the 256 bytes that the trim leaves and a window that holds one of its bursts. The
+  // ordinary four multiframes are added for the start, the hold and the announcement.
+  function automatic int slow_dry_limit(int ts, real share, int burst);
+    real offered;
+    offered = share * real'(ts) * real'(mf_length / ROUND_WORDS);
+    return DRY_MULTIFRAMES + int'($ceil((256.0 + 12.5 * real'(burst)) / offered));
+  endfunction
+
   // Slice 1: channel 0 on 71 slots maps its first multiframe while channels 4 and 5, one slot
   // each, are still at Cm 0 and trim on every word that they take. Then slices 0, 2 and 3: SDI
   // channels on 40 slots, their clients silent and trimmed, then each starting at its own framer
   // word, in mid-multiframe, just after and just before the set word, and late, at rates across
-  // the legal range.
+  // the legal range. Two slow SDI channels of one slot each start beside them on slices 2 and 3,
+  // one at 10% sending a burst every fifth window, and must map before their own dry limit.
   task automatic run_starts();
     // rates of slice 1's channels 1 to 9 as shares of one slot
     real shares [9] = '{0.60, 0.95, 0.65, 0.95, 0.95, 0.85, 0.75, 0.90, 0.62};
-    // late starts, two of them on slice 0
-    int slice [4] = '{0, 0, 2, 3};
-    int channel [4] = '{3, 0, 7, 11};
-    int start_mf [4] = '{0, 0, 0, 1};
-    int start_word [4] = '{353, 2, 620, 990};
-    real share [4] = '{0.90, 0.99, 0.10, 0.95};
-    int burst [4] = '{1, 1, 5, 1};
+    // late starts, two of them on slice 0, the last two slow
+    int slice [LATE] = '{0, 0, 2, 3, 2, 3};
+    int channel [LATE] = '{3, 0, 7, 11, 2, 5};
+    int slots [LATE] = '{40, 40, 40, 40, 1, 1};
+    bit slow [LATE] = '{0, 0, 0, 0, 1, 1};
+    int start_mf [LATE] = '{0, 0, 0, 1, 0, 0};
+    int start_word [LATE] = '{353, 2, 620, 990, 480, 40};
+    real share [LATE] = '{0.90, 0.99, 0.10, 0.95, 0.10, 0.40};
+    int burst [LATE] = '{1, 1, 5, 1, 5, 1};
+    bit paged [SLICES] = '{default: 1'b0};
     int length = 1024;
     int mapped = 4;
     int started;
+    longint deadline;
+    bit waiting;
+    int word_given;
+    real share_given;
     int channels [$];
     int sizes [$];
     bit sdi [$];
@@ -757,10 +777,14 @@ module ttt_tb;
     longint mf;
     longint first;
     logic [31:0] flags;
-    // other lengths and start words, for runs outside the bench
+    // other lengths, start words and rates, for runs outside the bench
     void'($value$plusargs("late_length=%d", length));
-    for (int v = 0; v < 4; v++)
-      void'($value$plusargs($sformatf("late_word%0d=%%d", v), start_word[v]));
+    for (int v = 0; v < LATE; v++) begin
+      if ($value$plusargs($sformatf("late_word%0d=%%d", v), word_given))
+        start_word[v] = word_given;
+      if ($value$plusargs($sformatf("late_share%0d=%%f", v), share_given))
+        share[v] = share_given;
+    end
     if (length > 1024)
       watchdog_cycles = 20 * longint'(length) + 40000;
     start_up(length);
@@ -795,14 +819,17 @@ module ttt_tb;
     client_run[1][5] = 1'b1;
     finish_commit(4'b0010, effective);
 
-    // a second late channel takes the slots that the first leaves
-    for (int v = 0; v < 4; v++) begin
+    // a later channel of a slice takes slots that the first leaves
+    for (int v = 0; v < LATE; v++) begin
       client_sdi[slice[v]][channel[v]] = 1'b1;
       ahb_write(chan_cfg_address(slice[v], channel[v]), 32'h1);
-      if (v > 0 && slice[v] == slice[v - 1])
-        planned_pages[slice[v]] = page_plus(planned_pages[slice[v]], channel[v], 40, 90 + v);
+      if (paged[slice[v]])
+        planned_pages[slice[v]] = page_plus(planned_pages[slice[v]], channel[v], slots[v], 90 + v);
       else
-        planned_pages[slice[v]] = scattered_page('{channel[v]}, '{40}, 90 + slice[v]);
+        planned_pages[slice[v]] = scattered_page('{channel[v]}, '{slots[v]}, 90 + slice[v]);
+      paged[slice[v]] = 1'b1;
+      if (slow[v])
+        dry_limit[slice[v]][channel[v]] = slow_dry_limit(slots[v], share[v], burst[v]);
     end
     write_page(0, planned_pages[0]);
     write_page(2, planned_pages[2]);
@@ -813,11 +840,11 @@ module ttt_tb;
     // the late channels announce Cm 0 while their clients are silent
     first = effective + 2;
     started = 0;
-    while (started < 4) begin
+    while (started < LATE) begin
       @(negedge core_clk);
-      for (int v = 0; v < 4; v++) begin
+      for (int v = 0; v < LATE; v++) begin
         if (!client_run[slice[v]][channel[v]] && (framer_mf > first + start_mf[v] || (framer_mf == first + start_mf[v] && framer_word >= start_word[v]))) begin
-          start_channel(slice[v], channel[v], 1'b1, slot_rate(40, 1'b1, share[v]), burst[v], 0);
+          start_channel(slice[v], channel[v], 1'b1, slot_rate(slots[v], 1'b1, share[v]), burst[v], 0);
           started++;
           note($sformatf("slice %0d channel %0d starts at %0.0f%% of its slots at framer word %0d of multiframe %0d",
                          slice[v], channel[v], 100.0 * share[v], framer_word, framer_mf));
@@ -830,11 +857,32 @@ module ttt_tb;
     if (cm_log[1][0].size() == 0 || cm_log[1][4].size() == 0 || cm_log[1][5].size() == 0
         || cm_log[1][0][0] == 0 || cm_log[1][4][0] != 0 || cm_log[1][5][0] != 0)
       fail("bench: channels 4 and 5 of slice 1 are not at Cm 0 in the first multiframe that maps channel 0", 1'b1);
-    for (int v = 0; v < 4; v++) begin
+    for (int v = 0; v < LATE; v++) begin
+      if (slow[v])
+        continue;
       $display("slice %0d channel %0d Cm by multiframe: %p", slice[v], channel[v], cm_log[slice[v]][channel[v]]);
       if (cm_log[slice[v]][channel[v]].size() == 0 || cm_log[slice[v]][channel[v]][$] == 0)
         fail($sformatf("slice %0d channel %0d maps nothing %0d multiframes after its client started", slice[v], channel[v], mapped), 1'b1);
     end
+
+    // the slow channels run until they map, or until their dry limit has passed
+    deadline = 0;
+    for (int v = 0; v < LATE; v++)
+      if (slow[v] && first + start_mf[v] + dry_limit[slice[v]][channel[v]] + 2 > deadline)
+        deadline = first + start_mf[v] + dry_limit[slice[v]][channel[v]] + 2;
+    waiting = 1'b1;
+    while (waiting && framer_mf < deadline) begin
+      @(negedge core_clk);
+      waiting = 1'b0;
+      for (int v = 0; v < LATE; v++)
+        if (slow[v] && channel_bytes[slice[v]][channel[v]] == 0)
+          waiting = 1'b1;
+    end
+    wait_framer(framer_mf + 1, 40);
+    for (int v = 0; v < LATE; v++)
+      if (slow[v])
+        $display("slice %0d channel %0d (slow, dry limit %0d) Cm by multiframe: %p", slice[v], channel[v],
+                 dry_limit[slice[v]][channel[v]], cm_log[slice[v]][channel[v]]);
     for (int k = 0; k < SLICES; k++) begin
       ahb_read(REG_SLICE_FLAGS + 4 * k, flags);
       if (flags != 32'h0)
@@ -1948,6 +1996,8 @@ module ttt_tb;
       for (int c = 0; c < TB_CHANNELS; c++) begin
         client_run[k][c] = 1'b0;
         generation[k][c] = 0;
+        channel_bytes[k][c] = 0;
+        dry_limit[k][c] = DRY_MULTIFRAMES;
       end
     end
 
@@ -2010,6 +2060,11 @@ module ttt_tb;
           fail($sformatf("slice %0d: whole mapped multiframes, but no client byte was checked", k), 1'b1);
       end
     end
+    for (int k = 0; k < SLICES; k++)
+      for (int c = 0; c < TB_CHANNELS; c++)
+        if (dry_limit[k][c] > DRY_MULTIFRAMES && channel_bytes[k][c] == 0)
+          fail($sformatf("slice %0d channel %0d: slow client never mapped, no client byte checked in %0d multiframes with slots",
+                         k, c, cm_log[k][c].size()), 1'b1);
     if (show_cm)
       for (int k = 0; k < SLICES; k++)
         for (int c = 0; c < TB_CHANNELS; c++)

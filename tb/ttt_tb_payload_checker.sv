@@ -185,7 +185,8 @@ module ttt_tb_payload_checker #(
   // A client that sends into a channel with slots gets a real Cm from the second multiframe that
   // is computed locked and configured. A client that starts gets it from the first window that it
   // fills from its start, which the third multiframe after the one it starts in uses at the latest,
-  // so four such multiframes in a row at Cm 0 mean that its words never reach the buffer.
+  // so four such multiframes in a row at Cm 0 mean that its words never reach the buffer. A slow
+  // client waits longer, until its trimmed bytes raise T to M, and the test sets its own limit.
   function automatic void judge_dry(int channel, bit follows);
     if (!(follows && mf_locked && previous_locked && configured_seen && !core_guard() && !client_pause)
         || ts_now[channel] == 0 || !cm_known[channel] || !client_run[SLICE][channel] || rx[SLICE][channel] == null
@@ -195,7 +196,7 @@ module ttt_tb_payload_checker #(
       dry[channel] = 0;
     end else begin
       dry[channel]++;
-      if (dry[channel] >= 4 && !dry_reported[channel]) begin
+      if (dry[channel] >= dry_limit[SLICE][channel] && !dry_reported[channel]) begin
         dry_reported[channel] = 1'b1;
         mismatch($sformatf("slice %0d channel %0d: Cm 0 in %0d locked multiframes in a row while its client sends (%0d bytes)",
                            SLICE, channel, dry[channel], rx[SLICE][channel].stream.total()));
@@ -324,6 +325,7 @@ module ttt_tb_payload_checker #(
     align_reported[channel] = 1'b0;
     pointer[channel] = found + ALIGN_BYTES;
     data_bytes[SLICE] += ALIGN_BYTES;
+    channel_bytes[SLICE][channel] += ALIGN_BYTES;
     mf_bytes += ALIGN_BYTES;
     pending[channel].delete();
   endfunction
@@ -370,6 +372,7 @@ module ttt_tb_payload_checker #(
       return;
     end else begin
       data_bytes[SLICE]++;
+      channel_bytes[SLICE][channel]++;
       mf_bytes++;
     end
     pointer[channel]++;

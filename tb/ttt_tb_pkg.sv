@@ -257,6 +257,11 @@ package ttt_tb_pkg;
   longint fill_checks [SLICES];
   longint fill_exact [SLICES];
   int     cm_log [SLICES][CHANNEL_SPAN][$];
+  longint channel_bytes [SLICES][CHANNEL_SPAN];
+
+  // locked multiframes at Cm 0 that a sending client may see before the checker fails it
+  localparam int DRY_MULTIFRAMES = 4;
+  int     dry_limit [SLICES][CHANNEL_SPAN];
 
   // requests, kept by the cycle in which they were driven
   typedef struct {
