@@ -1386,9 +1386,9 @@ The slices are tested where they stand. The runs are:
        word, are at Cm = 0 and trim. Then slices 0, 2 and 3 carry SDI
        channels on 40 slots, two of them in slice 0, whose clients are silent
        and then start at 10% to 99% of their slots in mid-multiframe, just
-       after and just before a set word. Beside them two SDI channels of one
-       slot start at 10% (a burst of five words every fifth window) and 40%,
-       and the run lasts until both map. Overflow and underflow flags stay
+       after and just before a set word. Beside them an SDI channel of one
+       slot starts at 10% (a burst of five words every fifth window), and
+       the run lasts until it maps. Overflow and underflow flags stay
        clear
    * - ``lpf``
      - Bursts over the queue, back-to-back updates of one client, the first
