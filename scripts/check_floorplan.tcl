@@ -730,7 +730,7 @@ proc net_fanout {net} {
         set queue [lassign $queue current]
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 continue
             }
             foreach output [$inst getITerms] {

@@ -29,7 +29,7 @@ proc scan_successor {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             set found [scan_successor [[$inst findITerm Y] getNet]]
             if {$found ne ""} {
                 return $found
