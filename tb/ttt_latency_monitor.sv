@@ -17,6 +17,11 @@ module ttt_latency_monitor (
 );
 
   longint edge_count = 0;
+  bit pulse_seen = 1'b0;
+
+  // A core reset pulse between two edges resets the core too, so it is printed at the next edge.
+  always @(negedge core_rst_n)
+    pulse_seen = 1'b1;
 
   always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
@@ -25,8 +30,9 @@ module ttt_latency_monitor (
                pay0_data, pay1_data, pay2_data, pay3_data);
     if (frm_word || frm_oh)
       $display("LATENCY REQUEST %0d %s %0d", edge_count, frm_word ? "word" : "jc", frm_ts);
-    if (!core_rst_n)
+    if (!core_rst_n || pulse_seen)
       $display("LATENCY RESET %0d", edge_count);
+    pulse_seen = 1'b0;
   end
 
   final
