@@ -8,10 +8,13 @@ the plan and kept only faults that it could show. A second reading of the
 plan added rows R15 to R20, and later work on the units added R21. The
 revised floorplan, which keeps every SRAM upright in interlocking slice
 shapes, was read in the same way against the requirements and the whole
-plan, which added R22 to R26. The table keeps each failing case, its
-severity, the fix now in the specification (or the reason for none) and the
-test or run that covers it. Runs r08 (slice shapes) and r09 (top) cover the
-current layouts. Bench runs are named by their ``+test`` plusarg.
+plan, which added R22 to R26. Three faults of the frozen RTL that lost or
+misreported client data (R27 to R29) changed rules of the specification. The
+changed rules and their RTL were read in the same way, by cases, which added
+R30 and R31. The table keeps each failing case, its severity, the fix now in
+the specification (or the reason for none) and the test or run that covers
+it. Run r10 covers the current layouts. Bench runs are named by their
+``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +265,55 @@ current layouts. Bench runs are named by their ``+test`` plusarg.
      - ``scan-flush-rev2`` and ``eqcheck-rev2`` at every level, which pass
        on the second revision of runs r08 and r09 (top); its sign-off run
        with the frozen logic check has not been run whole.
+   * - R27
+     - MF_LENGTH 1,024, one SDI channel on 40 slots, its client silent and
+       trimmed, then starting at framer word 353 at 90% of its slots. The
+       first real Cm was taken from the part of the window after the start
+       (73, then 114), and the buffer dropped 54 stretches of whole words.
+     - high
+     - A channel that starts is held at Cm = 0 for one more multiframe, so
+       that its first real Cm comes from a whole window (specification,
+       *Cm and ΣCnD*).
+     - ``starts``
+   * - R28
+     - MF_LENGTH 1,024, slice 1: a channel on 71 slots at 83% beside one-slot
+       channels whose clients paused, so that they sat at Cm = 0 and trimmed.
+       The trims moved their byte positions past the refill's read pointer,
+       the refill ranked them first by words read ahead, and the mapping
+       channel ran dry with 22 words in its buffer.
+     - high
+     - The refill ranks requests by how many cycles their staged bytes last,
+       serves channels at Cm = 0 last, and moves a read pointer that a trim
+       has passed to the byte position's word (specification, *Slice units*,
+       stage).
+     - ``starts``
+   * - R29
+     - A core_rst_n pulse shorter than an ahb_clk period, or of a few core
+       cycles: the AHB side, which saw the raw pin through a synchronizer,
+       missed it or saw it end before the core's cleared toggles had
+       crossed, so the replay was not repeated, a cancelled COMMIT was
+       carried out, and IRQ_STATUS read events that did not happen.
+     - high
+     - The core reports each of its resets through a flag that the AHB side
+       acknowledges, and takes no request and sends no event until the
+       acknowledge has risen and fallen (specification, *Core reset alone*).
+     - ``resets``
+   * - R30
+     - The rule of R27 as first written took a channel as starting whenever
+       its Cm was 0 and its window before was empty. One SDI slot at 10% at
+       MF_LENGTH 1,024 sends a burst every fifth window, so it was held at
+       Cm = 0 at every burst and never mapped.
+     - high
+     - A channel counts as starting only while it held less than one word at
+       the set word before (specification, *Cm and ΣCnD*).
+     - ``starts``
+   * - R31
+     - One SDI slot at 40% of its rate at MF_LENGTH 1,024. Its Cm falls back
+       to 0 through T < 0 every four to six multiframes, the trim then acts
+       on it as on a channel that does not map, and the words that the next
+       multiframe would have mapped are dropped (30% and 45% alike).
+     - high
+     - None yet: the trim's rule must leave a channel that maps its bytes.
+       Listed in signoff/pending as ``slow_client_40``.
+     - ``make slow-client`` (the ``starts`` run with ``+slow_40``), which
+       fails.
