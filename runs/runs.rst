@@ -4,9 +4,9 @@ Run table
 Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
-``ttt_slice`` rows come from the slice's second whole run of r05, and the rows
-of both shapes and the top from the whole runs of r08. The second revision
-has no rows yet.
+``ttt_slice`` rows come from the slice's second whole run of r05, the rows of
+both shapes from their whole runs of r10, and the top's from its whole run of
+r08. The second revision has no rows yet.
 Sign-off's record check compares later runs with them.
 
 .. list-table::
@@ -199,5 +199,32 @@ Sign-off's record check compares later runs with them.
      - -6,373.6 (flow)
      - flow's reading -1.9 (FF)
      - 542 (final global route; detailed route clean)
+     - 0 router markers
+     - die 550.254 x 333.990 um (183,779 um²)
+   * - r10
+     - slice shapes, mended RTL
+     - GDS; whole sign-off SIGNOFF PASS (lower), SIGNOFF FAIL (mutants) (upper)
+     - +10.5 (lower), +37.7 (upper) at sign-off; flow's reading -131.0, -97.3
+     - 0 (sign-off)
+     - +9.3, +10.0 (sign-off)
+     - 68, 200 (final global route; detailed route clean)
+     - 0 router markers; DRC and LVS pass at sign-off
+     - 68,877 synthesized cells each; core 35,314.7 um²
+   * - r10
+     - top, mended RTL, dense mesh
+     - GDS; LVS alone passed on a layout of the same scripts; no whole sign-off run
+     - flow's reading -119.3
+     - -25,060.7 (flow)
+     - flow's reading -2.8 (FF)
+     - 20 (final global route; detailed route clean)
+     - 0 router markers; DRC not judged
+     - die 550.254 x 355.320 um (195,516 um²)
+   * - r10
+     - second revision, every level
+     - GDS; equivalence of the top, scan flush, pin comparison; sign-off not run
+     - flow's reading -152.4 (lower), -63.0 (upper), -139.7 (top)
+     - -37,963.0 (top, flow)
+     - flow's reading -13.3, -13.6, -6.4 (FF)
+     - 193, 106, 7 (final global route; detailed route clean)
      - 0 router markers
      - die 550.254 x 333.990 um (183,779 um²)
