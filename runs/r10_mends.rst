@@ -137,9 +137,21 @@ through slices 0 and 2 and not through 1 and 3. It has no test yet, and the
 upper shape's row stands in ``signoff/pending``. The bench's runs took 51 s
 in all on the loaded machine, against the 40 s that sign-off asks for.
 
-Sign-off of the top was not run on r10. A run of ``--only
-slack,electrical`` was stopped by the kernel (the timer exited with -9)
-while both shapes' whole runs ran beside it, and was not repeated. The top's
+The top had no whole run on r10. A run of ``--only slack,electrical`` was
+first stopped by the kernel (the timer exited with -9) while both shapes'
+whole runs ran beside it; run again alone it reads::
+
+    PASS  electrical   13 of 13 items passed, 482 s
+    FAIL  slack        41 of 42 items passed, 483 s
+            fail setup/func/SS: -0.009447 ns (at least 0), dmp_client[3] to u_dmp_port.data[27]$_DFF_P_/D;
+                 21 of 26981 endpoints miss, by 0.1346 ns in all
+    figures: setup_slack_ns=-0.009447 hold_slack_ns=0.008184
+
+The failing paths run from the demapper's client inputs through a port
+buffer and one gate into ``u_dmp_port``, and carry up to three hold cells
+(HB4xp67, HB1xp67, HB4xp67, 0.18 ns in all on ``data[27]``), which the tree
+and ECO stages added for the FF corner. In r09 the top read +38.7 ps. No
+ECO was tried in this session. The top's
 netlist is proved equivalent to its RTL by eqcheck, in both revisions.
 
 Memory of the top's sign-off

@@ -212,10 +212,10 @@ Sign-off's record check compares later runs with them.
      - 68,877 synthesized cells each; core 35,314.7 um²
    * - r10
      - top, mended RTL, dense mesh
-     - GDS; LVS alone passed on a layout of the same scripts; no whole sign-off run
-     - flow's reading -119.3
+     - GDS; ``--only slack,electrical``; LVS alone passed on a layout of the mended netlist; no whole sign-off run
+     - -9.4 (sign-off; flow's reading -119.3)
      - -25,060.7 (flow)
-     - flow's reading -2.8 (FF)
+     - +8.2 (FF, sign-off)
      - 20 (final global route; detailed route clean)
      - 0 router markers; DRC not judged
      - die 550.254 x 355.320 um (195,516 um²)

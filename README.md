@@ -49,8 +49,8 @@ time has not been measured on these layouts.
 
 | Target | Specification | Base | Second revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +10.5 ps, upper +37.7 ps (sign-off); top not judged on r10, the flow's own reading -119.3 ps (r09 sign-off +38.7 ps on a flow reading of -54.9 ps) | not signed off; the flow's reading lower -152.4 ps, upper -63.0 ps, top -139.7 ps | r10 |
-| Hold at SS, TT and FF | met | lower +9.3 ps, upper +10.0 ps (sign-off); top not judged, the flow's reading -2.8 ps at FF | not signed off; the flow's reading at FF -13.3, -13.6 and -6.4 ps | r10 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +10.5 ps, upper +37.7 ps (sign-off); top -9.4 ps (`--only slack,electrical`: 21 of 26,981 endpoints, all from the demapper's client inputs `dmp_client*` into `u_dmp_port`, whose paths carry up to three hold cells; the flow's own reading -119.3 ps) | not signed off; the flow's reading lower -152.4 ps, upper -63.0 ps, top -139.7 ps | r10 |
+| Hold at SS, TT and FF | met | lower +9.3 ps, upper +10.0 ps (sign-off); top +8.2 ps at FF (`--only slack,electrical`); electrical passes | not signed off; the flow's reading at FF -13.3, -13.6 and -6.4 ps | r10 |
 | Fabric clock | 2.000 ns | top not judged on r10 (met in r09's whole run) | not signed off | r09 |
 | Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r10 (met in r09 in both modes at SS and FF) | not measured | r09 |
 | Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r10 (r09: top 12.4 ps spread at SS) | not measured | r09 |
