@@ -69,7 +69,7 @@ time has not been measured on these layouts.
 | Power | -- | lower 71.47 mW, upper 70.70 mW at TT with the workload's activity (sign-off) | not measured | r10 |
 | Coverage, lines and branches | 90% | 98.83% and 97.94% (slices, sign-off) | the same RTL | r10 |
 | Mutants | sign-off's bars | lower 26 of 30 over all modules and 17 of 20 in control; upper 25 of 30, below the bar of 85%, and 17 of 20 (r10 sign-off). The upper shape's extra survivor is in the refill's class selection (rtl/slice/ttt_ebuf.v, class_first), which the traffic of slices 1 and 3 does not reach; it has no test yet, nor have the other survivors | the same RTL | r10 |
-| Equivalence to the RTL | proved | both shapes by sign-off's equivalence check, the top by eqcheck (r10); eqcheck of the shapes not run on r10 | the top by eqcheck (r10); the shapes not run on r10 | r10 |
+| Equivalence to the RTL | proved | every level by eqcheck, and both shapes also by sign-off's equivalence check (r10) | every level by eqcheck (r10); sign-off's frozen logic check not run | r10 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | the same (`make scan-flush-rev2-LEVEL`) | r10 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make pin-compare`) | r10 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | every level (`make handoff`, r10) | every level (`make handoff-rev2`, r10) | r10 |
