@@ -31,8 +31,32 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+
 for path in drawn_files:
     layout.read(path)
+
+# The reader draws a via's shapes once for each purpose that the layer map sends to the same GDS
+# layer, so that every cut and enclosure came out three times; only one copy of each is kept.
+streamed = {}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    streamed.setdefault((info.layer, info.datatype), []).append(index)
+repeated = 0
+for cell in layout.each_cell():
+    if not cell.name.startswith("VIA"):
+        continue
+    for indexes in streamed.values():
+        seen = set()
+        for index in indexes:
+            shapes = cell.shapes(index)
+            for shape in list(shapes.each()):
+                key = str(shape.polygon)
+                if key in seen:
+                    shapes.erase(shape)
+                    repeated += 1
+                else:
+                    seen.add(key)
+print(f"gds: {repeated} repeated via shapes left out")
 
 result = pya.Layout()
 result.dbu = layout.dbu

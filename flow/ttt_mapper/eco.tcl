@@ -9,6 +9,10 @@ source [level_file closing.tcl]
 set eco_slew_margin 10
 # hold kept in hand on the shift paths, whose port buffers come in this stage
 set eco_shift_hold_margin 5
+# late paths whose delay cells are stepped down, and the hold that each step must leave
+set eco_trim_setup_limit 0
+set eco_trim_hold_floor 8
+set eco_trim_paths 400
 
 # The tree stage balances the taps and the top's registers on a global route; extraction moves
 # them by some tens of ps (the top's registers 30 ps earlier, the taps 3 ps), which a trim on the
@@ -97,6 +101,68 @@ unset_path_exceptions -to [get_ports scan_out*]
 repair_shift_hold $eco_shift_hold_margin
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
+
+# Hold repair pads the port paths against the fast corner, where the edge columns' registers are
+# clocked after the mean arrival that the port budgets count from, while at the slow corner they
+# are clocked before it (r10: 64 ps late at FF, 84 ps early at SS, at u_dmp_port). The delay cells
+# that the fast corner asked for then cost setup at the slow one, so each late path's delay cells
+# are stepped down one size at a time, and a step is kept only while hold keeps its margin at
+# every corner.
+proc endpoint_slack {endpoint delay corner} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay $delay -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+        return Inf
+    }
+    return [get_property $path slack]
+}
+
+proc endpoint_hold {endpoint} {
+    return [expr {min([endpoint_slack $endpoint min SS], [endpoint_slack $endpoint min FF])}]
+}
+
+proc trim_hold_cells {setup_limit hold_floor path_limit} {
+    set smaller {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+    set steps 0
+    set paths 0
+    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count $path_limit -endpoint_path_count 1 \
+        -slack_max $setup_limit -sort_by_slack] {
+        set endpoint [get_property $path_end endpoint]
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            if {[dict exists $smaller [get_property [get_property $inst liberty_cell] name]]} {
+                lappend cells [get_full_name $inst]
+            }
+        }
+        if {![llength $cells]} {
+            continue
+        }
+        incr paths
+        set changed 1
+        while {$changed && [endpoint_slack $endpoint max SS] < $setup_limit} {
+            set changed 0
+            foreach name $cells {
+                set master [get_property [get_property [get_cells $name] liberty_cell] name]
+                if {![dict exists $smaller $master]} {
+                    continue
+                }
+                replace_cell $name [dict get $smaller $master]
+                if {[endpoint_hold $endpoint] < $hold_floor} {
+                    replace_cell $name $master
+                } else {
+                    incr steps
+                    set changed 1
+                }
+            }
+        }
+    }
+    puts "eco: $steps delay cell steps down on $paths late paths"
+}
+trim_hold_cells $eco_trim_setup_limit $eco_trim_hold_floor $eco_trim_paths
 detailed_placement
 check_layout_placement
 global_route -end_incremental
