@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 # global route, which must end without overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+if {[info exists layer_adjustment_by_layer]} {
+    foreach {layer adjustment} $layer_adjustment_by_layer {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 global_route -congestion_report_file $out_dir/6_groute_congestion.rpt -verbose
 write_guides $out_dir/6_groute.guide
 estimate_parasitics -global_routing
