@@ -286,7 +286,8 @@ it. Run r10 covers the current layouts. Bench runs are named by their
        serves channels at Cm = 0 last, and moves a read pointer that a trim
        has passed to the byte position's word (specification, *Slice units*,
        stage).
-     - ``starts``
+     - ``starts``; ``jc``, whose channel on all 80 slots, on slices 2 and 3,
+       takes the refill's margin classes in both slice shapes.
    * - R29
      - A core_rst_n pulse shorter than an ahb_clk period, or of a few core
        cycles: the AHB side, which saw the raw pin through a synchronizer,

@@ -695,40 +695,47 @@ module ttt_tb;
     longint effective;
     int changes;
     start_up(1024);
-    channels = '{0, 1, 2, 3};
-    sizes = '{10, 10, 10, 10};
-    sdi = '{1'b1, 1'b0, 1'b0, 1'b1};
-    plan_slice(1, channels, sizes, sdi, 0.92, 21);
-    client_rate[1][0] = slot_rate(10, 1'b1, 0.96);
-    client_rate_odd[1][0] = slot_rate(10, 1'b1, 0.70);
-    client_rate[1][1] = slot_rate(10, 1'b0, 0.75);
-    client_rate_odd[1][1] = slot_rate(10, 1'b0, 0.95);
-    channels = '{5};
-    sizes = '{80};
-    sdi = '{1'b0};
-    plan_slice(2, channels, sizes, sdi, 0.97, 22);
+
+    // each plan on one slice of either shape: Cm that changes every multiframe on slices 1 and 0,
+    // one channel on all 80 slots on slices 2 and 3
+    for (int k = 0; k < 2; k++) begin
+      channels = '{0, 1, 2, 3};
+      sizes = '{10, 10, 10, 10};
+      sdi = '{1'b1, 1'b0, 1'b0, 1'b1};
+      plan_slice(1 - k, channels, sizes, sdi, 0.92, 21 + 2 * k);
+      client_rate[1 - k][0] = slot_rate(10, 1'b1, 0.96);
+      client_rate_odd[1 - k][0] = slot_rate(10, 1'b1, 0.70);
+      client_rate[1 - k][1] = slot_rate(10, 1'b0, 0.75);
+      client_rate_odd[1 - k][1] = slot_rate(10, 1'b0, 0.95);
+      channels = '{5};
+      sizes = '{80};
+      sdi = '{1'b0};
+      plan_slice(2 + k, channels, sizes, sdi, 0.97, 22 + 2 * k);
+    end
     framer_jc_extra = SLOTS;
     start_traffic();
-    write_page(1, planned_pages[1]);
-    write_page(2, planned_pages[2]);
-    commit(4'b0110, effective);
-    finish_commit(4'b0110, effective);
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
     for (int i = 0; i < 5; i++) begin
       framer_early_jc = 1'b1;
       wait_framer(effective + 1 + i, 700);
     end
     wait_framer(effective + 6, 5);
-    for (int c = 0; c < 2; c++) begin
-      changes = 0;
-      for (int i = 1; i < cm_log[1][c].size(); i++)
-        if (cm_log[1][c][i] != cm_log[1][c][i - 1])
-          changes++;
-      $display("slice 1 channel %0d Cm by multiframe: %p", c, cm_log[1][c]);
-      if (changes < 4)
-        fail($sformatf("Cm of slice 1 channel %0d changed only %0d times", c, changes));
-    end
-    $display("slice 2 channel 5 (ts 80) Cm by multiframe: %p", cm_log[2][5]);
-    for (int k = 1; k < 3; k++)
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 2; c++) begin
+        changes = 0;
+        for (int i = 1; i < cm_log[k][c].size(); i++)
+          if (cm_log[k][c][i] != cm_log[k][c][i - 1])
+            changes++;
+        $display("slice %0d channel %0d Cm by multiframe: %p", k, c, cm_log[k][c]);
+        if (changes < 4)
+          fail($sformatf("Cm of slice %0d channel %0d changed only %0d times", k, c, changes));
+      end
+    for (int k = 2; k < SLICES; k++)
+      $display("slice %0d channel 5 (ts 80) Cm by multiframe: %p", k, cm_log[k][5]);
+    for (int k = 0; k < SLICES; k++)
       check_flags(k);
   endtask
 
