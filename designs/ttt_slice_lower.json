@@ -61,6 +61,7 @@
       "+test=disparity",
       "+test=slotmap",
       "+test=jc",
+      "+test=starts",
       "+test=lpf",
       "+test=ahb",
       "+test=codes",
