@@ -988,76 +988,83 @@ module ttt_tb;
     logic [15:0] expected;
     longint flagged;
     start_up(1024);
-    channels.delete();
-    sizes.delete();
-    sdi.delete();
-    for (int c = 0; c < 12; c++) begin
-      channels.push_back(c);
-      sizes.push_back(6);
-      sdi.push_back(1'b0);
+
+    // slices 0 and 1 take twelve FC channels, slices 2 and 3 ten with frequent control blocks,
+    // so that each round hits one slice of either shape
+    for (int pair = 0; pair < 2; pair++) begin
+      channels.delete();
+      sizes.delete();
+      sdi.delete();
+      for (int c = 0; c < 12; c++) begin
+        channels.push_back(c);
+        sizes.push_back(6);
+        sdi.push_back(1'b0);
+      end
+      plan_slice(pair, channels, sizes, sdi, 0.92, pair == 0 ? 41 : 43);
+      channels.delete();
+      sizes.delete();
+      sdi.delete();
+      for (int c = 0; c < 10; c++) begin
+        channels.push_back(c);
+        sizes.push_back(5);
+        sdi.push_back(c == 9);
+      end
+      plan_slice(2 + pair, channels, sizes, sdi, 0.92, pair == 0 ? 42 : 44);
+      for (int c = 0; c < 10; c++)
+        tx[2 + pair][c].control_every = 2;
     end
-    plan_slice(0, channels, sizes, sdi, 0.92, 41);
-    channels.delete();
-    sizes.delete();
-    sdi.delete();
-    for (int c = 0; c < 10; c++) begin
-      channels.push_back(c);
-      sizes.push_back(5);
-      sdi.push_back(c == 9);
-    end
-    plan_slice(2, channels, sizes, sdi, 0.92, 42);
-    for (int c = 0; c < 10; c++)
-      tx[2][c].control_every = 2;
     start_traffic();
-    write_page(0, planned_pages[0]);
-    write_page(2, planned_pages[2]);
-    commit(4'b0101, effective);
-    finish_commit(4'b0101, effective);
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
     wait_framer(effective + 1, 100);
-    ahb_expect(REG_SLICE_ERRORS, 32'h0);
-    ahb_expect(REG_SLICE_ERRORS + 8, 32'h0);
+    for (int k = 0; k < SLICES; k++)
+      ahb_expect(REG_SLICE_ERRORS + 4 * k, 32'h0);
 
     for (int round = 0; round < 2; round++) begin
-      int slice;
-      slice = 2 * round;
-      for (int c = 0; c < TB_CHANNELS; c++)
-        if (rx[slice][c] != null) begin
-          flagged_before[slice][c] = rx[slice][c].flagged;
-          rx[slice][c].error_flag = 1'b0;
+      for (int slice = 2 * round; slice < 2 * round + 2; slice++) begin
+        for (int c = 0; c < TB_CHANNELS; c++)
+          if (rx[slice][c] != null) begin
+            flagged_before[slice][c] = rx[slice][c].flagged;
+            rx[slice][c].error_flag = 1'b0;
+          end
+        // one bit error at each position of a code group, one channel each
+        for (int b = 0; b < 10; b++) begin
+          tx[slice][b].flip_at.push_back(tx[slice][b].groups + 50 + 7 * b + 3 * round);
+          tx[slice][b].flip_mask.push_back(10'h1 << b);
         end
-      // one bit error at each position of a code group, one channel each
-      for (int b = 0; b < 10; b++) begin
-        tx[slice][b].flip_at.push_back(tx[slice][b].groups + 50 + 7 * b + 3 * round);
-        tx[slice][b].flip_mask.push_back(10'h1 << b);
-      end
-      // D0.1 at RD-, D30.1 hit into D9.1, D7.1, D0.1
-      if (round == 0) begin
-        sequence_chars = '{9'h020, 9'h03E, 9'h027, 9'h020};
-        sequence_flips = '{10'h0, 10'h040, 10'h0, 10'h0};
-        tx[0][10].force_characters(sequence_chars, sequence_flips, 1'b1);
+        // D0.1 at RD-, D30.1 hit into D9.1, D7.1, D0.1
+        if (round == 0) begin
+          sequence_chars = '{9'h020, 9'h03E, 9'h027, 9'h020};
+          sequence_flips = '{10'h0, 10'h040, 10'h0, 10'h0};
+          tx[slice][10].force_characters(sequence_chars, sequence_flips, 1'b1);
+        end
       end
       wait_framer(framer_mf + 1, 200);
-      expected = '0;
-      for (int c = 0; c < TB_CHANNELS; c++) begin
-        if (rx[slice][c] == null)
-          continue;
-        flagged = rx[slice][c].flagged - flagged_before[slice][c];
-        if (flagged > 2)
-          fail($sformatf("model: bit error on slice %0d channel %0d flags %0d groups", slice, c, flagged));
-        if (rx[slice][c].error_flag)
-          expected[c] = 1'b1;
-        if (c <= 10 && !(slice == 2 && c == 10))
-          note($sformatf("slice %0d channel %0d: %0d groups flagged, %0d error blocks so far", slice, c, flagged, rx[slice][c].error_blocks));
+      for (int slice = 2 * round; slice < 2 * round + 2; slice++) begin
+        expected = '0;
+        for (int c = 0; c < TB_CHANNELS; c++) begin
+          if (rx[slice][c] == null)
+            continue;
+          flagged = rx[slice][c].flagged - flagged_before[slice][c];
+          if (flagged > 2)
+            fail($sformatf("model: bit error on slice %0d channel %0d flags %0d groups", slice, c, flagged));
+          if (rx[slice][c].error_flag)
+            expected[c] = 1'b1;
+          if (c <= 10 && !(slice >= 2 && c == 10))
+            note($sformatf("slice %0d channel %0d: %0d groups flagged, %0d error blocks so far", slice, c, flagged, rx[slice][c].error_blocks));
+        end
+        if (round == 0 && rx[slice][10].flagged - flagged_before[slice][10] != 1)
+          fail($sformatf("model: on slice %0d the D7.1 after the hit D30.1 is not the one flagged group", slice));
+        ahb_expect(REG_SLICE_ERRORS + 4 * slice, {16'h0, expected});
+        ahb_write(REG_SLICE_CLEAR + 4 * slice, 32'hFFFF);
+        ahb_expect(REG_SLICE_ERRORS + 4 * slice, 32'h0);
       end
-      if (round == 0 && rx[0][10].flagged - flagged_before[0][10] != 1)
-        fail("model: the D7.1 after the hit D30.1 is not the one flagged group");
-      ahb_expect(REG_SLICE_ERRORS + 4 * slice, {16'h0, expected});
-      ahb_write(REG_SLICE_CLEAR + 4 * slice, 32'hFFFF);
-      ahb_expect(REG_SLICE_ERRORS + 4 * slice, 32'h0);
     end
     wait_framer(framer_mf + 1, 5);
-    check_flags(0);
-    check_flags(2);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
   endtask
 
   // SLICE_ERRORS of a slice against the model, after the words of every pending script are decoded
@@ -1136,12 +1143,12 @@ module ttt_tb;
     logic [9:0] tests [$];
     bit rds [$];
     int positions [$];
-    longint sent;
+    longint sent [SLICES];
     start_up(1024);
-    // slice 1 takes the sweep of every code group on a channel of 56 slots; every slice takes the
-    // tests by word position
+    // slices 1 and 2, one of each shape, take the sweep of every code group on a channel of 56
+    // slots; every slice takes the tests by word position
     for (int k = 0; k < SLICES; k++) begin
-      if (k == 1) begin
+      if (k == 1 || k == 2) begin
         channels = '{0, 1, 2};
         sizes = '{56, 16, 8};
         sdi = '{1'b0, 1'b0, 1'b1};
@@ -1171,10 +1178,15 @@ module ttt_tb;
         positions.push_back(-1);
       end
     @(negedge core_clk);
-    tx[1][0].queue_tests(tests, rds, positions);
-    sent = rx[1][0].error_blocks;
-    expect_errors(1, "every code group");
-    note($sformatf("every code group sent: %0d error blocks, %0d control blocks", rx[1][0].error_blocks - sent, rx[1][0].control_blocks));
+    for (int k = 1; k < 3; k++) begin
+      tx[k][0].queue_tests(tests, rds, positions);
+      sent[k] = rx[k][0].error_blocks;
+    end
+    for (int k = 1; k < 3; k++) begin
+      expect_errors(k, "every code group");
+      note($sformatf("slice %0d, every code group sent: %0d error blocks, %0d control blocks", k, rx[k][0].error_blocks - sent[k],
+                     rx[k][0].control_blocks));
+    end
 
     // K28.5 in every word position is no error; K28.2, which differs from it only in the
     // 3b/4b sub-block, is one
