@@ -732,7 +732,7 @@ module ttt_tb;
       check_flags(k);
   endtask
 
-  localparam int LATE = 6;
+  localparam int LATE = 7;
 
   // A client at a share of its ts slots offers about share * P * M bytes a multiframe (M = ts).
   // At Cm 0 its first real Cm needs T = W + floor((F - 256) / 2) - floor(M / 8) of M or more, so
@@ -748,25 +748,26 @@ module ttt_tb;
   // each, are still at Cm 0 and trim on every word that they take. Then slices 0, 2 and 3: SDI
   // channels on 40 slots, their clients silent and trimmed, then each starting at its own framer
   // word, in mid-multiframe, just after and just before the set word, and late, at rates across
-  // the legal range. A slow SDI channel of one slot at 10% starts beside them on slice 2, sending
-  // a burst every fifth window, and must map before its own dry limit.
+  // the legal range. Slow SDI channels of one slot start beside them: at 10% on slice 2, sending
+  // a burst every fifth window, which must map before its own dry limit, and at 33% and 40% on
+  // slices 2 and 3, whose Cm falls back to 0 for a multiframe when a window completes no
+  // superblock and whose bytes must then all be carried.
   task automatic run_starts();
     // rates of slice 1's channels 1 to 9 as shares of one slot
     real shares [9] = '{0.60, 0.95, 0.65, 0.95, 0.95, 0.85, 0.75, 0.90, 0.62};
-    // late starts, two of them on slice 0, the last two slow
-    int slice [LATE] = '{0, 0, 2, 3, 2, 3};
-    int channel [LATE] = '{3, 0, 7, 11, 2, 5};
-    int slots [LATE] = '{40, 40, 40, 40, 1, 1};
-    bit slow [LATE] = '{0, 0, 0, 0, 1, 1};
-    int start_mf [LATE] = '{0, 0, 0, 1, 0, 0};
-    int start_word [LATE] = '{353, 2, 620, 990, 480, 40};
-    real share [LATE] = '{0.90, 0.99, 0.10, 0.95, 0.10, 0.40};
-    int burst [LATE] = '{1, 1, 5, 1, 5, 1};
+    // late starts, two of them on slice 0, the last three slow
+    int slice [LATE] = '{0, 0, 2, 3, 2, 3, 2};
+    int channel [LATE] = '{3, 0, 7, 11, 2, 5, 9};
+    int slots [LATE] = '{40, 40, 40, 40, 1, 1, 1};
+    bit slow [LATE] = '{0, 0, 0, 0, 1, 1, 1};
+    int start_mf [LATE] = '{0, 0, 0, 1, 0, 0, 0};
+    int start_word [LATE] = '{353, 2, 620, 990, 480, 40, 700};
+    real share [LATE] = '{0.90, 0.99, 0.10, 0.95, 0.10, 0.40, 0.33};
+    int burst [LATE] = '{1, 1, 5, 1, 5, 1, 1};
     bit paged [SLICES] = '{default: 1'b0};
     int length = 1024;
     int mapped = 4;
     int started;
-    int variants;
     longint deadline;
     bit waiting;
     int word_given;
@@ -778,13 +779,9 @@ module ttt_tb;
     longint mf;
     longint first;
     logic [31:0] flags;
-    // The channel at 40% of one slot falls back to Cm 0 every few multiframes and loses bytes in
-    // the multiframe after, so it runs only under +slow_40, a check that signoff/pending lists.
-    variants = $test$plusargs("slow_40") ? LATE : LATE - 1;
-
     // other lengths, start words and rates, for runs outside the bench
     void'($value$plusargs("late_length=%d", length));
-    for (int v = 0; v < variants; v++) begin
+    for (int v = 0; v < LATE; v++) begin
       if ($value$plusargs($sformatf("late_word%0d=%%d", v), word_given))
         start_word[v] = word_given;
       if ($value$plusargs($sformatf("late_share%0d=%%f", v), share_given))
@@ -825,7 +822,7 @@ module ttt_tb;
     finish_commit(4'b0010, effective);
 
     // a later channel of a slice takes slots that the first leaves
-    for (int v = 0; v < variants; v++) begin
+    for (int v = 0; v < LATE; v++) begin
       client_sdi[slice[v]][channel[v]] = 1'b1;
       ahb_write(chan_cfg_address(slice[v], channel[v]), 32'h1);
       if (paged[slice[v]])
@@ -845,9 +842,9 @@ module ttt_tb;
     // the late channels announce Cm 0 while their clients are silent
     first = effective + 2;
     started = 0;
-    while (started < variants) begin
+    while (started < LATE) begin
       @(negedge core_clk);
-      for (int v = 0; v < variants; v++) begin
+      for (int v = 0; v < LATE; v++) begin
         if (!client_run[slice[v]][channel[v]] && (framer_mf > first + start_mf[v] || (framer_mf == first + start_mf[v] && framer_word >= start_word[v]))) begin
           start_channel(slice[v], channel[v], 1'b1, slot_rate(slots[v], 1'b1, share[v]), burst[v], 0);
           started++;
@@ -862,7 +859,7 @@ module ttt_tb;
     if (cm_log[1][0].size() == 0 || cm_log[1][4].size() == 0 || cm_log[1][5].size() == 0
         || cm_log[1][0][0] == 0 || cm_log[1][4][0] != 0 || cm_log[1][5][0] != 0)
       fail("bench: channels 4 and 5 of slice 1 are not at Cm 0 in the first multiframe that maps channel 0", 1'b1);
-    for (int v = 0; v < variants; v++) begin
+    for (int v = 0; v < LATE; v++) begin
       if (slow[v])
         continue;
       $display("slice %0d channel %0d Cm by multiframe: %p", slice[v], channel[v], cm_log[slice[v]][channel[v]]);
@@ -872,19 +869,19 @@ module ttt_tb;
 
     // the slow channels run until they map, or until their dry limit has passed
     deadline = 0;
-    for (int v = 0; v < variants; v++)
+    for (int v = 0; v < LATE; v++)
       if (slow[v] && first + start_mf[v] + dry_limit[slice[v]][channel[v]] + 2 > deadline)
         deadline = first + start_mf[v] + dry_limit[slice[v]][channel[v]] + 2;
     waiting = 1'b1;
     while (waiting && framer_mf < deadline) begin
       @(negedge core_clk);
       waiting = 1'b0;
-      for (int v = 0; v < variants; v++)
+      for (int v = 0; v < LATE; v++)
         if (slow[v] && channel_bytes[slice[v]][channel[v]] == 0)
           waiting = 1'b1;
     end
     wait_framer(framer_mf + 1, 40);
-    for (int v = 0; v < variants; v++)
+    for (int v = 0; v < LATE; v++)
       if (slow[v])
         $display("slice %0d channel %0d (slow, dry limit %0d) Cm by multiframe: %p", slice[v], channel[v],
                  dry_limit[slice[v]][channel[v]], cm_log[slice[v]][channel[v]]);
@@ -1212,6 +1209,8 @@ module ttt_tb;
     longint effective;
     ttt_page page;
     logic [31:0] status;
+    real full_share [3] = '{0.0, 0.8, 0.791};
+    int full_word = 960;
     start_up(1024);
     channels = '{0, 1, 2, 3, 4, 5};
     sizes = '{8, 8, 8, 8, 8, 8};
@@ -1222,11 +1221,27 @@ module ttt_tb;
     sizes = '{10, 10, 10};
     sdi = '{1'b0, 1'b1, 1'b0};
     plan_slice(3, channels, sizes, sdi, 0.9, 52);
+    // slices 1 and 2: one FC channel each on all 80 slots, with 14 JC requests in every window.
+    // Their clients start in bursts of five words when the page goes live, at 80% and 79.1% of
+    // the slots' rate, and no word may be dropped from their first mapped multiframe on.
+    framer_jc_total = 14;
+    void'($value$plusargs("full_share1=%f", full_share[1]));
+    void'($value$plusargs("full_share2=%f", full_share[2]));
+    void'($value$plusargs("full_word=%d", full_word));
+    channels = '{0};
+    sizes = '{80};
+    planned_pages[1] = scattered_page(channels, sizes, 57);
+    planned_pages[2] = scattered_page(channels, sizes, 58);
     start_traffic();
     write_page(0, planned_pages[0]);
+    write_page(1, planned_pages[1]);
+    write_page(2, planned_pages[2]);
     write_page(3, planned_pages[3]);
-    commit(4'b1001, effective);
-    finish_commit(4'b1001, effective);
+    commit(4'b1111, effective);
+    finish_commit(4'b1111, effective);
+    wait_framer(effective, full_word);
+    for (int k = 1; k < 3; k++)
+      start_channel(k, 0, 1'b0, slot_rate(80, 1'b0, full_share[k]), 5, 0);
     wait_framer(effective + 1, 100);
 
     // enable 6, resize 1 from 8 to 12, disable 2; committed in the last words of a multiframe
@@ -1256,8 +1271,8 @@ module ttt_tb;
     commit(4'b0001, effective);
     finish_commit(4'b0001, effective);
     wait_framer(effective + 2, 5);
-    check_flags(0);
-    check_flags(3);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
     check_kept_pages("after the switches");
   endtask
 

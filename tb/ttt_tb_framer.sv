@@ -141,6 +141,8 @@ module ttt_tb_framer (
 
     capacity = jc_capacity(length_this);
     extra = framer_jc_extra;
+    if (framer_jc_total > 0)
+      extra = framer_jc_total - jc_slots.size();
     for (int i = 0; i < SLOTS && extra > 0 && jc_slots.size() < capacity; i++) begin
       if (!taken[(7 * i + 3 * framer_mf) % SLOTS]) begin
         jc_slots.push_back((7 * i + 3 * framer_mf) % SLOTS);

@@ -289,6 +289,8 @@ package ttt_tb_pkg;
   bit     framer_early_jc = 1'b0;
   // JC requests a multiframe beyond those that the checks need, up to the window's capacity
   int     framer_jc_extra = 0;
+  // JC requests of every window when above 0, padded with slots that no checker needs
+  int     framer_jc_total = 0;
 
   // request-side lock as the specification states it
   bit     lock_aligned = 1'b0;
