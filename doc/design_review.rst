@@ -308,12 +308,15 @@ it. Run r10 covers the current layouts. Bench runs are named by their
        the set word before (specification, *Cm and ΣCnD*).
      - ``starts``
    * - R31
-     - One SDI slot at 40% of its rate at MF_LENGTH 1,024. Its Cm falls back
-       to 0 through T < 0 every four to six multiframes, the trim then acts
-       on it as on a channel that does not map, and the words that the next
-       multiframe would have mapped are dropped (30% and 45% alike).
+     - One SDI slot at 33% or 40% of its rate at MF_LENGTH 1,024. A window
+       that completes no superblock gives T < 0, so its Cm falls to 0 for
+       one multiframe. The next superblock then finds the fill above 240
+       bytes, the trim acts on it as on a channel that does not map, and
+       bytes that the next multiframe would have mapped never leave the
+       block, without a flag (31% to 45% alike).
      - high
-     - None yet: the trim's rule must leave a channel that maps its bytes.
-       Listed in signoff/pending as ``slow_client_40``.
-     - ``make slow-client`` (the ``starts`` run with ``+slow_40``), which
-       fails.
+     - Only a channel that waits for its first Cm is trimmed: from a core
+       reset, a multiframe without slots, a start, or a set word at which it
+       holds less than one word and gets Cm = 0, until a multiframe maps it
+       (specification, *Slice units*, elastic buffers, and *Cm and ΣCnD*).
+     - ``starts`` (SDI channels at 33% and 40% of one slot)

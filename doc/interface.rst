@@ -118,9 +118,14 @@ buffer. The sum of the client rates of a slice, counted
 after transcoding, must stay below the rate of the tributary slots that the
 slice's active slot map gives them. A channel whose code groups arrive faster
 than its slots carry fills its elastic buffer, which then drops whole words
-and sets the channel's overflow flag. A client sends at a steady rate. One
-that stops runs its channel dry, and when it resumes its channel can drop
-whole words, with the overflow flag, until its Cm has followed.
+and sets the channel's overflow flag. A client below that rate is carried
+whole, also when a window completes none of its superblocks and its Cm falls
+to 0 for one multiframe. A client sends at a steady rate. One that stops runs
+its channel dry, which sets the underflow flag. When it resumes, a channel
+that held less than one word at a set word with its next Cm at 0 waits for
+its first Cm as a starting channel does, keeping only its newest 16 words;
+any other channel can drop whole words, with the overflow flag, until its Cm
+has followed.
 
 Payload (east edge)
 -------------------

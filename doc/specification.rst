@@ -301,13 +301,16 @@ Elastic buffers
   has been written into the SRAM.
 
   A word that finds its channel's 32 words taken is dropped and sets the
-  channel's overflow flag. While the channel's Cm is 0, both in the word
-  being computed and in the word being mapped, each word that reaches the
-  buffer while the channel holds more than 240 bytes leaves only the newest
-  16 words: the byte position jumps to the first of them and F becomes 256,
-  wherever the older words are. This holds about 256 bytes ready for the
-  first mapped multiframe. A bank also writes in its read cycle when no
-  channel asks for a read.
+  channel's overflow flag. A channel that waits for its first Cm (see *Cm
+  and ΣCnD*) is trimmed: while its Cm is 0, both in the word being computed
+  and in the word being mapped, each word that reaches the buffer while the
+  channel holds more than 240 bytes leaves only the newest 16 words. The
+  byte position jumps to the first of them and F becomes 256, wherever the
+  older words are. This holds about 256 bytes ready for the first mapped
+  multiframe. A channel that maps its client is never trimmed, so a
+  multiframe at Cm = 0 between two mapped ones, which follows a window that
+  completed no superblock, costs it no byte. A bank also writes in its read
+  cycle when no channel asks for a read.
 
 ``gmp``
   Keeps per channel the accumulator, the current and next Cm and ΣCnD, the
@@ -443,23 +446,37 @@ word S = 32 of multiframe n the slice takes for each channel:
   n - 1.
 
 The timing generator then sends the ts of every channel in the next page with
-words S + 1 to S + 16. With M that ts, the next set is
+words S + 1 to S + 16. With M that ts and C the ΣCnD of the current set, the
+next set is
 
 .. code-block:: text
 
-   T = W + floor((F - 256) / 2) - floor(M / 8)
+   T = W + floor((F - 256) / 4) - floor(5 M / 16) + C
    Cm = 0,           ΣCnD = 0          if M = 0, T < 0 or the channel starts
    Cm = P,           ΣCnD = 0          if floor(T / M) > P
    Cm = floor(T/M),  ΣCnD = T - Cm * M otherwise
 
-The halving gives the fill loop a damped response. With the truncating
-division and the eighth of an entity taken off, the fill settles near
-256 + 5M/4 bytes: about 256 for a channel of few slots, which leaves room for
-client bursts, and about 356 for a channel on all 80 slots, whose staging and
-refill reads hold about 1.2 M bytes and whose fill falls by up to 3 M bytes
-within a short multiframe. With the set point at 256 such a channel at 97% of
-its slots ran dry about once in 60 multiframes of 1,024 words. W saturates at 2^17 - 1 words. W and F are taken in the cycle
-in which the set word reaches the byte position loop, before its own bytes.
+C carries the part of an entity that the truncating division left into the
+next multiframe, so that Cm averages T/M and the fill does not settle by up to
+2M bytes higher or lower with the fraction of W/M. The quarter of the fill's
+distance from 256 bytes returns the fill within a few multiframes, and as a
+quarter, not a half, it does not turn the in-flight bytes of a superblock,
+which shift one window's W against the next, into swings of Cm. On average
+T equals the bytes mapped, so the fill settles where floor((F - 256) / 4)
+equals floor(5M/16), near 256 + 5M/4 bytes: about 256 for a channel of few
+slots, which leaves room for client bursts, and 356 for a channel on all 80
+slots, whose staging and refill reads hold about 1.2 M bytes. W saturates at
+2^17 - 1 words. W and F are taken in the cycle in which the set word reaches
+the byte position loop, before its own bytes.
+
+The next set also holds whether the channel waits for its first Cm, the state
+in which the elastic buffer trims it. A channel waits from a core reset, and
+after a set word that leaves its next Cm at 0 while it has no slots, starts,
+waits already, or holds less than one word. It waits until the first
+multiframe that maps it at a Cm above 0, and every next set computed while
+the timing generator is out of lock makes it wait. A client that is carried
+keeps more than one word in its buffer at every set word, so a multiframe at
+Cm = 0 never makes it wait.
 The divisions run one channel at a time, 17 cycles each, and end long before
 word 512. The next set is forced to 0 when the set word is computed
 while the timing generator is out of lock. The sets swap when the word index
@@ -506,7 +523,7 @@ before it, which lie mostly in the multiframe before, so the fill follows a
 change of that number with a lag. A multiframe that is Δ cycles longer than
 the one before leaves rΔ more bytes in the buffer, where r is the client's
 rate in bytes a cycle. The multiframe after it maps the old measure and adds
-rΔ again, and the halving takes the 2rΔ back over the multiframes that
+rΔ again, and the fill term of T takes the 2rΔ back over the multiframes that
 follow. A shorter multiframe takes as much from the fill. A cycle without a
 payload request leaves r bytes that the mapping takes back only later in the
 multiframe, so a run of G such cycles moves the fill by rG from its course.
@@ -1377,7 +1394,10 @@ The slices are tested where they stand. The runs are:
        bus word position, errors on one channel at a time
    * - ``slotmap``
      - Enable, resize and disable in service, a commit in the last words of a
-       multiframe, writes during a pending switch
+       multiframe, writes during a pending switch. Beside them an FC channel
+       on all 80 slots of slices 1 and 2, at 80% and 79.1% of their rate in
+       bursts of five words, starts when its page goes live, with 14 JC
+       requests in every window. Overflow and underflow flags stay clear
    * - ``jc``
      - Cm changing every multiframe, checked against its announcement
    * - ``starts``
@@ -1386,10 +1406,11 @@ The slices are tested where they stand. The runs are:
        word, are at Cm = 0 and trim. Then slices 0, 2 and 3 carry SDI
        channels on 40 slots, two of them in slice 0, whose clients are silent
        and then start at 10% to 99% of their slots in mid-multiframe, just
-       after and just before a set word. Beside them an SDI channel of one
-       slot starts at 10% (a burst of five words every fifth window), and
-       the run lasts until it maps. Overflow and underflow flags stay
-       clear
+       after and just before a set word. Beside them SDI channels of one
+       slot start at 10% (a burst of five words every fifth window), 33%
+       and 40%, whose Cm falls to 0 for a multiframe after a window without
+       a superblock, and the run lasts until each maps. Every byte is
+       checked, and overflow and underflow flags stay clear
    * - ``lpf``
      - Bursts over the queue, back-to-back updates of one client, the first
        update of every client after reset

@@ -735,7 +735,7 @@ module ttt_tb;
   localparam int LATE = 7;
 
   // A client at a share of its ts slots offers about share * P * M bytes a multiframe (M = ts).
-  // At Cm 0 its first real Cm needs T = W + floor((F - 256) / 2) - floor(M / 8) of M or more, so
+  // At Cm 0 its first real Cm needs T = W + floor((F - 256) / 4) - floor(5 M / 16) + CnD of M or more, so
   // a fill near the 256 bytes that the trim leaves and a window that holds one of its bursts. The
   // ordinary four multiframes are added for the start, the hold and the announcement.
   function automatic int slow_dry_limit(int ts, real share, int burst);

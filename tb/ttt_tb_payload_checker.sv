@@ -55,9 +55,10 @@ module ttt_tb_payload_checker #(
 
   // Fill and offered words at the set word, held against the announced Cm and CnD. Between two
   // set words with Cm above 0 no word is trimmed, so F(n) = F(n-1) + 16 W(n) - d(n), with d(n)
-  // the byte positions taken in between, and T(n) = 16 W(n) + floor(F(n) / 2) - 128 - floor(M / 8)
-  // = Cm M + CnD. The fills that fit every multiframe so far are kept; F can never exceed the
-  // bytes that the packer has completed less those already mapped.
+  // the byte positions taken in between, and T(n) = 16 W(n) + floor(F(n) / 4) - 64
+  // - floor(5 M / 16) + CnD(n - 1) = Cm M + CnD, where CnD(n - 1) is that of the set in use at the
+  // set word. The fills that fit every multiframe so far are kept; F can never exceed the bytes
+  // that the packer has completed less those already mapped.
   longint   taken [CHANNEL_SPAN];
   longint   set_taken [CHANNEL_SPAN];
   longint   set_taken_before [CHANNEL_SPAN];
@@ -67,6 +68,7 @@ module ttt_tb_payload_checker #(
   longint   set_mf = -1000;
   longint   set_mf_before = -1000;
   int       cnd_now [CHANNEL_SPAN];
+  int       cnd_before [CHANNEL_SPAN];
   int       cm_before [CHANNEL_SPAN];
   int       cm_earlier [CHANNEL_SPAN];
   bit       cm_known_before [CHANNEL_SPAN];
@@ -107,6 +109,7 @@ module ttt_tb_payload_checker #(
       interval_clean[c] = 1'b0;
       interval_ok[c] = 1'b0;
       cnd_now[c] = 0;
+      cnd_before[c] = 0;
       cm_before[c] = 0;
       cm_earlier[c] = 0;
       cm_known_before[c] = 1'b0;
@@ -144,6 +147,7 @@ module ttt_tb_payload_checker #(
       resized[c] = ts_now[c] != previous_ts[c];
       cm_earlier[c] = cm_before[c];
       cm_before[c] = cm_now[c];
+      cnd_before[c] = cnd_now[c];
       cm_known_before[c] = cm_known[c];
       if (ts_now[c] > 0 && previous_ts[c] == 0)
         unsync(c);
@@ -204,8 +208,8 @@ module ttt_tb_payload_checker #(
     end
   endfunction
 
-  function automatic longint half_down(longint value);
-    return (value >= 0) ? value / 2 : -((1 - value) / 2);
+  function automatic longint quarter_down(longint value);
+    return (value >= 0) ? value / 4 : -((3 - value) / 4);
   endfunction
 
   // the set word of multiframe mf - 1 against the Cm and CnD that mf uses
@@ -233,14 +237,14 @@ module ttt_tb_payload_checker #(
       for (int f = 0; f < 1024; f++)
         fills[channel].push_back(f);
     end
-    total = longint'(cm_now[channel]) * size + cnd_now[channel] + 128 + size / 8;
+    total = longint'(cm_now[channel]) * size + cnd_now[channel] + 64 + (5 * size) / 16 - cnd_before[channel];
     moved = set_taken[channel] - set_taken_before[channel];
     limit = set_bound[channel];
     foreach (fills[channel][i]) begin
-      excess = total - half_down(fills[channel][i] - moved);
-      if (excess < 0 || excess % 24 != 0)
+      excess = total - quarter_down(fills[channel][i] - moved);
+      if (excess < 0 || excess % 20 != 0)
         continue;
-      fill = fills[channel][i] + 16 * (excess / 24) - moved;
+      fill = fills[channel][i] + 16 * (excess / 20) - moved;
       if (fill >= 0 && fill < 1024 && (limit < 0 || fill <= limit))
         next.push_back(int'(fill));
     end

@@ -80,6 +80,8 @@ module ttt_gmp #(
     reg  [6:0]  next_cnd   [0:CHANNELS-1];
     reg  [13:0] accumulator [0:CHANNELS-1];
     reg  [CHANNELS-1:0] data_round;
+    reg  [CHANNELS-1:0] waiting;
+    reg  [CHANNELS-1:0] next_waiting;
 
     wire current_clk;
     wire round_clk;
@@ -109,10 +111,13 @@ module ttt_gmp #(
             wire        data_now = !excess[14];
 
             always @(posedge current_clk) begin
-                if (!rst_n)
+                if (!rst_n) begin
                     current_cm[c] <= 14'd0;
-                else
+                    waiting[c] <= 1'b1;
+                end else begin
                     current_cm[c] <= next_cm[c];
+                    waiting[c] <= next_waiting[c];
+                end
             end
 
             always @(posedge round_clk) begin
@@ -254,8 +259,9 @@ module ttt_gmp #(
             wire       trim_here = trim_valid && trim_chan == c;
             wire       carry = {1'b0, position[c][3:0]} + {1'b0, count} >= 5'd16;
 
-            // trimming waits until both the computed and the mapped words are at Cm 0
-            assign trim_ready[c] = cm_zero_early[c] && cm_zero[c] && fill[c] > 10'd240;
+            // only a channel that waits for its first Cm trims, once both the computed and
+            // the mapped words are at Cm 0
+            assign trim_ready[c] = waiting[c] && cm_zero_early[c] && cm_zero[c] && fill[c] > 10'd240;
             assign take[4*c +: 4] = taken;
             assign consume_word[c*6 +: 6] = position[c][9:4] + {5'd0, carry};
 
@@ -320,7 +326,7 @@ module ttt_gmp #(
     // W and F at the set word
     wire                snapshot_clk;
     reg  [16:0]         offered_snap [0:CHANNELS-1];
-    reg  [8:0]          half_fill    [0:CHANNELS-1];
+    reg  [7:0]          quarter_fill [0:CHANNELS-1];
     reg  [CHANNELS-1:0] start_window;
 
     ttt_clock_gate u_snapshot_gate (
@@ -337,8 +343,8 @@ module ttt_gmp #(
     always @(posedge snapshot_clk) begin
         for (m = 0; m < CHANNELS; m = m + 1) begin
             offered_snap[m] <= offered[m];
-            half_fill[m] <= fill[m][9:1];
-            start_window[m] <= cm_zero_early[m] && offered_snap[m] == 17'd0 && half_fill[m] < 9'd8;
+            quarter_fill[m] <= fill[m][9:2];
+            start_window[m] <= cm_zero_early[m] && offered_snap[m] == 17'd0 && quarter_fill[m] < 8'd4;
         end
     end
 
@@ -385,29 +391,37 @@ module ttt_gmp #(
     reg [13:0] quotient;
     reg        result_zero;
     reg        result_full;
+    reg        result_waits;
 
     reg [16:0] offered_chan;
-    reg [8:0]  half_fill_chan;
+    reg [7:0]  quarter_fill_chan;
     reg [6:0]  ts_chan;
+    reg [6:0]  carry_chan;
     reg        start_chan;
+    reg        waiting_chan;
 
     always @* begin
         offered_chan = 17'd0;
-        half_fill_chan = 9'd0;
+        quarter_fill_chan = 8'd0;
         ts_chan = 7'd0;
+        carry_chan = 7'd0;
         start_chan = 1'b0;
+        waiting_chan = 1'b0;
         for (m = 0; m < CHANNELS; m = m + 1) begin
             if (divide_chan == m[3:0]) begin
                 offered_chan = offered_snap[m];
-                half_fill_chan = half_fill[m];
+                quarter_fill_chan = quarter_fill[m];
                 ts_chan = ts[m];
+                carry_chan = next_cnd[m];
                 start_chan = start_window[m];
+                waiting_chan = waiting[m];
             end
         end
     end
 
-    // T = W + floor((F - 256) / 2), with W in bytes
-    wire [21:0] total_next = {1'b0, offered_chan, 4'd0} + {13'd0, half_fill_chan} - 22'd128;
+    // T = W + floor((F - 256) / 4) + the CnD of the set in use, with W in bytes. The set in
+    // use is still in the next registers until this channel's result is written.
+    wire [21:0] total_next = {1'b0, offered_chan, 4'd0} + {14'd0, quarter_fill_chan} + {15'd0, carry_chan} - 22'd64;
     wire [7:0]  partial = {remainder, dividend[13]};
     wire        fits = partial >= {1'b0, divisor};
     wire [6:0]  reduced = partial[6:0] - divisor;
@@ -416,10 +430,11 @@ module ttt_gmp #(
     wire [6:0]  result_cnd = (result_zero || capped) ? 7'd0 : remainder;
     wire        divide_write = divide_busy && divide_step == 5'd16;
 
-    // an eighth of a divisor taken off, so that the fill settles near 256 + 5 M / 4 bytes. a channel
-    // of many slots needs its fill held above half the buffer: its staging and refill reads hold
-    // about 1.2 M bytes, and its fill falls by up to 3 M bytes within a short multiframe.
-    wire [21:0] total_rounded = total - {18'd0, divisor[6:3]};
+    // 5 M / 16 taken off, so that the fill settles near 256 + 5 M / 4 bytes. a channel of many
+    // slots needs its fill held well above 256, because its staging and refill reads hold about
+    // 1.2 M bytes and its fill falls by several M within a multiframe.
+    wire [8:0]  divisor_five = {divisor, 2'b00} + {2'b00, divisor};
+    wire [21:0] total_rounded = total - ({13'd0, divisor_five} >> 4);
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -450,6 +465,7 @@ module ttt_gmp #(
             divisor <= ts_chan;
         end else if (divide_step == 5'd1) begin
             result_zero <= divisor == 7'd0 || total_rounded[21] || start_chan;
+            result_waits <= divisor == 7'd0 || start_chan || waiting_chan || quarter_fill_chan < 8'd4;
             result_full <= total_rounded[20:14] >= divisor;
             remainder <= total_rounded[20:14];
             dividend <= total_rounded[13:0];
@@ -467,9 +483,11 @@ module ttt_gmp #(
                 if (!rst_n || force_zero) begin
                     next_cm[c] <= 14'd0;
                     next_cnd[c] <= 7'd0;
+                    next_waiting[c] <= 1'b1;
                 end else if (divide_write && divide_chan == c) begin
                     next_cm[c] <= result_cm;
                     next_cnd[c] <= result_cnd;
+                    next_waiting[c] <= result_cm == 14'd0 && result_waits;
                 end
             end
         end

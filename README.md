@@ -24,17 +24,16 @@ arrays, since given up), and its DRC alone held 8.6 GB on r09's netlist, so
 the whole runs of r09, which ran them side by side, most likely outgrew the
 machine's 47 GB for that reason. The top's grid is now the dense M8 and M9 mesh,
 which read 1.437% and 1.544% static drop on r09's netlist against 2.0%; it
-has not been measured on r10. Two faults stay open: the packer can let a
-fast channel overwrite a superblock that is still waiting (not mended), and
-an SDI client at 30% to 45% of one slot loses bytes after each fall of its
-Cm to 0 (`make slow-client`, listed). The second revision is laid out again
+has not been measured on r10. One fault stays open: the packer can let a
+fast channel overwrite a superblock that is still waiting (not mended). The
+second revision is laid out again
 at every level, its top proved equivalent, every level scan-flushed and its pins compared (0 differences), but has not been through sign-off. Every miss
 stands in `signoff/pending` with its figure, and release 1.0 has not been
 made.
 
 The RTL was frozen at commit 165d8f1. Since then the top instantiates two
 slice masters, whose RTL files are generated from the slice's (design review
-R24), and the mends of design review R27 to R30 have changed the slice's GMP
+R24), and the mends of design review R27 to R32 have changed the slice's GMP
 and refill and the top's register file.
 
 ## Targets and results
@@ -96,8 +95,7 @@ make ci          # the test command: lint, model check, sign-off function checks
                  # every level to GDS, route and floorplan checks, early sign-off,
                  # equivalence, and the simulation checks
 make bench       # the eleven bench runs in Verilator
-make slow-client # the starts run with a client at 40% of one slot, a listed miss
-make model-check # the reference model's rate check
+make model-check # the reference model's rate and fill checks
 make synth       # synthesis of the slice masters and the top
 make flow        # every level to GDS, with the slices' views for the top
 make flow-rev2   # the second revision of both shapes and the top, from the base's layouts
