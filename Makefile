@@ -120,7 +120,7 @@ bench: build/sim/bench/obj/bench
 	    grep '^FIGURE ' $$log || true; \
 	done; exit $$failed
 
-# reference model's rate check, which must also fail when a rule is broken on purpose
+# reference model's rate and fill checks, which must also fail when a rule is broken on purpose
 build/sim/model/inputs.sha: FORCE
 	$(call content_stamp,model/ttt_rate_check.sv,$(VERILATOR) $(VERILATOR_FLAGS))
 
@@ -129,7 +129,15 @@ build/sim/model/obj/rate_check: build/sim/model/inputs.sha
 	$(SEPARATE) $(VERILATOR) --binary -j $(VERILATOR_THREADS) $(VERILATOR_FLAGS) --top-module ttt_rate_check --Mdir build/sim/model/obj -o rate_check \
 	    model/ttt_rate_check.sv > build/sim/model/build.log 2>&1 || { grep -m 5 '%Error' build/sim/model/build.log; exit 1; }
 
-model-check: build/sim/model/obj/rate_check
+build/sim/fill/inputs.sha: FORCE
+	$(call content_stamp,model/ttt_fill_check.sv,$(VERILATOR) $(VERILATOR_FLAGS))
+
+build/sim/fill/obj/fill_check: build/sim/fill/inputs.sha
+	rm -rf build/sim/fill/obj
+	$(SEPARATE) $(VERILATOR) --binary -j $(VERILATOR_THREADS) $(VERILATOR_FLAGS) --top-module ttt_fill_check --Mdir build/sim/fill/obj -o fill_check \
+	    model/ttt_fill_check.sv > build/sim/fill/build.log 2>&1 || { grep -m 5 '%Error' build/sim/fill/build.log; exit 1; }
+
+model-check: build/sim/model/obj/rate_check build/sim/fill/obj/fill_check
 	build/sim/model/obj/rate_check > build/sim/model/run.log 2>&1
 	grep '^RATE' build/sim/model/run.log
 	grep -qx 'RATE CHECK PASS' build/sim/model/run.log
@@ -137,6 +145,12 @@ model-check: build/sim/model/obj/rate_check
 	    build/sim/model/obj/rate_check +break=$$rule > build/sim/model/broken_$$rule.log 2>&1 || true; \
 	    grep -qx 'RATE CHECK FAIL' build/sim/model/broken_$$rule.log || { echo "the check misses a broken $$rule rule"; exit 1; }; \
 	done
+	build/sim/fill/obj/fill_check > build/sim/fill/run.log 2>&1 & \
+	build/sim/fill/obj/fill_check +break=rule > build/sim/fill/broken_rule.log 2>&1 & \
+	wait
+	grep '^FILL' build/sim/fill/run.log
+	grep -qx 'FILL CHECK PASS' build/sim/fill/run.log
+	grep -qx 'FILL CHECK FAIL' build/sim/fill/broken_rule.log || { echo "the fill check misses the broken Cm rule"; exit 1; }
 
 # lint
 # The clock gate's model holds the cell's latch, which is no finding of the RTL.

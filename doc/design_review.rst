@@ -11,10 +11,10 @@ shapes, was read in the same way against the requirements and the whole
 plan, which added R22 to R26. Three faults of the frozen RTL that lost or
 misreported client data (R27 to R29) changed rules of the specification. The
 changed rules and their RTL were read in the same way, by cases, which added
-R30 and R31. The table keeps each failing case, its severity, the fix now in
-the specification (or the reason for none) and the test or run that covers
-it. Run r10 covers the current layouts. Bench runs are named by their
-``+test`` plusarg.
+R30 and R31, and a reading of the Cm rule on all 80 slots added R32. The table
+keeps each failing case, its severity, the fix now in the specification (or
+the reason for none) and the test or run that covers it. Run r10 covers the
+current layouts. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,20 @@ it. Run r10 covers the current layouts. Bench runs are named by their
        holds less than one word and gets Cm = 0, until a multiframe maps it
        (specification, *Slice units*, elastic buffers, and *Cm and ΣCnD*).
      - ``starts`` (SDI channels at 33% and 40% of one slot)
+   * - R32
+     - One FC channel on all 80 slots at 80% of their rate (511 words a
+       window of 1,038 cycles) from the framer's start. T - M/8 lies just
+       above 101 M, Cm moves in steps of M and F enters T halved, so each
+       multiframe at Cm 101 leaves 96 bytes more, and the fill reaches 448
+       to 464 bytes at the set words, too little room for a superblock and
+       a burst. With F halved and no carry, the fill settles anywhere in a
+       band of about 2M above 256 + M/4 that the fraction of W/M selects.
+       The reference model's fill check with that rule drops words in 30 of
+       24,000 runs at MF_LENGTH 1,024 and trims channels that map in 545.
+     - high
+     - T adds the ΣCnD of the set in use and takes a quarter of F - 256 and
+       5M/16 off, so the fill settles near 256 + 5M/4 bytes at every rate
+       (specification, *Cm and ΣCnD*, *Framer cadence*).
+     - ``make model-check`` (fill check, which fails with the old rule);
+       ``slotmap`` (slices 1 and 2 on all 80 slots at 80% and 79.1%, 14 JC
+       requests a window), which the old rule also passes

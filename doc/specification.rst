@@ -529,23 +529,66 @@ payload request leaves r bytes that the mapping takes back only later in the
 multiframe, so a run of G such cycles moves the fill by rG from its course.
 
 A client's rate is below that of its slots, M/8 bytes a payload request, so r
-is below 10 bytes a cycle. The margin is smallest for a channel on all 80
-slots. Its fill settles near 356 bytes and falls by up to 240 bytes (3M)
-within a short multiframe at a steady cadence, which leaves 116 bytes against
-the 96 bytes (1.2M) that its staging and refill reads hold, a margin of 20
-bytes. The same margin is taken for a fill that rises. A change of one cycle
-takes 2r from it, just under 20 bytes, and a cycle without a payload request
-that follows another one takes r more than the single cycles of the JC
-requests. The bytes moved do not depend on ``MF_LENGTH``, and the fall of 3M
-is that of a short multiframe. At every legal client rate and every
-``MF_LENGTH`` from 1,024 to 121,600 the design therefore absorbs:
+is below 10 bytes a cycle. Within a multiframe the fill moves away from its
+value at the set word: by the difference between the bytes that the Cm in use
+maps and those that arrive, by the JC requests, in whose cycles bytes arrive
+and none are mapped, by the M bytes of each data round, and by a superblock's
+words, which reach the buffer together, and the client's bursts. The fill
+must stay above the 1.2M bytes that a channel's staging and refill reads hold
+(96 bytes on 80 slots), and its buffer must never hold 32 words when a word
+arrives.
+
+The fill check of the reference model (``make model-check``) follows one
+channel cycle by cycle from its client's start, with the trim, the rule of
+*Cm and ΣCnD*, and a refill that reads a word from the third cycle after the
+buffer takes it, in its bank's cycle, while fewer than four words are read
+ahead. It runs 40 multiframes of 1,024 words with 14 JC requests in each
+window, for every slot count from 1 to 80 at 2%, 4%, ... 98% and 99% of the
+slots' rate, FC and SDI clients in single words and in bursts of five words,
+at a steady cadence and with a cadence that changes by one cycle every
+multiframe. At 121,600 words it runs 1, 2, 8, 10, 33, 40, 79 and 80 slots at
+33%, 66% and 99% for 8 multiframes with 80 JC requests in each window. No
+run drops a word or trims a channel that maps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MF_LENGTH``
+     - Runs
+     - Lowest fill above 1.2M
+     - Most words held
+     - 80 slots, fill at the set word
+     - 80 slots, fill
+   * - 1,024
+     - 24,000
+     - 42 bytes
+     - 32 of 32 (22 runs hold 31 or more)
+     - averages 350 to 366 bytes
+     - 142 to 546 bytes
+   * - 121,600
+     - 144
+     - 103 bytes
+     - 30 of 32
+     - averages 341 to 405 bytes
+     - 220 to 512 bytes
+
+The runs that come nearest a full buffer are those of 71 to 80 slots at 2%
+to 52% of their rate in bursts of five words, and one of a single slot at 99%
+(31 words). On many slots a few data rounds of M bytes and a superblock that
+arrives at once move the fill by 2M or more, and the first real Cm, taken
+from one window's W, can fall short by a superblock. Three runs fill all 32
+words and drop nothing: 71 slots at 2% and 77 slots at 4% (FC) in their
+second mapped multiframe, and 75 slots at 26% (SDI, with the changing
+cadence) in their 29th. The fill check therefore shows that the design
+absorbs, at every tested client rate and slot count and at both lengths:
 
 * a change of at most one cycle in the number of cycles of a multiframe from
   one multiframe to the next;
 * runs of at most one cycle without a payload request.
 
-These figures are derived from the sizes above, not measured. A channel on
-fewer slots has a wider margin at a lower rate and absorbs more.
+The check models a channel alone in its slice, whose refill is served in
+every cycle of its bank. A channel whose reads wait behind other channels
+holds more words at the same fill.
 
 Timing generator and lock
 -------------------------
@@ -1433,7 +1476,9 @@ cycles of their own, in which no payload word is requested.
 The reference model's rate check (``make model-check``) runs worst-case
 traffic through the packer's take rule over every offset from 0 to 127 and
 through the bank alternation of the elastic buffers, and fails when either
-rule is broken on purpose.
+rule is broken on purpose. Its fill check follows the rule of *Cm and ΣCnD*
+and the trim over slot counts and rates (*Framer cadence*), and fails with
+the rule that took F halved, without C, and trimmed every channel at Cm = 0.
 
 The sign-off command judges both levels. The checks that it does not make are
 the project's own, and each has a twin target that runs it on a broken input
