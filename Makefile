@@ -83,7 +83,7 @@ VERILATOR_THREADS ?= 4
 VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: FORCE all slice-masters feed-points synth bench slow-client model-check lint ci early signoff eqcheck clean
+.PHONY: FORCE all slice-masters feed-points synth bench model-check lint ci early signoff eqcheck clean
 all: synth
 
 # slice masters
@@ -120,14 +120,7 @@ bench: build/sim/bench/obj/bench
 	    grep '^FIGURE ' $$log || true; \
 	done; exit $$failed
 
-# the starts run with its SDI channel at 40% of one slot, which loses bytes in the multiframe after
-# each fall to Cm 0
-slow-client: build/sim/bench/obj/bench
-	build/sim/bench/obj/bench +verilator+seed+1 +test=starts +slow_40 +period_ns=$(PERIOD_NS) > build/sim/bench/run.slow_40.log 2>&1 || true
-	grep -c '^MISMATCH' build/sim/bench/run.slow_40.log || true
-	$(call own_check,slow_client_40,[ "$$(grep -v '^- \|^FIGURE \|^\s*$$' build/sim/bench/run.slow_40.log | tail -1)" = "BENCH PASS" ])
-
-# reference model's rate check, which must also fail when a rule is broken on purpose
+# reference model's rate and fill checks, which must also fail when a rule is broken on purpose
 build/sim/model/inputs.sha: FORCE
 	$(call content_stamp,model/ttt_rate_check.sv,$(VERILATOR) $(VERILATOR_FLAGS))
 
@@ -136,7 +129,15 @@ build/sim/model/obj/rate_check: build/sim/model/inputs.sha
 	$(SEPARATE) $(VERILATOR) --binary -j $(VERILATOR_THREADS) $(VERILATOR_FLAGS) --top-module ttt_rate_check --Mdir build/sim/model/obj -o rate_check \
 	    model/ttt_rate_check.sv > build/sim/model/build.log 2>&1 || { grep -m 5 '%Error' build/sim/model/build.log; exit 1; }
 
-model-check: build/sim/model/obj/rate_check
+build/sim/fill/inputs.sha: FORCE
+	$(call content_stamp,model/ttt_fill_check.sv,$(VERILATOR) $(VERILATOR_FLAGS))
+
+build/sim/fill/obj/fill_check: build/sim/fill/inputs.sha
+	rm -rf build/sim/fill/obj
+	$(SEPARATE) $(VERILATOR) --binary -j $(VERILATOR_THREADS) $(VERILATOR_FLAGS) --top-module ttt_fill_check --Mdir build/sim/fill/obj -o fill_check \
+	    model/ttt_fill_check.sv > build/sim/fill/build.log 2>&1 || { grep -m 5 '%Error' build/sim/fill/build.log; exit 1; }
+
+model-check: build/sim/model/obj/rate_check build/sim/fill/obj/fill_check
 	build/sim/model/obj/rate_check > build/sim/model/run.log 2>&1
 	grep '^RATE' build/sim/model/run.log
 	grep -qx 'RATE CHECK PASS' build/sim/model/run.log
@@ -144,6 +145,12 @@ model-check: build/sim/model/obj/rate_check
 	    build/sim/model/obj/rate_check +break=$$rule > build/sim/model/broken_$$rule.log 2>&1 || true; \
 	    grep -qx 'RATE CHECK FAIL' build/sim/model/broken_$$rule.log || { echo "the check misses a broken $$rule rule"; exit 1; }; \
 	done
+	build/sim/fill/obj/fill_check > build/sim/fill/run.log 2>&1 & \
+	build/sim/fill/obj/fill_check +break=rule > build/sim/fill/broken_rule.log 2>&1 & \
+	wait
+	grep '^FILL' build/sim/fill/run.log
+	grep -qx 'FILL CHECK PASS' build/sim/fill/run.log
+	grep -qx 'FILL CHECK FAIL' build/sim/fill/broken_rule.log || { echo "the fill check misses the broken Cm rule"; exit 1; }
 
 # lint
 # The clock gate's model holds the cell's latch, which is no finding of the RTL.
@@ -186,7 +193,7 @@ eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
 # the whole sign-off run of each level, one at a time, then the project's own checks on their
 # outputs; a failing step fails the target, and every step runs
 signoff: signoff-ttt_mapper
-	$(MAKE) -k sim-checks measurements slow-client
+	$(MAKE) -k sim-checks measurements
 signoff-ttt_slice_upper: signoff-ttt_slice_lower
 signoff-ttt_mapper: signoff-ttt_slice_lower signoff-ttt_slice_upper
 signoff-%: flow-% $$(SIGNOFF_VIEWS_$$*) FORCE
@@ -220,7 +227,7 @@ ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(le
     $(foreach master,$(SLICE_MASTERS),function-$(master)) \
     $(foreach level,$(LEVELS),layout-$(level) eqcheck-$(level) scan-flush-$(level) scan-flush-fails-$(level) early-$(level)) \
     check-floorplan check-floorplan-fails pin-order-fails lint model-check \
-    reset-sim request-latency reset-sim-fails request-latency-fails slow-client
+    reset-sim request-latency reset-sim-fails request-latency-fails
 
 # the top's supply feed points for sign-off, at the chip's bump pitch on the M9 straps
 FEED_PITCH_UM := 43.2

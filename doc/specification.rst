@@ -301,13 +301,16 @@ Elastic buffers
   has been written into the SRAM.
 
   A word that finds its channel's 32 words taken is dropped and sets the
-  channel's overflow flag. While the channel's Cm is 0, both in the word
-  being computed and in the word being mapped, each word that reaches the
-  buffer while the channel holds more than 240 bytes leaves only the newest
-  16 words: the byte position jumps to the first of them and F becomes 256,
-  wherever the older words are. This holds about 256 bytes ready for the
-  first mapped multiframe. A bank also writes in its read cycle when no
-  channel asks for a read.
+  channel's overflow flag. A channel that waits for its first Cm (see *Cm
+  and ΣCnD*) is trimmed: while its Cm is 0, both in the word being computed
+  and in the word being mapped, each word that reaches the buffer while the
+  channel holds more than 240 bytes leaves only the newest 16 words. The
+  byte position jumps to the first of them and F becomes 256, wherever the
+  older words are. This holds about 256 bytes ready for the first mapped
+  multiframe. A channel that maps its client is never trimmed, so a
+  multiframe at Cm = 0 between two mapped ones, which follows a window that
+  completed no superblock, costs it no byte. A bank also writes in its read
+  cycle when no channel asks for a read.
 
 ``gmp``
   Keeps per channel the accumulator, the current and next Cm and ΣCnD, the
@@ -443,23 +446,37 @@ word S = 32 of multiframe n the slice takes for each channel:
   n - 1.
 
 The timing generator then sends the ts of every channel in the next page with
-words S + 1 to S + 16. With M that ts, the next set is
+words S + 1 to S + 16. With M that ts and C the ΣCnD of the current set, the
+next set is
 
 .. code-block:: text
 
-   T = W + floor((F - 256) / 2) - floor(M / 8)
+   T = W + floor((F - 256) / 4) - floor(5 M / 16) + C
    Cm = 0,           ΣCnD = 0          if M = 0, T < 0 or the channel starts
    Cm = P,           ΣCnD = 0          if floor(T / M) > P
    Cm = floor(T/M),  ΣCnD = T - Cm * M otherwise
 
-The halving gives the fill loop a damped response. With the truncating
-division and the eighth of an entity taken off, the fill settles near
-256 + 5M/4 bytes: about 256 for a channel of few slots, which leaves room for
-client bursts, and about 356 for a channel on all 80 slots, whose staging and
-refill reads hold about 1.2 M bytes and whose fill falls by up to 3 M bytes
-within a short multiframe. With the set point at 256 such a channel at 97% of
-its slots ran dry about once in 60 multiframes of 1,024 words. W saturates at 2^17 - 1 words. W and F are taken in the cycle
-in which the set word reaches the byte position loop, before its own bytes.
+C carries the part of an entity that the truncating division left into the
+next multiframe, so that Cm averages T/M and the fill does not settle by up to
+2M bytes higher or lower with the fraction of W/M. The quarter of the fill's
+distance from 256 bytes returns the fill within a few multiframes, and as a
+quarter, not a half, it does not turn the in-flight bytes of a superblock,
+which shift one window's W against the next, into swings of Cm. On average
+T equals the bytes mapped, so the fill settles where floor((F - 256) / 4)
+equals floor(5M/16), near 256 + 5M/4 bytes: about 256 for a channel of few
+slots, which leaves room for client bursts, and 356 for a channel on all 80
+slots, whose staging and refill reads hold about 1.2 M bytes. W saturates at
+2^17 - 1 words. W and F are taken in the cycle in which the set word reaches
+the byte position loop, before its own bytes.
+
+The next set also holds whether the channel waits for its first Cm, the state
+in which the elastic buffer trims it. A channel waits from a core reset, and
+after a set word that leaves its next Cm at 0 while it has no slots, starts,
+waits already, or holds less than one word. It waits until the first
+multiframe that maps it at a Cm above 0, and every next set computed while
+the timing generator is out of lock makes it wait. A client that is carried
+keeps more than one word in its buffer at every set word, so a multiframe at
+Cm = 0 never makes it wait.
 The divisions run one channel at a time, 17 cycles each, and end long before
 word 512. The next set is forced to 0 when the set word is computed
 while the timing generator is out of lock. The sets swap when the word index
@@ -506,29 +523,72 @@ before it, which lie mostly in the multiframe before, so the fill follows a
 change of that number with a lag. A multiframe that is Δ cycles longer than
 the one before leaves rΔ more bytes in the buffer, where r is the client's
 rate in bytes a cycle. The multiframe after it maps the old measure and adds
-rΔ again, and the halving takes the 2rΔ back over the multiframes that
+rΔ again, and the fill term of T takes the 2rΔ back over the multiframes that
 follow. A shorter multiframe takes as much from the fill. A cycle without a
 payload request leaves r bytes that the mapping takes back only later in the
 multiframe, so a run of G such cycles moves the fill by rG from its course.
 
 A client's rate is below that of its slots, M/8 bytes a payload request, so r
-is below 10 bytes a cycle. The margin is smallest for a channel on all 80
-slots. Its fill settles near 356 bytes and falls by up to 240 bytes (3M)
-within a short multiframe at a steady cadence, which leaves 116 bytes against
-the 96 bytes (1.2M) that its staging and refill reads hold, a margin of 20
-bytes. The same margin is taken for a fill that rises. A change of one cycle
-takes 2r from it, just under 20 bytes, and a cycle without a payload request
-that follows another one takes r more than the single cycles of the JC
-requests. The bytes moved do not depend on ``MF_LENGTH``, and the fall of 3M
-is that of a short multiframe. At every legal client rate and every
-``MF_LENGTH`` from 1,024 to 121,600 the design therefore absorbs:
+is below 10 bytes a cycle. Within a multiframe the fill moves away from its
+value at the set word: by the difference between the bytes that the Cm in use
+maps and those that arrive, by the JC requests, in whose cycles bytes arrive
+and none are mapped, by the M bytes of each data round, and by a superblock's
+words, which reach the buffer together, and the client's bursts. The fill
+must stay above the 1.2M bytes that a channel's staging and refill reads hold
+(96 bytes on 80 slots), and its buffer must never hold 32 words when a word
+arrives.
+
+The fill check of the reference model (``make model-check``) follows one
+channel cycle by cycle from its client's start, with the trim, the rule of
+*Cm and ΣCnD*, and a refill that reads a word from the third cycle after the
+buffer takes it, in its bank's cycle, while fewer than four words are read
+ahead. It runs 40 multiframes of 1,024 words with 14 JC requests in each
+window, for every slot count from 1 to 80 at 2%, 4%, ... 98% and 99% of the
+slots' rate, FC and SDI clients in single words and in bursts of five words,
+at a steady cadence and with a cadence that changes by one cycle every
+multiframe. At 121,600 words it runs 1, 2, 8, 10, 33, 40, 79 and 80 slots at
+33%, 66% and 99% for 8 multiframes with 80 JC requests in each window. No
+run drops a word or trims a channel that maps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MF_LENGTH``
+     - Runs
+     - Lowest fill above 1.2M
+     - Most words held
+     - 80 slots, fill at the set word
+     - 80 slots, fill
+   * - 1,024
+     - 24,000
+     - 42 bytes
+     - 32 of 32 (22 runs hold 31 or more)
+     - averages 350 to 366 bytes
+     - 142 to 546 bytes
+   * - 121,600
+     - 144
+     - 103 bytes
+     - 30 of 32
+     - averages 341 to 405 bytes
+     - 220 to 512 bytes
+
+The runs that come nearest a full buffer are those of 71 to 80 slots at 2%
+to 52% of their rate in bursts of five words, and one of a single slot at 99%
+(31 words). On many slots a few data rounds of M bytes and a superblock that
+arrives at once move the fill by 2M or more, and the first real Cm, taken
+from one window's W, can fall short by a superblock. Three runs fill all 32
+words and drop nothing: 71 slots at 2% and 77 slots at 4% (FC) in their
+second mapped multiframe, and 75 slots at 26% (SDI, with the changing
+cadence) in their 29th. The fill check therefore shows that the design
+absorbs, at every tested client rate and slot count and at both lengths:
 
 * a change of at most one cycle in the number of cycles of a multiframe from
   one multiframe to the next;
 * runs of at most one cycle without a payload request.
 
-These figures are derived from the sizes above, not measured. A channel on
-fewer slots has a wider margin at a lower rate and absorbs more.
+The check models a channel alone in its slice, whose refill is served in
+every cycle of its bank. A channel whose reads wait behind other channels
+holds more words at the same fill.
 
 Timing generator and lock
 -------------------------
@@ -1377,7 +1437,10 @@ The slices are tested where they stand. The runs are:
        bus word position, errors on one channel at a time
    * - ``slotmap``
      - Enable, resize and disable in service, a commit in the last words of a
-       multiframe, writes during a pending switch
+       multiframe, writes during a pending switch. Beside them an FC channel
+       on all 80 slots of slices 1 and 2, at 80% and 79.1% of their rate in
+       bursts of five words, starts when its page goes live, with 14 JC
+       requests in every window. Overflow and underflow flags stay clear
    * - ``jc``
      - Cm changing every multiframe, checked against its announcement
    * - ``starts``
@@ -1386,10 +1449,11 @@ The slices are tested where they stand. The runs are:
        word, are at Cm = 0 and trim. Then slices 0, 2 and 3 carry SDI
        channels on 40 slots, two of them in slice 0, whose clients are silent
        and then start at 10% to 99% of their slots in mid-multiframe, just
-       after and just before a set word. Beside them an SDI channel of one
-       slot starts at 10% (a burst of five words every fifth window), and
-       the run lasts until it maps. Overflow and underflow flags stay
-       clear
+       after and just before a set word. Beside them SDI channels of one
+       slot start at 10% (a burst of five words every fifth window), 33%
+       and 40%, whose Cm falls to 0 for a multiframe after a window without
+       a superblock, and the run lasts until each maps. Every byte is
+       checked, and overflow and underflow flags stay clear
    * - ``lpf``
      - Bursts over the queue, back-to-back updates of one client, the first
        update of every client after reset
@@ -1412,7 +1476,9 @@ cycles of their own, in which no payload word is requested.
 The reference model's rate check (``make model-check``) runs worst-case
 traffic through the packer's take rule over every offset from 0 to 127 and
 through the bank alternation of the elastic buffers, and fails when either
-rule is broken on purpose.
+rule is broken on purpose. Its fill check follows the rule of *Cm and ΣCnD*
+and the trim over slot counts and rates (*Framer cadence*), and fails with
+the rule that took F halved, without C, and trimmed every channel at Cm = 0.
 
 The sign-off command judges both levels. The checks that it does not make are
 the project's own, and each has a twin target that runs it on a broken input
