@@ -70,7 +70,8 @@
       "+test=lpf",
       "+test=ahb",
       "+test=codes",
-      "+test=restart"
+      "+test=restart",
+      "+test=pack"
     ]
   },
   "spec": "doc/specification.rst",

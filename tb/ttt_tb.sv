@@ -1379,6 +1379,85 @@ module ttt_tb;
       check_flags(k);
   endtask
 
+  // Packer service order. Slices 0 and 1 carry a channel on 72 or 64 slots at 90% of them,
+  // SDI on slice 0 and FC on slice 1, beside eight FC channels of one slot at 80%, all starting
+  // in the same cycle, so that the small channels complete superblocks close together while
+  // the large one sends bursts of five words. Slices 2 and 3 carry a channel on 56 slots at
+  // 93% beside six channels of 4 slots at 90%; its client stops in mid-superblock for longer
+  // than the fill time of a superblock can count, then resumes at its rate, and its next
+  // superblocks complete within a few cycles of the one that waited through the stop.
+  task automatic run_pack();
+    int channels [$];
+    int sizes [$];
+    bit sdi [$];
+    longint effective;
+    longint stop_cycle;
+    start_up(1024);
+    client_gap = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      channels.delete();
+      sizes.delete();
+      sdi.delete();
+      if (k < 2) begin
+        for (int c = 0; c < 9; c++) begin
+          channels.push_back(c);
+          sizes.push_back((c == 0) ? 72 - 8 * k : 1);
+          sdi.push_back(c == 0 && k == 0);
+        end
+        plan_slice(k, channels, sizes, sdi, 0.8, 131 + k, 1'b1);
+        client_rate[k][0] = slot_rate(72 - 8 * k, k == 0, 0.9);
+        client_rate_odd[k][0] = client_rate[k][0];
+        for (int c = 0; c < 9; c++)
+          client_burst[k][c] = (c == 0 || k == 0) ? 5 : 1 + c % 5;
+      end else begin
+        for (int c = 0; c < 7; c++) begin
+          channels.push_back(c);
+          sizes.push_back((c == 0) ? 56 : 4);
+          sdi.push_back((c + k) % 2 == 0);
+        end
+        plan_slice(k, channels, sizes, sdi, 0.9, 131 + k, 1'b1);
+        client_rate[k][0] = slot_rate(56, sdi[0], 0.93);
+        client_rate_odd[k][0] = client_rate[k][0];
+        for (int c = 0; c < 7; c++)
+          client_burst[k][c] = (c == 0) ? 5 : 2 + c % 4;
+      end
+    end
+    start_traffic();
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
+    wait_framer(effective + 1, 100);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
+
+    // the large clients of slices 2 and 3 stop, 300 cycles apart, and resume once their
+    // channels have run dry
+    for (int k = 2; k < SLICES; k++) begin
+      client_run[k][0] = 1'b0;
+      stop_cycle = cycle;
+      wait_cycles(8);
+      stop_limit[k][0] = packed_bytes(k, 0);
+      client_drained[k][0] = 1'b0;
+      client_stopped[k][0] = 1'b1;
+      wait_cycles(292);
+    end
+    for (int k = 2; k < SLICES; k++) begin
+      while (!client_drained[k][0])
+        @(negedge core_clk);
+      client_stopped[k][0] = 1'b0;
+      client_run[k][0] = 1'b1;
+    end
+    note($sformatf("the stopped clients resume %0d cycles after the last stop", cycle - stop_cycle));
+    for (int k = 2; k < SLICES; k++) begin
+      ahb_expect(REG_SLICE_FLAGS + 4 * k, 32'h1 << 16);
+      ahb_write(REG_SLICE_CLEAR + 4 * k, 32'h1);
+    end
+    wait_framer(framer_mf + 2, 100);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
+  endtask
+
   task automatic run_resets();
     int channels [$];
     int sizes [$];
@@ -2022,6 +2101,7 @@ module ttt_tb;
       "codes": run_codes();
       "slotmap": run_slotmap();
       "restart": run_restart();
+      "pack": run_pack();
       "jc": run_jc();
       "starts": run_starts();
       "lpf": run_lpf();

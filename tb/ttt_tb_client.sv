@@ -13,6 +13,7 @@ module ttt_tb_client #(
   real credit [CHANNEL_SPAN];
   int  burst_channel = 0;
   int  burst_left = 0;
+  int  just_sent = -1;
   real foreign_credit = 0.0;
   int  foreign_words = 0;
   ttt_random junk;
@@ -57,7 +58,7 @@ module ttt_tb_client #(
       if (burst_left == 0) begin
         best = -1;
         for (int c = 0; c < TB_CHANNELS; c++) begin
-          if (client_run[SLICE][c] && credit[c] >= real'(client_burst[SLICE][c])) begin
+          if (client_run[SLICE][c] && credit[c] >= real'(client_burst[SLICE][c]) && !(client_gap && c == just_sent)) begin
             if (best < 0 || credit[c] - real'(client_burst[SLICE][c]) > credit[best] - real'(client_burst[SLICE][best]))
               best = c;
           end
@@ -67,6 +68,7 @@ module ttt_tb_client #(
           burst_left = client_burst[SLICE][best];
           credit[best] -= real'(client_burst[SLICE][best]);
         end
+        just_sent = -1;
       end
       if (burst_left > 0) begin
         word = tx[SLICE][burst_channel].next_word();
@@ -76,6 +78,8 @@ module ttt_tb_client #(
         cli_data = word;
         client_words[SLICE]++;
         burst_left--;
+        if (burst_left == 0)
+          just_sent = burst_channel;
       end else if (foreign_credit >= 1.0) begin
         // a channel number at or above CHANNELS in a free bus cycle; the slice drops the word
         foreign_credit -= 1.0;

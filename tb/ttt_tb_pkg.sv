@@ -162,6 +162,9 @@ package ttt_tb_pkg;
   // words a cycle for channel numbers 12 to 15, sent in free bus cycles
   real           client_foreign_rate = 0.0;
   bit            client_junk = 1'b0;
+  // a channel whose burst has just ended waits at least one cycle, so that no channel gets more
+  // than its burst of words in a row
+  bit            client_gap = 1'b0;
   longint        client_words [SLICES];
   // first byte of the stream since the channel's last format change
   longint        client_origin [SLICES][CHANNEL_SPAN];
