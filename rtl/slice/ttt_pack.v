@@ -4,6 +4,14 @@ module ttt_pack #(
     input  wire         core_clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         cli_valid,
+    input  wire [3:0]   cli_chan,
+    input  wire         word_valid,
+    input  wire [3:0]   word_chan,
+    input  wire         mid_valid,
+    input  wire [3:0]   mid_chan,
+    input  wire         char_valid,
+    input  wire [3:0]   char_chan,
     input  wire         done_valid,
     input  wire [3:0]   done_chan,
     input  wire         done_half,
@@ -30,29 +38,47 @@ module ttt_pack #(
     integer i;
 
     // service order
-    // a superblock starts with block 0, the only block that bank 0 takes at pair 0
-    wire                  start_valid = xb0_we & (xb0_waddr[1:0] == 2'd0);
     wire                  pick_valid;
     wire [3:0]            pick_chan;
     wire                  pick_half;
+    wire                  pick_urgent;
+    wire [2*CHANNELS-1:0] far;
     wire [2*CHANNELS-1:0] waiting;
     wire                  load_start;
+    wire                  back;
+    wire                  back_slot;
+    reg  [3:0]            hold_chan [0:1];
+    reg  [1:0]            hold_half;
 
     ttt_pack_schedule #(
         .CHANNELS (CHANNELS)
     ) u_schedule (
         .core_clk    (core_clk),
         .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .start_valid (start_valid),
-        .start_chan  (xb0_waddr[6:3]),
+        .cli_valid   (cli_valid),
+        .cli_chan    (cli_chan),
+        .word_valid  (word_valid),
+        .word_chan   (word_chan),
+        .mid_valid   (mid_valid),
+        .mid_chan    (mid_chan),
+        .char_valid  (char_valid),
+        .char_chan   (char_chan),
+        .xb0_we      (xb0_we),
+        .xb0_waddr   (xb0_waddr),
+        .xb1_we      (xb1_we),
+        .xb1_waddr   (xb1_waddr),
         .done_valid  (done_valid),
         .done_chan   (done_chan),
         .done_half   (done_half),
         .take        (load_start),
+        .back        (back),
+        .back_chan   (hold_chan[back_slot]),
+        .back_half   (hold_half[back_slot]),
         .pick_valid  (pick_valid),
         .pick_chan   (pick_chan),
         .pick_half   (pick_half),
+        .pick_urgent (pick_urgent),
+        .far         (far),
         .waiting     (waiting)
     );
 
@@ -63,11 +89,33 @@ module ttt_pack #(
     reg       load_half;
     reg       next_slot;
     reg [1:0] held;
+    reg [1:0] pinned;
+    wire      take;
+    reg       shift_slot;
+    reg [2:0] position;
 
     // holding register of the load in progress
     wire      load_slot = ~next_slot;
+    wire      load_open = ~load_busy | (load_pair == 2'd3);
+    wire      load_plain = pick_valid & load_open & ~held[next_slot];
 
-    assign load_start = pick_valid & (~load_busy | (load_pair == 2'd3)) & ~held[next_slot];
+    // give-back
+    // an urgent superblock that finds no free holding register takes one that the shifter has
+    // not started, if that one's channel is still far from it and has not written into its half
+    // since the load; the register behind the shifter's goes first, and a load in progress into
+    // the chosen register is dropped
+    wire       other_slot = ~shift_slot;
+    wire       spare_slot = held[other_slot] ? other_slot : shift_slot;
+    wire       spare_idle = (spare_slot == other_slot) | ((position == 3'd0) & ~take);
+    wire [4:0] spare_key = {hold_chan[spare_slot], hold_half[spare_slot]};
+    wire       spare_far = far[spare_key];
+
+    assign back_slot = spare_slot;
+    assign back = pick_valid & pick_urgent & ~load_plain & held[spare_slot] & spare_idle & ~pinned[spare_slot] & spare_far
+                & (hold_chan[spare_slot] != pick_chan) & (load_open | (load_slot == spare_slot));
+    assign load_start = load_plain | back;
+
+    wire load_target = back ? back_slot : next_slot;
     wire load_first = load_busy & (load_pair == 2'd0);
 
     always @(posedge core_clk) begin
@@ -78,7 +126,7 @@ module ttt_pack #(
         end else if (load_start) begin
             load_busy <= 1'b1;
             load_pair <= 2'd0;
-            next_slot <= ~next_slot;
+            next_slot <= ~load_target;
         end else if (load_busy) begin
             load_busy <= (load_pair != 2'd3);
             load_pair <= load_pair + 2'd1;
@@ -165,8 +213,8 @@ module ttt_pack #(
             fetch1_valid <= 1'b0;
             fetch2_valid <= 1'b0;
         end else begin
-            fetch1_valid <= load_busy;
-            fetch2_valid <= fetch1_valid;
+            fetch1_valid <= load_busy & ~(back & (load_slot == back_slot));
+            fetch2_valid <= fetch1_valid & ~(back & (fetch1_slot == back_slot));
         end
     end
 
@@ -191,7 +239,6 @@ module ttt_pack #(
 
     wire [1023:0] hold;
     reg  [15:0]   hold_valid;
-    reg  [3:0]    hold_chan [0:1];
     reg  [1:0]    hold_fresh;
     reg  [1:0]    hold_flag;
     reg  [1:0]    flag_pending;
@@ -222,8 +269,10 @@ module ttt_pack #(
     endgenerate
 
     always @(posedge core_clk) begin
-        if (load_start)
-            hold_chan[next_slot] <= pick_chan;
+        if (load_start) begin
+            hold_chan[load_target] <= pick_chan;
+            hold_half[load_target] <= pick_half;
+        end
         if (load_first) begin
             hold_fresh[load_slot] <= look_fresh;
             hold_flag[load_slot] <= |look_mask;
@@ -231,14 +280,11 @@ module ttt_pack #(
     end
 
     // shifter, take stage
-    reg        shift_slot;
-    reg [2:0]  position;
     reg [6:0]  work_fill;
     reg [6:0]  fill [0:CHANNELS-1];
     reg [6:0]  fill_current;
     reg [6:0]  fill_other;
 
-    wire       other_slot = ~shift_slot;
     wire [3:0] current_chan = hold_chan[shift_slot];
     wire [3:0] other_chan = hold_chan[other_slot];
 
@@ -258,7 +304,7 @@ module ttt_pack #(
     wire         fresh_take = (position == 3'd0) & hold_fresh[shift_slot];
     wire [6:0]   fill_now = fresh_take ? 7'd0 : work_fill;
     wire [2:0]   position_next = position + 3'd1;
-    wire         take = ready[position];
+    assign take = ready[position];
     wire         take_two = take & ~flag_take & (position != 3'd7) & ready[position_next] & (fill_now <= 7'd64);
     wire [7:0]   take_length = flag_take ? 8'd65 : (take_two ? 8'd128 : 8'd64);
     wire [7:0]   take_total = {1'b0, fill_now} + take_length;
@@ -301,7 +347,7 @@ module ttt_pack #(
             flag_pending <= 2'b00;
         end else begin
             if (load_start)
-                held[next_slot] <= 1'b1;
+                held[load_target] <= 1'b1;
             if (take_last)
                 held[shift_slot] <= 1'b0;
             if (load_first)
@@ -315,9 +361,30 @@ module ttt_pack #(
                     hold_valid[{fetch2_slot, i[2:0]}] <= 1'b1;
                 if (take_last)
                     hold_valid[{shift_slot, i[2:0]}] <= 1'b0;
+                if (back)
+                    hold_valid[{back_slot, i[2:0]}] <= 1'b0;
             end
         end
     end
+
+    // a holding register is pinned once its channel writes into the half it was loaded from,
+    // because the buffer no longer holds that superblock
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : pin
+            wire [4:0] home = {hold_chan[r], hold_half[r]};
+            wire       hit = (xb0_we & (xb0_waddr[6:2] == home)) | (xb1_we & (xb1_waddr[6:2] == home));
+
+            always @(posedge core_clk) begin
+                if (!rst_n)
+                    pinned[r] <= 1'b0;
+                else if (load_start && load_target == r)
+                    pinned[r] <= 1'b0;
+                else if (held[r] && hit)
+                    pinned[r] <= 1'b1;
+            end
+        end
+    endgenerate
 
     // shifter, coarse stage
     reg         coarse_valid;

@@ -3,254 +3,199 @@ module ttt_pack_schedule #(
 ) (
     input  wire                  core_clk,
     input  wire                  rst_n,
-    input  wire                  scan_en,
-    input  wire                  start_valid,
-    input  wire [3:0]            start_chan,
+    input  wire                  cli_valid,
+    input  wire [3:0]            cli_chan,
+    input  wire                  word_valid,
+    input  wire [3:0]            word_chan,
+    input  wire                  mid_valid,
+    input  wire [3:0]            mid_chan,
+    input  wire                  char_valid,
+    input  wire [3:0]            char_chan,
+    input  wire                  xb0_we,
+    input  wire [6:0]            xb0_waddr,
+    input  wire                  xb1_we,
+    input  wire [6:0]            xb1_waddr,
     input  wire                  done_valid,
     input  wire [3:0]            done_chan,
     input  wire                  done_half,
     input  wire                  take,
+    input  wire                  back,
+    input  wire [3:0]            back_chan,
+    input  wire                  back_half,
     output wire                  pick_valid,
     output reg  [3:0]            pick_chan,
     output reg                   pick_half,
+    output wire                  pick_urgent,
+    output wire [2*CHANNELS-1:0] far,
     output wire [2*CHANNELS-1:0] waiting
 );
 
-    // a fill time saturates at 511 cycles and a waiting superblock is served long before it is
-    // 512 cycles past its deadline, so every waiting deadline lies within 512 cycles of the
-    // time base and an 11-bit difference orders any two of them
-    localparam PERIOD_BITS = 9;
-    localparam TIME_BITS = PERIOD_BITS + 2;
-
-    localparam [PERIOD_BITS-1:0] PERIOD_MAX = {PERIOD_BITS{1'b1}};
-    localparam [PERIOD_BITS-1:0] PERIOD_ONE = 1;
-    localparam [TIME_BITS-1:0]   TIME_ONE = 1;
-    localparam [TIME_BITS-1:0]   TIME_HALF = {2'b01, {PERIOD_BITS{1'b0}}};
-    localparam [CHANNELS-1:0]    CHANNEL_ONE = 1;
+    // a superblock is urgent when its channel can reach it after at most this many more blocks,
+    // counting every word on its way from the bus as two blocks
+    localparam [4:0] URGENT = 5'd1;
+    localparam       LEVELS = 7;
 
     integer i;
+    integer j;
 
-    // time base
-    reg [TIME_BITS-1:0] now;
+    // words on their way
+    // the port copy and the stages up to the buffer write hold the words that a channel has sent
+    // but not yet written, so a channel's distance counts them about five cycles ahead
+    reg       entry_valid;
+    reg [3:0] entry_chan;
+    reg       split_valid;
+    reg [3:0] split_chan;
 
     always @(posedge core_clk) begin
-        if (!rst_n)
-            now <= {TIME_BITS{1'b0}};
-        else
-            now <= now + TIME_ONE;
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+            split_valid <= 1'b0;
+        end else begin
+            entry_valid <= cli_valid & (cli_chan < CHANNELS);
+            split_valid <= char_valid;
+        end
     end
 
-    // deadline of a completed superblock
-    // the period counts from the write of the superblock's block 0, not from the previous
-    // completion, so that the first superblock after a reset, a restart or a pause is timed
-    // at its own rate
-    wire [PERIOD_BITS*CHANNELS-1:0] fill_times;
-    reg  [PERIOD_BITS-1:0]          period;
-
-    always @* begin
-        period = {PERIOD_BITS{1'b0}};
-        for (i = 0; i < CHANNELS; i = i + 1)
-            if (done_chan == i[3:0])
-                period = fill_times[PERIOD_BITS * i +: PERIOD_BITS];
+    always @(posedge core_clk) begin
+        entry_chan <= cli_chan;
+        split_chan <= char_chan;
     end
 
-    wire [TIME_BITS-1:0] deadline = now + {2'b00, period};
+    wire       write_valid = xb0_we | xb1_we;
+    wire [3:0] write_chan = xb0_we ? xb0_waddr[6:3] : xb1_waddr[6:3];
+
+    // last block written
+    // two blocks of one word are b and b + 1, so the bank 1 block is the later one exactly when
+    // both share an address
+    wire       pair_shared = (xb0_waddr[2:0] == xb1_waddr[2:0]);
+    wire [3:0] write_last = (xb1_we & (~xb0_we | pair_shared)) ? {xb1_waddr[2:0], 1'b1} : {xb0_waddr[2:0], 1'b0};
 
     // channel state
-    // a channel is ready once the deadline of its oldest superblock is ordered against every
-    // other channel, one cycle after a completion and two after a take that leaves a second
-    // superblock waiting
-    wire [CHANNELS-1:0]             ready;
-    wire [CHANNELS-1:0]             oldest;
-    wire [CHANNELS-1:0]             both;
-    wire [CHANNELS-1:0]             renew;
-    wire [CHANNELS-1:0]             win;
-    wire [TIME_BITS*CHANNELS-1:0]   keys;
-    wire [TIME_BITS*2*CHANNELS-1:0] entries;
-
-    reg                 arrival_valid;
-    reg                 arrival_new;
-    reg [3:0]           arrival_chan;
-    reg                 arrival_half;
-    reg [TIME_BITS-1:0] arrival_key;
-    reg                 served_valid;
-    reg [3:0]           served_chan;
-    reg                 promote_valid;
-    reg [3:0]           promote_chan;
-    reg [TIME_BITS-1:0] promote_key;
+    wire [CHANNELS-1:0]        serve;
+    wire [CHANNELS-1:0]        candidate;
+    wire [CHANNELS-1:0]        head_urgent;
+    wire [LEVELS*CHANNELS-1:0] levels;
+    wire [CHANNELS-1:0]        oldest;
 
     genvar c;
-    genvar h;
+    genvar k;
     generate
         for (c = 0; c < CHANNELS; c = c + 1) begin : channel
             localparam [3:0] CHAN = c;
 
-            wire                   begin_fill = start_valid & (start_chan == CHAN);
-            wire                   arrive = done_valid & (done_chan == CHAN);
-            wire                   serve = take & win[c];
-            reg  [PERIOD_BITS-1:0] fill_time;
-            reg  [1:0]             halves;
-            reg                    head;
-            reg                    ordered;
+            wire      arrive = done_valid & (done_chan == CHAN);
+            wire      restore = back & (back_chan == CHAN);
+            reg [3:0] position;
+            reg [1:0] halves;
+            reg       head;
+            wire      both = &halves;
+            wire      renew = arrive & ~(|halves & ~(serve[c] & ~both));
 
             always @(posedge core_clk) begin
                 if (!rst_n)
-                    fill_time <= PERIOD_MAX;
-                else if (begin_fill)
-                    fill_time <= PERIOD_ONE;
-                else if (fill_time != PERIOD_MAX)
-                    fill_time <= fill_time + PERIOD_ONE;
+                    position <= 4'd0;
+                else if (write_valid && write_chan == CHAN)
+                    position <= write_last + 4'd1;
             end
-
-            assign fill_times[PERIOD_BITS * c +: PERIOD_BITS] = fill_time;
-
-            // a completion becomes the oldest superblock when none other stays waiting
-            assign oldest[c] = head;
-            assign both[c] = &halves;
-            assign renew[c] = arrive & ~(|halves & ~(serve & ~both[c]));
 
             always @(posedge core_clk) begin
                 if (!rst_n) begin
                     halves <= 2'b00;
                     head <= 1'b0;
-                    ordered <= 1'b0;
                 end else begin
-                    if (serve)
+                    if (serve[c])
                         halves[head] <= 1'b0;
                     if (arrive)
                         halves[done_half] <= 1'b1;
-                    if (renew[c])
+                    if (restore)
+                        halves[back_half] <= 1'b1;
+                    if (restore)
+                        head <= back_half;
+                    else if (renew)
                         head <= done_half;
-                    else if (serve & both[c])
+                    else if (serve[c] & both)
                         head <= ~head;
-                    if ((arrival_new && arrival_chan == CHAN) || (promote_valid && promote_chan == CHAN))
-                        ordered <= 1'b1;
-                    if (serve | renew[c])
-                        ordered <= 1'b0;
                 end
             end
 
             assign waiting[2 * c +: 2] = halves;
-            assign ready[c] = ordered;
+            assign oldest[c] = head;
 
-            // a deadline lands one cycle after its completion, so that the adder drives a single
-            // register and not the 32 entries
-            for (h = 0; h < 2; h = h + 1) begin : half
-                wire                 entry_clk;
-                reg  [TIME_BITS-1:0] entry;
+            // distance
+            // blocks that the channel writes before block 0 of a half, less two for each of its
+            // words on the way
+            wire [2:0] coming = {2'b00, entry_valid & (entry_chan == CHAN)} + {2'b00, word_valid & (word_chan == CHAN)}
+                              + {2'b00, mid_valid & (mid_chan == CHAN)} + {2'b00, char_valid & (char_chan == CHAN)}
+                              + {2'b00, split_valid & (split_chan == CHAN)} + {2'b00, write_valid & (write_chan == CHAN)};
+            wire [4:0] gap0 = {1'b0, 4'd0 - position} - {1'b0, coming, 1'b0};
+            wire [4:0] gap1 = {1'b0, 4'd8 - position} - {1'b0, coming, 1'b0};
+            wire [4:0] gap_head = head ? gap1 : gap0;
+            wire       short0 = gap0[4] | (gap0 <= URGENT);
+            wire       short1 = gap1[4] | (gap1 <= URGENT);
 
-                ttt_clock_gate u_gate (
-                    .clk         (core_clk),
-                    .enable      (arrival_valid & (arrival_chan == CHAN) & (arrival_half == h)),
-                    .test_enable (scan_en),
-                    .gated_clk   (entry_clk)
-                );
+            // registered for the next cycle's pick; a channel served or given a superblock back
+            // waits one cycle for its distance to follow
+            reg [LEVELS-1:0] level;
+            reg              present;
+            reg              urgent;
+            reg [1:0]        distant;
 
-                always @(posedge entry_clk) begin
-                    entry <= arrival_key;
-                end
-
-                assign entries[TIME_BITS * (2 * c + h) +: TIME_BITS] = entry;
-            end
-
-            assign keys[TIME_BITS * c +: TIME_BITS] = entries[TIME_BITS * (2 * c + oldest[c]) +: TIME_BITS];
-        end
-    endgenerate
-
-    // order rows
-    // a row compares one channel's new key with every other key; the carry in is set against
-    // a lower channel, so that the lower channel wins a tie
-    wire [CHANNELS-1:0] arrival_below = (CHANNEL_ONE << arrival_chan) - CHANNEL_ONE;
-    wire [CHANNELS-1:0] promote_below = (CHANNEL_ONE << promote_chan) - CHANNEL_ONE;
-    wire [CHANNELS-1:0] arrival_first;
-    wire [CHANNELS-1:0] promote_first;
-
-    generate
-        for (c = 0; c < CHANNELS; c = c + 1) begin : row
-            wire [TIME_BITS:0] arrival_gap = {arrival_key, 1'b1} + {~keys[TIME_BITS * c +: TIME_BITS], arrival_below[c]};
-            wire [TIME_BITS:0] promote_gap = {promote_key, 1'b1} + {~keys[TIME_BITS * c +: TIME_BITS], promote_below[c]};
-
-            assign arrival_first[c] = arrival_gap[TIME_BITS];
-            assign promote_first[c] = promote_gap[TIME_BITS];
-        end
-    endgenerate
-
-    reg [TIME_BITS-1:0] served_key;
-
-    always @* begin
-        served_key = {TIME_BITS{1'b0}};
-        for (i = 0; i < CHANNELS; i = i + 1)
-            if (served_chan == i[3:0])
-                served_key = keys[TIME_BITS * i +: TIME_BITS];
-    end
-
-    always @(posedge core_clk) begin
-        if (!rst_n) begin
-            arrival_valid <= 1'b0;
-            arrival_new <= 1'b0;
-            served_valid <= 1'b0;
-            promote_valid <= 1'b0;
-        end else begin
-            arrival_valid <= done_valid;
-            arrival_new <= |renew;
-            served_valid <= take & |(win & both);
-            promote_valid <= served_valid;
-        end
-    end
-
-    always @(posedge core_clk) begin
-        arrival_chan <= done_chan;
-        arrival_half <= done_half;
-        arrival_key <= deadline;
-        served_chan <= pick_chan;
-        promote_chan <= served_chan;
-        promote_key <= served_key;
-    end
-
-    // order matrix
-    // only pairs of ready channels are read, and each such pair was written after both keys
-    // were last set, so the matrix needs no reset
-    wire [CHANNELS*CHANNELS-1:0] precede;
-
-    genvar a;
-    genvar b;
-    generate
-        for (a = 0; a < CHANNELS; a = a + 1) begin : low
-            localparam [3:0] LOW = a;
-
-            assign precede[CHANNELS * a + a] = 1'b1;
-
-            for (b = a + 1; b < CHANNELS; b = b + 1) begin : high
-                localparam integer HIGH_INDEX = b;
-                localparam [3:0]   HIGH = HIGH_INDEX[3:0];
-
-                reg order;
+            for (k = 0; k < LEVELS; k = k + 1) begin : step
+                localparam [4:0] BOUND = k;
 
                 always @(posedge core_clk) begin
-                    if (arrival_new && arrival_chan == LOW)
-                        order <= arrival_first[b];
-                    else if (arrival_new && arrival_chan == HIGH)
-                        order <= ~arrival_first[a];
-                    else if (promote_valid && promote_chan == LOW)
-                        order <= promote_first[b];
-                    else if (promote_valid && promote_chan == HIGH)
-                        order <= ~promote_first[a];
+                    level[k] <= gap_head[4] | (gap_head <= BOUND);
                 end
-
-                assign precede[CHANNELS * a + b] = order;
-                assign precede[CHANNELS * b + a] = ~order;
             end
+
+            always @(posedge core_clk) begin
+                if (!rst_n)
+                    present <= 1'b0;
+                else
+                    present <= halves[head] & ~serve[c] & ~restore;
+            end
+
+            always @(posedge core_clk) begin
+                urgent <= head ? short1 : short0;
+                distant <= {~short1, ~short0};
+            end
+
+            assign candidate[c] = present;
+            assign head_urgent[c] = urgent;
+            assign levels[LEVELS * c +: LEVELS] = level;
+            assign far[2 * c +: 2] = distant;
         end
     endgenerate
 
     // pick
-    generate
-        for (c = 0; c < CHANNELS; c = c + 1) begin : pick
-            assign win[c] = ready[c] & (&(precede[CHANNELS * c +: CHANNELS] | ~ready));
-        end
-    endgenerate
+    // the nearest level that holds a candidate selects the candidates at it, and the lowest
+    // channel among them wins
+    reg [LEVELS-1:0]   found;
+    reg [CHANNELS-1:0] nearest;
+    reg [CHANNELS-1:0] win;
+    reg                taken;
 
-    assign pick_valid = |ready;
+    always @* begin
+        for (i = 0; i < LEVELS; i = i + 1) begin
+            found[i] = 1'b0;
+            for (j = 0; j < CHANNELS; j = j + 1)
+                found[i] = found[i] | (candidate[j] & levels[LEVELS * j + i]);
+        end
+        nearest = candidate;
+        taken = 1'b0;
+        for (i = 0; i < LEVELS; i = i + 1) begin
+            if (found[i] && !taken) begin
+                for (j = 0; j < CHANNELS; j = j + 1)
+                    nearest[j] = candidate[j] & levels[LEVELS * j + i];
+                taken = 1'b1;
+            end
+        end
+        win = nearest & ~(nearest - {{(CHANNELS-1){1'b0}}, 1'b1});
+    end
+
+    assign pick_valid = |candidate;
+    assign serve = take ? win : {CHANNELS{1'b0}};
+    assign pick_urgent = |(win & head_urgent);
 
     always @* begin
         pick_chan = 4'd0;
@@ -263,27 +208,20 @@ module ttt_pack_schedule #(
         end
     end
 
-    // order check
-    // exactly one ready channel wins, no ready channel has an earlier deadline or an equal
-    // one on a lower number, and every waiting deadline stays in the range of the compares
-    wire [TIME_BITS-1:0] pick_key = keys[TIME_BITS * pick_chan +: TIME_BITS];
-    wire [CHANNELS-1:0]  pick_below = (CHANNEL_ONE << pick_chan) - CHANNEL_ONE;
-    wire [CHANNELS-1:0]  ahead;
-    wire [CHANNELS-1:0]  stray;
+    // pick check
+    // exactly one candidate wins, and no candidate stands at a nearer level
+    reg [LEVELS-1:0] win_level;
+    reg              nearer;
 
-    generate
-        for (c = 0; c < CHANNELS; c = c + 1) begin : check
-            localparam [3:0] CHAN = c;
-
-            wire [TIME_BITS-1:0] lead = keys[TIME_BITS * c +: TIME_BITS] - pick_key;
-            wire [TIME_BITS-1:0] span0 = entries[TIME_BITS * 2 * c +: TIME_BITS] - now + TIME_HALF;
-            wire [TIME_BITS-1:0] span1 = entries[TIME_BITS * (2 * c + 1) +: TIME_BITS] - now + TIME_HALF;
-            wire                 landing = arrival_valid & (arrival_chan == CHAN);
-
-            assign ahead[c] = ready[c] & (CHAN != pick_chan) & (lead[TIME_BITS-1] | (lead == {TIME_BITS{1'b0}}) & pick_below[c]);
-            assign stray[c] = waiting[2 * c] & span0[TIME_BITS-1] & ~(landing & ~arrival_half) | waiting[2 * c + 1] & span1[TIME_BITS-1] & ~(landing & arrival_half);
-        end
-    endgenerate
+    always @* begin
+        win_level = {LEVELS{1'b0}};
+        for (i = 0; i < CHANNELS; i = i + 1)
+            if (win[i])
+                win_level = levels[LEVELS * i +: LEVELS];
+        nearer = 1'b0;
+        for (i = 0; i < CHANNELS; i = i + 1)
+            nearer = nearer | (candidate[i] & |(levels[LEVELS * i +: LEVELS] & ~win_level));
+    end
 
 `ifndef SYNTHESIS
     // The assertions start once a reset has been seen, because registers hold their
@@ -298,10 +236,9 @@ module ttt_pack_schedule #(
             reset_seen <= 1'b1;
 
     always @(posedge core_clk) begin
-        if (rst_n && reset_seen) begin
-            assert (!pick_valid || (win != {CHANNELS{1'b0}} && (win & (win - CHANNEL_ONE)) == {CHANNELS{1'b0}}));
-            assert (!(take && ahead != {CHANNELS{1'b0}}));
-            assert (stray == {CHANNELS{1'b0}});
+        if (rst_n && reset_seen && pick_valid) begin
+            assert (win != {CHANNELS{1'b0}} && (win & (win - {{(CHANNELS-1){1'b0}}, 1'b1})) == {CHANNELS{1'b0}});
+            assert (!nearer);
         end
     end
 `endif
