@@ -11,9 +11,9 @@ shapes, was read in the same way against the requirements and the whole
 plan, which added R22 to R26. Three faults of the frozen RTL that lost or
 misreported client data (R27 to R29) changed rules of the specification. The
 changed rules and their RTL were read in the same way, by cases, which added
-R30 and R31. The table keeps each failing case, its severity, the fix now in
-the specification (or the reason for none) and the test or run that covers
-it. Run r10 covers the current layouts. Bench runs are named by their
+R30 and R31. A fault of the packer's service order in the frozen RTL added
+R32. The table keeps each failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it. Run r10 covers the current layouts. Bench runs are named by their
 ``+test`` plusarg.
 
 .. list-table::
@@ -204,11 +204,12 @@ it. Run r10 covers the current layouts. Bench runs are named by their
        oldest superblock is overwritten in the transcode buffer before it is
        read.
      - high
-     - ``pack`` serves completed superblocks earliest deadline first, the
-       deadline being the completion time plus the time the superblock took
-       to fill.
+     - ``pack`` serves the waiting superblock whose channel is nearest to
+       it, counting the channel's words on their way from the bus port, and
+       an urgent superblock takes back a holding register that the shifter
+       has not started (specification, *Slice units*, ``pack``).
      - RTL assertion against transcode buffer overrun; ``workload`` with
-       aligned FC-400 starts and a 12G-SDI channel.
+       aligned FC-400 starts and a 12G-SDI channel; ``pack``.
    * - R22
      - The channel between the slices of a pair steps around both teeth, so
        every piece of it lies in a slice's bounding box. Without top cells
@@ -317,3 +318,20 @@ it. Run r10 covers the current layouts. Bench runs are named by their
        Listed in signoff/pending as ``slow_client_40``.
      - ``make slow-client`` (the ``starts`` run with ``+slow_40``), which
        fails.
+   * - R32
+     - An SDI channel on 72 slots at 90% in bursts of 5 words beside eight
+       FC channels of one slot that start with it. Served by deadline, the
+       deadline being the completion time plus the superblock's own fill
+       time, three FC superblocks complete within 14 cycles and are loaded
+       while the SDI channel has none waiting, both holding registers stay
+       taken, and its next burst overwrites its waiting superblock. A client
+       that stops inside a superblock gives that superblock a deadline 511
+       cycles away while the next two complete within a few cycles.
+     - high
+     - Service by distance with give-back, as in R21. Two holding registers
+       still cannot take three superblocks that come within reach in the
+       same few cycles, which three channels whose words the bus interleaves
+       one by one can cause; no rule of the interface manual excludes it.
+     - ``pack``: slices 0 and 1 with the SDI and an FC variant of the case,
+       slices 2 and 3 with the stop, checked by the overrun assertion and
+       the payload checker.

@@ -273,13 +273,20 @@ Transcode buffers
 
 ``pack``
   Among the channels with a completed superblock waiting, ``pack`` takes the
-  oldest superblock of the channel whose oldest superblock has the earliest
-  deadline, the lower channel on a tie. The deadline is the superblock's
-  completion time plus the time it took to fill from the write of its block
-  0, at most 511 cycles. A channel starts to overwrite its oldest superblock
-  about one superblock period after that superblock completes, so in order of
-  completion a burst from slower channels could hold a fast channel back
-  until its data is lost (design review R21). A completed superblock takes
+  oldest superblock of the channel that is nearest to it, the lower channel
+  on a tie. The distance of a channel to a superblock is the number of blocks
+  that the channel writes into the transcode buffer before it writes block 0
+  of that superblock's half again, less two for every word of the channel
+  that is on its way there: in the copy of the bus port register that
+  ``pack`` keeps, in ``cli_rx``, ``dec8b10b`` and ``xcode``, and at the buffer
+  write. Distances of 0 to 6 blocks are told apart, and farther ones count as
+  equal. A superblock at a distance of 1 block or less is urgent. When an
+  urgent superblock finds both holding registers taken, it takes back the one
+  that the shifter has not started, provided that this one belongs to
+  another channel, its channel is more than 1 block away from it and has not
+  written into its half since the load began. A load in progress into that
+  register is dropped, and the superblock taken back waits again as the
+  oldest of its channel. A completed superblock takes
   part from the second cycle after its completion. It reads the 8 blocks
   of a superblock in natural order, two per cycle (one from each bank), into
   one of two holding registers, puts them into 513B order there, and shifts
@@ -289,6 +296,26 @@ Transcode buffers
   192 bits, it completes at most one word in a cycle, and it moves at least
   96 bits per cycle. Residue (up to 127 bits) and offset are kept per
   channel.
+
+  After it completes a superblock a channel writes 8 more blocks before it
+  writes block 0 of the same half, which takes at least 5 bus words of SDI or
+  7 of FC. The port copy sees each word 5 cycles before its blocks are
+  written, the load of a superblock may start from the second cycle after
+  its completion, and its first pair must be read one cycle before the
+  channel writes that pair again. The shifter needs at most 5 cycles for an
+  SDI superblock and 6 for an FC superblock, which is no more than the bus
+  words that the channel needs to reach it again, so the shifter keeps pace
+  with any channel alone, and a channel alone, at any rate and with bursts
+  of up to 5 words, is always taken in time: its superblock finds a free
+  holding register, or one that it can take back, before its channel comes
+  within 1 block. Several channels are taken in order of distance, which
+  follows the bus word by word. The bound does not extend to every mix,
+  because two holding registers can secure at most two superblocks within
+  the 5 to 6 cycles of one shift. When three or more channels complete
+  superblocks within a few cycles and the bus then interleaves their words
+  one by one, three superblocks can come within reach together, and the one
+  left waiting is overwritten whatever the order. The bursts of up to 5
+  words that the interface manual allows do not exclude such a pattern.
 
 Elastic buffers
   Two ``fakeram_256x128``, each with 16 channels of 16 words, 512 bytes per
