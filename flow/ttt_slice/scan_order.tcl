@@ -31,7 +31,7 @@ proc scan_next {net {entry ""} {buffers {}}} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             set found [scan_next [[$inst findITerm Y] getNet] [expr {$entry eq "" ? $iterm : $entry}] \
                 [concat $buffers [list $inst]]]
             if {$found ne ""} {
