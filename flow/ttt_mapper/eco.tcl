@@ -11,7 +11,7 @@ set eco_slew_margin 10
 set eco_shift_hold_margin 5
 # late paths whose delay cells are stepped down, and the hold that each step must leave
 set eco_trim_setup_limit 0
-set eco_trim_hold_floor 8
+set eco_trim_hold_floor $hold_margin
 set eco_trim_paths 400
 
 # The tree stage balances the taps and the top's registers on a global route; extraction moves
