@@ -11,68 +11,66 @@ regeneration loop filter. The slices are hardened in two interlocking shapes,
 `u_slice3`), so that every SRAM stands upright. It is built in ASAP7 for a
 1,399.68 MHz core clock.
 
-![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r10_ttt_mapper_final.png)
+![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r11_ttt_mapper_final.png)
 
-**The design is not signed off.** Run r10 lays out every level again from
-the RTL with three mends: a client that starts in mid-multiframe no longer
-takes its first real Cm from part of a window, the staging refill no longer
-serves channels at Cm = 0 ahead of one that is about to run dry, and every
-core reset, however short, is seen by the register file's AHB side. The lower slice shape passed its whole sign-off run (SIGNOFF PASS), and the upper one passed every check but mutants, where 25 of 30 were caught against the bar of 26 (SIGNOFF FAIL).
-The top's whole run was not made. Sign-off's LVS alone passed in 42 minutes
-at about 37 GB on a top layout of the mended netlist (with sparser supply via
-arrays, since given up), and its DRC alone held 8.6 GB on r09's netlist, so
-the whole runs of r09, which ran them side by side, most likely outgrew the
-machine's 47 GB for that reason. The top's grid is now the dense M8 and M9 mesh,
-which read 1.437% and 1.544% static drop on r09's netlist against 2.0%; it
-has not been measured on r10. One fault stays open: the packer can let a
-fast channel overwrite a superblock that is still waiting (not mended). The
-second revision is laid out again
-at every level, its top proved equivalent, every level scan-flushed and its pins compared (0 differences), but has not been through sign-off. Every miss
-stands in `signoff/pending` with its figure, and release 1.0 has not been
-made.
+**The design is not signed off.** Run r11 lays out every level again from
+the RTL with three more mends: the packer takes the superblock whose
+channel is nearest to it and can take back a holding register, the trim
+acts only on a channel that waits for its first Cm, and the Cm rule carries
+the ΣCnD in use and takes a quarter of the fill, so that the fill settles
+near 256 + 5M/4 bytes. The slice shapes' whole sign-off runs of r11 had not ended at this commit. The top's slack and electrical checks
+pass on r11 (setup +11.3 ps at SS, hold +11.4 ps), after its ECO stage
+stepped the delay cells of late paths down; the top's whole run was not
+made, because it follows both shapes' whole runs and took almost four hours
+in r08. Sign-off's LVS alone now needs 29.3 GB at the top, since the GDS no
+longer draws each shared via three times. The packer can still let a
+superblock be overwritten when three channels' words are interleaved one by
+one (listed). The second revision is laid out again at every level but has
+not been through sign-off. Every miss stands in `signoff/pending` with its
+figure, and release 1.0 has not been made.
 
 The RTL was frozen at commit 165d8f1. Since then the top instantiates two
 slice masters, whose RTL files are generated from the slice's (design review
-R24), and the mends of design review R27 to R32 have changed the slice's GMP
-and refill and the top's register file.
+R24), and the mends of design review R27 to R33 have changed the slice's
+GMP, refill and packer and the top's register file.
 
 ## Targets and results
 
-Figures of the base come from run r10, recorded in `runs/r10_mends.rst`: the
+Figures of the base come from run r11, recorded in `runs/r11_mends.rst`: the
 layouts of the mended RTL built by the scripts of its commit, with the
-Makefile's seven threads a stage, the slice shapes' whole sign-off runs, and
-the project's own checks on those layouts. The top had no sign-off run on
-r10; where a row gives r09 figures they are of the RTL before the mends.
-Figures that rest on the SRAMs' typical-only views are estimates. CI's run
-time has not been measured on these layouts.
+Makefile's seven threads a stage, the slice shapes' whole sign-off runs, the
+top's `--only slack,electrical` run, and the project's own checks on those
+layouts. Where a row gives an earlier run, that figure was not measured
+again on r11. Figures that rest on the SRAMs' typical-only views are
+estimates. CI's run time has not been measured on these layouts.
 
 | Target | Specification | Base | Second revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +10.5 ps, upper +37.7 ps (sign-off); top -9.4 ps (`--only slack,electrical`: 21 of 26,981 endpoints, all from the demapper's client inputs `dmp_client*` into `u_dmp_port`, whose paths carry up to three hold cells; the flow's own reading -119.3 ps) | not signed off; the flow's reading lower -152.4 ps, upper -63.0 ps, top -139.7 ps | r10 |
-| Hold at SS, TT and FF | met | lower +9.3 ps, upper +10.0 ps (sign-off); top +8.2 ps at FF (`--only slack,electrical`); electrical passes | not signed off; the flow's reading at FF -13.3, -13.6 and -6.4 ps | r10 |
-| Fabric clock | 2.000 ns | top not judged on r10 (met in r09's whole run) | not signed off | r09 |
-| Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r10 (met in r09 in both modes at SS and FF) | not measured | r09 |
-| Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r10 (r09: top 12.4 ps spread at SS) | not measured | r09 |
-| Tap delay plus shape latency | equal (the project's 10 ps) | 11.4 ps apart at SS by the ECO stage's own extraction (705.7 to 717.1 ps); not measured on sign-off's extraction (r09: 25.6 ps at SS, 38.1 ps at FF, missed) | not measured | r10 |
-| Size | about 310,000 cells, 18 SRAMs | 318,973 synthesized (4 x 68,877 + 43,465); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r10 |
-| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`, sign-off's bench of both shapes) | the same RTL | r10 |
-| Request-to-word latency | at most 12 cycles | 10 cycles (`make request-latency`); the check's judge fails on the resets run's sub-cycle reset pulses, see the pending list | the same RTL | r10 |
-| SLVT share | at most 32% of cells | lower 14.3%, upper 14.6%, top 11.1% at placement (the flow's report); `make slvt-share` not run on r10 | not measured | r10 |
-| Partition utilization | 54% (second revision at most 58%) | 49.75% (lower) and 49.33% (upper) at placement; the routed share not measured on r10 (r08: 50.93% and 50.95%, missed) | 52.39% and 52.09% at placement | r10 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower and upper: whole runs not ended at this commit (the flow's readings +3.0 ps and -77.4 ps); top +11.3 ps (`--only slack,electrical`; the flow's own reading -98.7 ps) | not signed off; the flow's reading -84.4 ps (lower), -207.0 ps (upper), -84.0 ps (top) | r11 |
+| Hold at SS, TT and FF | met | lower and upper: whole runs not ended at this commit; top +11.4 ps (`--only slack,electrical`); the top's electrical check passes | not signed off; the flow's reading at FF +1.6, +1.4 and -8.5 ps | r11 |
+| Fabric clock | 2.000 ns | top not judged on r11 (met in r09's whole run) | not signed off | r09 |
+| Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r11 (met in r09 in both modes at SS and FF) | not measured | r09 |
+| Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r11 (r09: top 12.4 ps spread at SS) | not measured | r09 |
+| Tap delay plus shape latency | equal (the project's 10 ps) | not measured on r11 (r09: 25.6 ps at SS, 38.1 ps at FF, missed) | not measured | r09 |
+| Size | about 310,000 cells, 18 SRAMs | 317,545 synthesized (4 x 68,520 + 43,465); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r11 |
+| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | the same RTL | r11 |
+| Request-to-word latency | at most 12 cycles | 10 cycles on r10's RTL (`make request-latency`), whose judge fails on the resets run's sub-cycle reset pulses (pending list); not run on r11 | the same RTL | r10 |
+| SLVT share | at most 32% of cells | lower 15.0%, upper 15.9%, top 9.6% at placement (the flow's report); `make slvt-share` not run on r11 | not measured | r11 |
+| Partition utilization | 54% (second revision at most 58%) | 49.10% (lower) and 49.14% (upper) at placement; the routed share not measured on r11 (r08: 50.93% and 50.95%, missed) | not measured on r11 | r11 |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
 | Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
-| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r10); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, r09) | all 18 upright | r10, r09 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r10 |
-| Global routes | no overflow | lower 68, upper 200, top 20 tracks: missed (cause and trials in the run records) | lower 193, upper 106, top 7 tracks | r10 |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.900% and 0.943%, upper 0.877% and 0.925% (sign-off); top not measured on r10: the dense mesh now taken read 1.437% (VDD) and 1.544% (VSS) by the project's solve on r09's netlist, and sign-off reads its drop with each slice's power at one point (a fault of the tool) | not measured | r10, r09 |
-| Power | -- | lower 71.47 mW, upper 70.70 mW at TT with the workload's activity (sign-off) | not measured | r10 |
-| Coverage, lines and branches | 90% | 98.83% and 97.94% (slices, sign-off) | the same RTL | r10 |
-| Mutants | sign-off's bars | lower 26 of 30 over all modules and 17 of 20 in control; upper 25 of 30, below the bar of 85%, and 17 of 20 (r10 sign-off). The upper shape's extra survivor is in the refill's class selection (rtl/slice/ttt_ebuf.v, class_first), which the traffic of slices 1 and 3 does not reach; it has no test yet, nor have the other survivors | the same RTL | r10 |
-| Equivalence to the RTL | proved | every level by eqcheck, and both shapes also by sign-off's equivalence check (r10) | every level by eqcheck (r10); sign-off's frozen logic check not run | r10 |
-| Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | the same (`make scan-flush-rev2-LEVEL`) | r10 |
-| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make pin-compare`) | r10 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | every level (`make handoff`, r10) | every level (`make handoff-rev2`, r10) | r10 |
-| Sign-off | SIGNOFF PASS at every level | lower SIGNOFF PASS, upper SIGNOFF FAIL (mutants) (r10); top not run whole on r10 (LVS alone passed on a layout of these scripts; r09's runs stopped for lack of memory) | not run | r10 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; the macro check passes in the lower shape's r11 run; the top's macro check fails on the pairs' bounding boxes (a fault of the tool, r09) | all 18 upright | r11, r09 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r11 |
+| Global routes | no overflow | lower 97, upper 77, top 12 tracks: missed (cause and trials in the run records) | lower 50, upper 87, top 4 tracks | r11 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower and upper: whole runs not ended at this commit; top not measured since r09: the dense mesh read 1.437% (VDD) and 1.544% (VSS) by the project's solve on r09's netlist, and sign-off reads its drop with each slice's power at one point (a fault of the tool) | not measured | r11, r09 |
+| Power | -- | not yet read on r11 | not measured | r11 |
+| Coverage, lines and branches | 90% | whole runs not ended at this commit | the same RTL | r11 |
+| Mutants | sign-off's bars | whole runs not ended at this commit | the same RTL | r11 |
+| Equivalence to the RTL | proved | sign-off's equivalence and RTL checks pass in the lower shape's r11 run; eqcheck's search on the lower shape ended without a verdict (INCONCLUSIVE, no relation found between the packer's registers), and eqcheck was not run to its end on the upper shape and the top | not run on r11 | r11 |
+| Scan chains | every chain flushed | not run to its end on r11 | not run on r11 | r11 |
+| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r11 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r11 | `make handoff-rev2` not run on r11 | r11 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper: whole runs not ended at this commit; top not run whole on r11 (slack and electrical pass; LVS alone passed on r10's layout at 29.3 GB) | not run | r11 |
 
 ## Layout of the repository
 
@@ -94,7 +92,7 @@ time has not been measured on these layouts.
 make ci          # the test command: lint, model check, sign-off function checks, synthesis,
                  # every level to GDS, route and floorplan checks, early sign-off,
                  # equivalence, and the simulation checks
-make bench       # the eleven bench runs in Verilator
+make bench       # the twelve bench runs in Verilator
 make model-check # the reference model's rate and fill checks
 make synth       # synthesis of the slice masters and the top
 make flow        # every level to GDS, with the slices' views for the top
@@ -109,11 +107,15 @@ The Makefile builds each layout stage with seven threads
 (`FLOW_THREADS=7 ROUTE_THREADS=7`), so that two levels build side by side on
 a 15-core machine. Each stage repeats exactly at a fixed thread count, and
 another count gives another layout; CI builds at four threads a stage. A slice
-shape's whole sign-off run needs about 12 GB at four jobs. The top's LVS
-alone needs about 37 GB, and a whole run of the top, which runs it beside
-the DRC windows and other checks, outgrew the 47 GB of the machine in both
-runs of r09; `make signoff` runs the levels one at a time, and the top's run
-needs the machine to itself.
+shape's whole sign-off run needs about 12 GB at four jobs; two side by side
+with other work once lost the upper shape's routing check to the kernel
+(r11). The top's LVS alone needs about 29 GB since r11 (about 37 GB while
+the GDS drew each shared via three times), and a whole run of the top, which
+runs it beside the DRC windows and other checks, outgrew the 47 GB of the
+machine in both runs of r09; `make signoff` runs the levels one at a time,
+and the top's run needs the machine to itself. The bench's twelve runs take
+about 73 s in all on this machine at a load of about 3 (r11), against the 40 s that
+sign-off aims at (a note, which makes its gate-level and mutant checks slow).
 
 The build folder is `build/`. The project needs the installed design tools
 listed in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts,
