@@ -27,18 +27,18 @@ ttt_slice,synth_cells,66269
 ttt_slice,timed_endpoints,91498
 ttt_slice,wire_length_um,610548
 ttt_slice_lower,bench_payload_bytes_per_cycle,10
-ttt_slice_lower,cell_area_um2,15086
+ttt_slice_lower,cell_area_um2,14988.2
 ttt_slice_lower,core_area_um2,44911.9
 ttt_slice_lower,die_area_um2,45291.3
 ttt_slice_lower,excepted_endpoints,0
 ttt_slice_lower,exceptions,2
-ttt_slice_lower,hold_slack_ns,0.009268
+ttt_slice_lower,hold_slack_ns,0.009945
 ttt_slice_lower,period_ns,0.714449
-ttt_slice_lower,power_mw,71.4663
-ttt_slice_lower,setup_slack_ns,0.01051
-ttt_slice_lower,synth_cells,68873
-ttt_slice_lower,timed_endpoints,93166
-ttt_slice_lower,wire_length_um,743631
+ttt_slice_lower,power_mw,71.0861
+ttt_slice_lower,setup_slack_ns,0.096244
+ttt_slice_lower,synth_cells,68516
+ttt_slice_lower,timed_endpoints,91946
+ttt_slice_lower,wire_length_um,732684
 ttt_slice_upper,bench_payload_bytes_per_cycle,10
 ttt_slice_upper,cell_area_um2,14877.2
 ttt_slice_upper,core_area_um2,44911.9
