@@ -65,7 +65,8 @@
       "+test=lpf",
       "+test=ahb",
       "+test=codes",
-      "+test=restart"
+      "+test=restart",
+      "+test=pack"
     ]
   },
   "spec": "doc/specification.rst",

@@ -228,3 +228,30 @@ Sign-off's record check compares later runs with them.
      - 193, 106, 7 (final global route; detailed route clean)
      - 0 router markers
      - die 550.254 x 333.990 um (183,779 um²)
+   * - r11
+     - slice shapes, packer, trim and fill mends
+     - GDS; whole sign-off SIGNOFF FAIL (mutants) (lower), SIGNOFF PASS (upper)
+     - +96.2 (lower), +31.4 (upper) at sign-off; flow's reading +3.0, -77.4
+     - 0 (sign-off)
+     - +9.9, +9.6 (sign-off)
+     - 97, 77 (final global route; detailed route clean)
+     - 0 router markers; DRC and LVS pass at sign-off in both
+     - 68,520 synthesized cells each; core 35,314.7 um²
+   * - r11
+     - top, ECO with delay cells stepped down
+     - GDS; ``--only slack,electrical``; no whole sign-off run
+     - +11.3 (sign-off; flow's reading -98.7)
+     - -22,844.8 (flow)
+     - +11.4 (sign-off)
+     - 12 (final global route; detailed route clean)
+     - 0 router markers; DRC not judged
+     - die 550.254 x 355.320 um (195,516 um²)
+   * - r11
+     - second revision, every level
+     - GDS; pin comparison; sign-off not run
+     - flow's reading -84.4 (lower), -207.0 (upper), -84.0 (top)
+     - -12,040.6 (top, flow)
+     - flow's reading +1.6, +1.4, -8.5 (FF)
+     - 50, 87, 4 (final global route; detailed route clean)
+     - 0 router markers
+     - die 550.254 x 333.990 um (183,779 um²)

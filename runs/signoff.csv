@@ -40,15 +40,15 @@ ttt_slice_lower,synth_cells,68516
 ttt_slice_lower,timed_endpoints,91946
 ttt_slice_lower,wire_length_um,732684
 ttt_slice_upper,bench_payload_bytes_per_cycle,10
-ttt_slice_upper,cell_area_um2,14877.2
+ttt_slice_upper,cell_area_um2,14923.4
 ttt_slice_upper,core_area_um2,44911.9
 ttt_slice_upper,die_area_um2,45291.3
 ttt_slice_upper,excepted_endpoints,0
 ttt_slice_upper,exceptions,2
-ttt_slice_upper,hold_slack_ns,0.010013
+ttt_slice_upper,hold_slack_ns,0.009646
 ttt_slice_upper,period_ns,0.714449
-ttt_slice_upper,power_mw,70.6967
-ttt_slice_upper,setup_slack_ns,0.037696
-ttt_slice_upper,synth_cells,68873
-ttt_slice_upper,timed_endpoints,93166
-ttt_slice_upper,wire_length_um,734159
+ttt_slice_upper,power_mw,70.2865
+ttt_slice_upper,setup_slack_ns,0.031437
+ttt_slice_upper,synth_cells,68516
+ttt_slice_upper,timed_endpoints,91946
+ttt_slice_upper,wire_length_um,729184

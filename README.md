@@ -18,7 +18,7 @@ the RTL with three more mends: the packer takes the superblock whose
 channel is nearest to it and can take back a holding register, the trim
 acts only on a channel that waits for its first Cm, and the Cm rule carries
 the ΣCnD in use and takes a quarter of the fill, so that the fill settles
-near 256 + 5M/4 bytes. The lower slice shape passed every check of its whole sign-off run but mutants, where the mutants drawn from the new RTL leave one survivor more than the bar allows (25 of 30 caught, SIGNOFF FAIL); the upper shape's whole run had not ended at this commit. The top's slack and electrical checks
+near 256 + 5M/4 bytes. The upper slice shape passed its whole sign-off run (SIGNOFF PASS). The lower one passed every check but mutants, where the mutants drawn from the new RTL left one survivor more than the bar allows (25 of 30 caught, SIGNOFF FAIL): its slice configuration did not list the new `pack` run, which catches that survivor when applied by hand, and now does, but sign-off's mutant check has not been run with it. The top's slack and electrical checks
 pass on r11 (setup +11.3 ps at SS, hold +11.4 ps), after its ECO stage
 stepped the delay cells of late paths down; the top's whole run was not
 made, because it follows both shapes' whole runs and took almost four hours
@@ -46,8 +46,8 @@ estimates. CI's run time has not been measured on these layouts.
 
 | Target | Specification | Base | Second revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps (sign-off); upper not ended at this commit (the flow's reading -77.4 ps); top +11.3 ps (`--only slack,electrical`; the flow's own reading -98.7 ps) | not signed off; the flow's reading -84.4 ps (lower), -207.0 ps (upper), -84.0 ps (top) | r11 |
-| Hold at SS, TT and FF | met | lower +9.9 ps (sign-off); upper not ended at this commit; top +11.4 ps (`--only slack,electrical`); the top's electrical check passes | not signed off; the flow's reading at FF +1.6, +1.4 and -8.5 ps | r11 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps, upper +31.4 ps (sign-off); top +11.3 ps (`--only slack,electrical`; the flow's own reading -98.7 ps) | not signed off; the flow's reading -84.4 ps (lower), -207.0 ps (upper), -84.0 ps (top) | r11 |
+| Hold at SS, TT and FF | met | lower +9.9 ps, upper +9.6 ps (sign-off); top +11.4 ps (`--only slack,electrical`); the top's electrical check passes | not signed off; the flow's reading at FF +1.6, +1.4 and -8.5 ps | r11 |
 | Fabric clock | 2.000 ns | top not judged on r11 (met in r09's whole run) | not signed off | r09 |
 | Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r11 (met in r09 in both modes at SS and FF) | not measured | r09 |
 | Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r11 (r09: top 12.4 ps spread at SS) | not measured | r09 |
@@ -59,18 +59,18 @@ estimates. CI's run time has not been measured on these layouts.
 | Partition utilization | 54% (second revision at most 58%) | 49.10% (lower) and 49.14% (upper) at placement; the routed share not measured on r11 (r08: 50.93% and 50.95%, missed) | not measured on r11 | r11 |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
 | Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
-| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in the lower shape (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, r09) | all 18 upright | r11, r09 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, r09) | all 18 upright | r11, r09 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r11 |
 | Global routes | no overflow | lower 97, upper 77, top 12 tracks: missed (cause and trials in the run records) | lower 50, upper 87, top 4 tracks | r11 |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942% (sign-off); upper not ended at this commit; top not measured since r09: the dense mesh read 1.437% (VDD) and 1.544% (VSS) by the project's solve on r09's netlist, and sign-off reads its drop with each slice's power at one point (a fault of the tool) | not measured | r11, r09 |
-| Power | -- | lower 71.09 mW at TT with the workload's activity (sign-off); upper not ended at this commit | not measured | r11 |
-| Coverage, lines and branches | 90% | 99.34% and 98.72% (lower, sign-off) | the same RTL | r11 |
-| Mutants | sign-off's bars | lower 25 of 30 over all modules, below the bar of 85%, and 18 of 20 in control (r11 sign-off); survivors in the pending list | the same RTL | r11 |
-| Equivalence to the RTL | proved | the top by eqcheck (EQUIVALENT); the lower shape by sign-off's equivalence and RTL checks (r11 whole run), where eqcheck's search ended without a verdict (INCONCLUSIVE after 3,000 s: no relation found between the packer's new registers); eqcheck not run to its end on the upper shape | not run on r11 | r11 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942%, upper 0.926% (worst rail, sign-off); top not measured since r09: the dense mesh read 1.437% (VDD) and 1.544% (VSS) by the project's solve on r09's netlist, and sign-off reads its drop with each slice's power at one point (a fault of the tool) | not measured | r11, r09 |
+| Power | -- | lower 71.09 mW, upper 70.29 mW at TT with the workload's activity (sign-off) | not measured | r11 |
+| Coverage, lines and branches | 90% | 99.34% and 98.72% (both shapes, sign-off) | the same RTL | r11 |
+| Mutants | sign-off's bars | lower 25 of 30 over all modules, below the bar of 85%, upper 27 of 30; 18 of 20 in control logic in both (r11 sign-off). The lower shape's run left out the `pack` run (pending list) | the same RTL | r11 |
+| Equivalence to the RTL | proved | the top by eqcheck (EQUIVALENT); both shapes by sign-off's equivalence and RTL checks (r11 whole runs); on the lower shape where eqcheck's search ended without a verdict (INCONCLUSIVE after 3,000 s, and again with the reset named); eqcheck not run to its end on the upper shape | not run on r11 | r11 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | not run on r11 | r11 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r11 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r11 | `make handoff-rev2` not run on r11 | r11 |
-| Sign-off | SIGNOFF PASS at every level | lower SIGNOFF FAIL (mutants); upper not ended at this commit; top not run whole on r11 (slack and electrical pass; LVS alone passed on r10's layout at 29.3 GB) | not run | r11 |
+| Sign-off | SIGNOFF PASS at every level | lower SIGNOFF FAIL (mutants), upper SIGNOFF PASS (r11); top not run whole on r11 (slack and electrical pass; LVS alone passed on r10's layout at 29.3 GB) | not run | r11 |
 
 ## Layout of the repository
 
