@@ -240,7 +240,9 @@ reset named (``core_rst_n`` = 0 for two cycles), its budget used up at
 was taken by the shapes' sign-off runs. Sign-off's own equivalence and RTL
 checks pass in both shapes' whole runs. ``make scan-flush`` passes every
 chain (38 at the top, 8 in each shape), and ``make check-floorplan`` reads
-0 misses at every level.
+0 misses at every level. ``make request-latency`` measures 10 cycles, and its
+judge still fails on the ``resets`` run's sub-cycle reset pulses (pending
+row ``request_latency``).
 
 Second revision
 ---------------
@@ -279,7 +281,7 @@ Not run, and open
   whose run alone above was on r10's layout.
 * The project's measurements on r11: flat timing, clock skew, the routed
   partition utilization, the top's static drop (``make ir-top``), the SLVT
-  share, ``make request-latency``, ``make reset-sim``, ``make handoff`` and
+  share, ``make reset-sim``, ``make handoff`` and
   ``make handoff-rev2``.
 * The packer's bound for three channels whose words the bus interleaves one
   by one (``pack_interleaved_channels``).

@@ -54,7 +54,7 @@ estimates. CI's run time has not been measured on these layouts.
 | Tap delay plus shape latency | equal (the project's 10 ps) | not measured on r11 (r09: 25.6 ps at SS, 38.1 ps at FF, missed) | not measured | r09 |
 | Size | about 310,000 cells, 18 SRAMs | 317,545 synthesized (4 x 68,520 + 43,465); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r11 |
 | Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | the same RTL | r11 |
-| Request-to-word latency | at most 12 cycles | 10 cycles on r10's RTL (`make request-latency`), whose judge fails on the resets run's sub-cycle reset pulses (pending list); not run on r11 | the same RTL | r10 |
+| Request-to-word latency | at most 12 cycles | 10 cycles (`make request-latency`), whose judge fails on the resets run's sub-cycle reset pulses (pending list) | the same RTL | r11 |
 | SLVT share | at most 32% of cells | lower 15.0%, upper 15.9%, top 9.6% at placement (the flow's report); `make slvt-share` not run on r11 | not measured | r11 |
 | Partition utilization | 54% (second revision at most 58%) | 49.10% (lower) and 49.14% (upper) at placement; the routed share not measured on r11 (r08: 50.93% and 50.95%, missed) | not measured on r11 | r11 |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
