@@ -152,7 +152,15 @@ mutant applied by hand to the elastic buffer of all four slices, ``pack``
 ends with 72 mismatches (first ones ``MISMATCH at cycle 12608: slice 0
 channel 0: multiframe 11 word 125 lane 6 carries 00``, and the same in
 slices 1, 2 and 3), and it passes without the mutant. Both configurations
-now list ``pack``; sign-off's mutant check has not been run with it.
+now list ``pack``. Sign-off's mutant check alone on the lower shape with
+them (``--only mutants -j 12``, 686 s, on the same draw) catches survivor 29
+and meets the bar::
+
+    FAIL  mutants      2 of 3 items passed, 686 s
+            fail pending/all: nothing fails under the pending row ttt_slice_lower:mutants:all: remove the row
+
+26 of 30 are caught over all modules and 18 of 20 in control logic, and the
+row was removed. The lower shape's whole run was not repeated with ``pack``.
 Survivors 103 and 110 have no test: the first only lets a channel keep the
 higher of its old and new speed for the rest of a multiframe, and the
 second differs from the RTL for two cycles a multiframe.
