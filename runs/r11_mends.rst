@@ -160,7 +160,13 @@ and meets the bar::
             fail pending/all: nothing fails under the pending row ttt_slice_lower:mutants:all: remove the row
 
 26 of 30 are caught over all modules and 18 of 20 in control logic, and the
-row was removed. The lower shape's whole run was not repeated with ``pack``.
+row was removed. The lower shape's whole run was then repeated with
+``--record`` at fourteen jobs, alone on the machine (41 minutes)::
+
+    PASS  mutants
+    SIGNOFF PASS ttt_slice_lower: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal the first run's, and ``runs/signoff.csv`` holds them.
 Survivors 103 and 110 have no test: the first only lets a channel keep the
 higher of its old and new speed for the rest of a multiframe, and the
 second differs from the RTL for two cycles a multiframe.
@@ -210,7 +216,7 @@ The same draw of mutants as the lower shape's, reached through slices 1 and
      - 99.34%, 98.72%
    * - Mutants caught, all and control
      - 26 of 30, 17 of 20
-     - 25 of 30, 18 of 20
+     - 26 of 30, 18 of 20 (25 of 30 without ``pack``)
      - 25 of 30, 17 of 20
      - 27 of 30, 18 of 20
    * - DRC beyond stock rules, LVS

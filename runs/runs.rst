@@ -230,7 +230,7 @@ Sign-off's record check compares later runs with them.
      - die 550.254 x 333.990 um (183,779 um²)
    * - r11
      - slice shapes, packer, trim and fill mends
-     - GDS; whole sign-off SIGNOFF FAIL (mutants) (lower), SIGNOFF PASS (upper)
+     - GDS; whole sign-off SIGNOFF PASS (lower, second run with ``pack``), SIGNOFF PASS (upper)
      - +96.2 (lower), +31.4 (upper) at sign-off; flow's reading +3.0, -77.4
      - 0 (sign-off)
      - +9.9, +9.6 (sign-off)
