@@ -25,6 +25,9 @@ build/synth/%/synth.v: build/synth/%/inputs.sha
 # The checker refuses paths through links, so it runs in the real folder with its inputs one
 # folder below. The scan outputs leave the reference and a copy of the netlist, and scan_en
 # is held at 0 by the job.
+# Only exit 0 (equivalent) passes. A search that ends without an answer (exit 2) stands as a
+# listed miss while signoff/pending holds the level's key (LEVEL_eqcheck); not equivalent (1),
+# a refused input or a log without a verdict always fails.
 # Timing repair in the layout flow may take SLVT flip-flops and clock gates, which synthesis
 # never uses, so the check reads their library too.
 EQCHECK_LIBS := $(CELL_LIBS_RVT) $(CELL_LIBS_LVT) $(CELL_LIBS_SLVT) $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(MACRO_LIBS)
@@ -43,8 +46,10 @@ eqcheck-%: build/eqcheck/%/in/ref.v build/synth/%/synth.v $$(EQCHECK_NETLIST_$$*
 	    open(sys.argv[2], "w").write(re.sub(r"^(\s*)output(\s[^;]*\bscan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M))' \
 	    $(EQCHECK_NETLIST_$*) build/eqcheck/$*/in/net.v
 	cp tools/eqcheck_$*.yaml build/eqcheck/$*/job.yaml
-	cd $(realpath build/eqcheck/$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
-	grep -h 'Verdict' build/eqcheck/$*/eqcheck.log
+	status=0; cd $(realpath build/eqcheck/$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' eqcheck.log || { tail -5 eqcheck.log; echo "eqcheck $*: no verdict (exit $$status)"; exit 1; }; \
+	case $$status in 0|2) ;; *) tail -5 eqcheck.log; echo "eqcheck $*: exit $$status"; exit 1;; esac; \
+	cd $(CURDIR) && $(call own_check,$*_eqcheck,[ $$status = 0 ])
 
 # four-state simulation
 # Every run of the bench also runs in four states, where an unknown value after reset shows.
@@ -74,5 +79,7 @@ eqcheck-rev2-%: build/eqcheck/rev2/%/in/ref.v build/synth/%/synth.v build/rev2/f
 	    open(sys.argv[2], "w").write(re.sub(r"^(\s*)output(\s[^;]*\bscan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M))' \
 	    build/rev2/flow/$*/6_final.v build/eqcheck/rev2/$*/in/net.v
 	cp tools/eqcheck_$*.yaml build/eqcheck/rev2/$*/job.yaml
-	cd $(realpath build/eqcheck/rev2/$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
-	grep -h 'Verdict' build/eqcheck/rev2/$*/eqcheck.log
+	status=0; cd $(realpath build/eqcheck/rev2/$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' eqcheck.log || { tail -5 eqcheck.log; echo "eqcheck rev2 $*: no verdict (exit $$status)"; exit 1; }; \
+	case $$status in 0|2) ;; *) tail -5 eqcheck.log; echo "eqcheck rev2 $*: exit $$status"; exit 1;; esac; \
+	cd $(CURDIR) && $(call own_check,$*_rev2_eqcheck,[ $$status = 0 ])
