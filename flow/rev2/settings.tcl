@@ -10,6 +10,9 @@ set revision_channel 8.0
 # so side pins that move by whole steps of it keep their order along the edge.
 set block_grid_y 0.192
 
+# placement: start from the base's places, mapped into the revision's outline
+set place_from_base 1
+
 # checks
 # Without the base's tree and repair buffers the netlist fills about 50% of the shorter core.
 # Placement repair may take it to 55%, and the tree and hold repair up to the 58% allowed.
