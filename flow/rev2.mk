@@ -230,3 +230,26 @@ pin-compare-fails: $(REV2_TOP)/6_final.def $(patsubst %.odb,%.def,$(subst %,ttt_
 	! tclsh scripts/compare_pins.tcl $(REV2_PINS_BASE) $(REV2_CHECKS)/broken/pin_moved.def > $(REV2_CHECKS)/broken/pin_moved.log 2>&1
 	grep -F '  $(REV2_PINS_MOVED): ' $(REV2_CHECKS)/broken/pin_moved.log
 	@echo "pin-compare-fails: a moved pin of the revision fails, as it must"
+
+# The revision's routed partitions: each shape's final layout against its own limits, and the
+# top's with both shapes, whose limits come from the revision's settings (at most 58%).
+REV2_SHAPE_DEFS := $(foreach shape,$(SLICE_SHAPES),$(REV2_OUT)/$(shape)/6_final.def)
+signoff: check-partitions-rev2 check-partitions-rev2-fails
+check-partitions-rev2: $(REV2_TOP)/6_final.def $(REV2_SHAPE_DEFS) FORCE
+	mkdir -p $(REV2_CHECKS)
+	$(foreach shape,$(SLICE_SHAPES),scripts/check_floorplan $(shape)_rev2 $(REV2_OUT)/$(shape)/6_final.def \
+	    > $(REV2_CHECKS)/partitions_$(shape).log 2>&1 || true;)
+	scripts/check_floorplan ttt_mapper_rev2 $(REV2_TOP)/6_final.def $(REV2_SHAPE_DEFS) > $(REV2_CHECKS)/partitions_ttt_mapper.log 2>&1 || true
+	$(foreach level,$(SLICE_SHAPES) ttt_mapper,$(call finished,$(REV2_CHECKS)/partitions_$(level).log,check_floorplan $(level)_rev2);)
+	grep -h '^check .*utilization_pct\|^check channel under\|^check slice_outlines\|^check cells_in_slice\|^check_floorplan' \
+	    $(foreach level,$(SLICE_SHAPES) ttt_mapper,$(REV2_CHECKS)/partitions_$(level).log)
+	$(call own_check,partition_utilization_rev2,! grep -q 'MISS$$' $(foreach level,$(SLICE_SHAPES) ttt_mapper,$(REV2_CHECKS)/partitions_$(level).log))
+
+# the same with the first shape overfilled by 12,000 cells, which the top must find in both copies
+check-partitions-rev2-fails: $(REV2_TOP)/6_final.def $(REV2_SHAPE_DEFS) FORCE
+	mkdir -p $(REV2_CHECKS)/broken
+	tclsh scripts/break_def.tcl $(word 1,$(REV2_SHAPE_DEFS)) $(REV2_CHECKS)/broken/shape_full.def add_cells BUFx24_ASAP7_75t_L 12000 1.08 1.08
+	! scripts/check_floorplan ttt_mapper_rev2 $(REV2_TOP)/6_final.def $(REV2_CHECKS)/broken/shape_full.def $(wordlist 2,9,$(REV2_SHAPE_DEFS)) \
+	    > $(REV2_CHECKS)/broken/shape_full.log 2>&1
+	grep '^check utilization_pct u_slice.*MISS$$' $(REV2_CHECKS)/broken/shape_full.log
+	@echo "check-partitions-rev2-fails: an overfilled shape of the revision fails, as it must"

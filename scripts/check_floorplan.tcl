@@ -965,9 +965,15 @@ if {[llength $blocks] > 0} {
                 figure "partition [file tail $path]" [expr {$design eq "" ? "no design" : $design}] [join $hardened_blocks " or "] 0
                 continue
             }
+            # a revision of the top takes its partitions' limits from the same revision's settings
+            set partition_level $design
+            if {[regexp {_rev2$} $level] && [file exists $root/flow/${design}_rev2/settings.tcl]} {
+                set partition_level ${design}_rev2
+            }
             set settings [interp create]
             $settings eval [list set flow_dir $root/flow]
-            $settings eval [list source $root/flow/$design/settings.tcl]
+            $settings eval [list set level $partition_level]
+            $settings eval [list source $root/flow/$partition_level/settings.tcl]
             set database [odb::dbDatabase_create]
             read_views [list odb::read_lef $database] [$settings eval {set block_views}]
             set partition [[odb::read_def [$database getTech] $path] getBlock]
