@@ -50,13 +50,13 @@ estimates. CI's run time has not been measured on these layouts.
 | Hold at SS, TT and FF | met | lower +9.9 ps, upper +9.6 ps (sign-off); top +11.4 ps (`--only slack,electrical`); the top's electrical check passes | not signed off; the flow's reading at FF +1.6, +1.4 and -8.5 ps | r11 |
 | Fabric clock | 2.000 ns | top not judged on r11 (met in r09's whole run) | not signed off | r09 |
 | Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r11 (met in r09 in both modes at SS and FF) | not measured | r09 |
-| Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r11 (r09: top 12.4 ps spread at SS) | not measured | r09 |
-| Tap delay plus shape latency | equal (the project's 10 ps) | not measured on r11 (r09: 25.6 ps at SS, 38.1 ps at FF, missed) | not measured | r09 |
+| Port registers' clock | within 5% of the period (35.7 ps) of the mean | top 25.4 ps spread at SS, 8.2 ps at FF; every shape within it (`make clock-skew`) | not measured | r11 (measured in r12) |
+| Tap delay plus shape latency | equal (the project's 10 ps) | 10.0 ps spread at SS (at the limit, judged a miss), 23.7 ps at FF: missed (listed) | not measured | r11 (measured in r12) |
 | Size | about 310,000 cells, 18 SRAMs | 317,545 synthesized (4 x 68,520 + 43,465); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r11 |
 | Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | the same RTL | r11 |
 | Request-to-word latency | at most 12 cycles | 10 cycles (`make request-latency`), whose judge fails on the resets run's sub-cycle reset pulses (pending list) | the same RTL | r11 |
-| SLVT share | at most 32% of cells | lower 15.0%, upper 15.9%, top 9.6% at placement (the flow's report); `make slvt-share` not run on r11 | not measured | r11 |
-| Partition utilization | 54% (second revision at most 58%) | 49.10% (lower) and 49.14% (upper) at placement; the routed share not measured on r11 (r08: 50.93% and 50.95%, missed) | not measured on r11 | r11 |
+| SLVT share | at most 32% of cells | top 22.77%, lower 22.92%, upper 18.13% of their own cells, 20.93% of the whole chip (`make slvt-share` on the sign-off layouts) | not measured | r11 (measured in r12) |
+| Partition utilization | 54% (second revision at most 58%) | routed 52.30% (lower) and 52.12% (upper) of their own cores (`make check-partitions`), below 54% (listed) | routed 54.81% (lower) and 54.53% (upper) (`make check-partitions-rev2`) | r11 and r12 (measured in r12) |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
 | Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
 | Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, r09) | all 18 upright | r11, r09 |
@@ -66,9 +66,9 @@ estimates. CI's run time has not been measured on these layouts.
 | Power | -- | lower 71.09 mW, upper 70.29 mW at TT with the workload's activity (sign-off) | not measured | r11 |
 | Coverage, lines and branches | 90% | 99.34% and 98.72% (both shapes, sign-off) | the same RTL | r11 |
 | Mutants | sign-off's bars | lower 26 of 30 over all modules, upper 27 of 30; 18 of 20 in control logic in both (r11 sign-off) | the same RTL | r11 |
-| Equivalence to the RTL | proved | the top by eqcheck (EQUIVALENT); both shapes by sign-off's equivalence and RTL checks (r11 whole runs); on the lower shape where eqcheck's search ended without a verdict (INCONCLUSIVE after 3,000 s, and again with the reset named); eqcheck not run to its end on the upper shape | not run on r11 | r11 |
-| Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | not run on r11 | r11 |
-| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r11 |
+| Equivalence to the RTL | proved | eqcheck EQUIVALENT at every level, the shapes with the reference's x taken as any value (two reads past a vector's end in the RTL); sign-off's equivalence and RTL checks pass in both shapes' whole runs and the top's | eqcheck EQUIVALENT at every level | r11 (proved in r12), r12 |
+| Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | 38 at the top, 8 in each shape (`make scan-flush-rev2-*`) | r11, r12 |
+| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r12 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r11 | `make handoff-rev2` not run on r11 | r11 |
 | Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r11); top not run whole on r11 (slack and electrical pass; LVS alone passed on r10's layout at 29.3 GB) | not run | r11 |
 
