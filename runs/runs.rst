@@ -5,8 +5,9 @@ Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
 ``ttt_slice`` rows come from the slice's second whole run of r05, the rows of
-both shapes from their whole runs of r10, and the top's from its whole run of
-r08. The second revision has no rows yet.
+both shapes from their whole runs of r11, the top's from its whole run of r12
+on r11's layout, and the second revision's from its shapes' whole runs of
+r12.
 Sign-off's record check compares later runs with them.
 
 .. list-table::
@@ -253,5 +254,32 @@ Sign-off's record check compares later runs with them.
      - -12,040.6 (top, flow)
      - flow's reading +1.6, +1.4, -8.5 (FF)
      - 50, 87, 4 (final global route; detailed route clean)
+     - 0 router markers
+     - die 550.254 x 333.990 um (183,779 um²)
+   * - r12
+     - top, whole sign-off on r11's layout
+     - whole sign-off SIGNOFF FAIL: DRC and LVS pass every own item and fail on stale pending rows; macros and IR open (tool)
+     - +11.3 (sign-off); flat +11.3
+     - 0 (sign-off)
+     - +11.4 (sign-off); flat +8.1 (shift, FF)
+     - 12 (r11's route)
+     - 0 judged markers on 404 windows; LVS 0 shorts, 0 opens
+     - die 550.254 x 355.320 um (195,516 um²)
+   * - r12
+     - second revision, shapes placed from the base's places
+     - GDS; lower SIGNOFF PASS; upper's whole run had not ended
+     - +70.7 (lower), +5.8 (upper) at sign-off; flow's reading -21.3, -110.8
+     - 0 (sign-off)
+     - +8.8, +9.0 (sign-off)
+     - not kept (the stage logs were overwritten by a later build)
+     - 0 router markers; DRC and LVS pass at sign-off (lower)
+     - routed 54.81% and 54.53% of the shapes' cores
+   * - r12
+     - second revision, top
+     - GDS; pin comparison, scan flush, eqcheck; sign-off not run
+     - flow's reading -60.1
+     - -2,173.3 (flow)
+     - flow's reading +1.5 (FF)
+     - 16 (final global route; detailed route clean)
      - 0 router markers
      - die 550.254 x 333.990 um (183,779 um²)

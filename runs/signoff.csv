@@ -1,18 +1,18 @@
 name,figure,value
 ttt_mapper,bench_payload_bytes_per_cycle,10
-ttt_mapper,cell_area_um2,10387.4
+ttt_mapper,cell_area_um2,11292.6
 ttt_mapper,core_area_um2,194436
 ttt_mapper,die_area_um2,195516
-ttt_mapper,excepted_endpoints,400
+ttt_mapper,excepted_endpoints,404
 ttt_mapper,exceptions,15
-ttt_mapper,hold_slack_ns,0.00594
+ttt_mapper,hold_slack_ns,0.011394
 ttt_mapper,max_delays_ns,0.714449
 ttt_mapper,period_ns,0.714449
-ttt_mapper,power_mw,317.352
-ttt_mapper,setup_slack_ns,0.038068
-ttt_mapper,synth_cells,42154
-ttt_mapper,timed_endpoints,54811
-ttt_mapper,wire_length_um,600494
+ttt_mapper,power_mw,324.036
+ttt_mapper,setup_slack_ns,0.011292
+ttt_mapper,synth_cells,43459
+ttt_mapper,timed_endpoints,54827
+ttt_mapper,wire_length_um,647666
 ttt_slice,bench_payload_bytes_per_cycle,10
 ttt_slice,cell_area_um2,15570.6
 ttt_slice,core_area_um2,30482.4
@@ -39,6 +39,20 @@ ttt_slice_lower,setup_slack_ns,0.096244
 ttt_slice_lower,synth_cells,68516
 ttt_slice_lower,timed_endpoints,91946
 ttt_slice_lower,wire_length_um,732684
+ttt_slice_lower_rev2,bench_payload_bytes_per_cycle,10
+ttt_slice_lower_rev2,cell_area_um2,14934.7
+ttt_slice_lower_rev2,core_area_um2,44911.9
+ttt_slice_lower_rev2,die_area_um2,45291.3
+ttt_slice_lower_rev2,excepted_endpoints,0
+ttt_slice_lower_rev2,exceptions,2
+ttt_slice_lower_rev2,hold_slack_ns,0.008754
+ttt_slice_lower_rev2,period_ns,0.714449
+ttt_slice_lower_rev2,power_mw,70.5013
+ttt_slice_lower_rev2,setup_slack_ns,0.070657
+ttt_slice_lower_rev2,shape_utilisation_pct,54.8065
+ttt_slice_lower_rev2,synth_cells,68516
+ttt_slice_lower_rev2,timed_endpoints,91946
+ttt_slice_lower_rev2,wire_length_um,713284
 ttt_slice_upper,bench_payload_bytes_per_cycle,10
 ttt_slice_upper,cell_area_um2,14923.4
 ttt_slice_upper,core_area_um2,44911.9

@@ -13,20 +13,24 @@ regeneration loop filter. The slices are hardened in two interlocking shapes,
 
 ![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r11_ttt_mapper_final.png)
 
-**The design is not signed off.** Run r11 lays out every level again from
-the RTL with three more mends: the packer takes the superblock whose
-channel is nearest to it and can take back a holding register, the trim
-acts only on a channel that waits for its first Cm, and the Cm rule carries
-the ΣCnD in use and takes a quarter of the fill, so that the fill settles
-near 256 + 5M/4 bytes. Both slice shapes pass their whole sign-off runs (SIGNOFF PASS); the lower shape's first run failed mutants (25 of 30) because its slice configuration did not list the new `pack` run, and its second run, with `pack`, catches 26 of 30. The top's slack and electrical checks
-pass on r11 (setup +11.3 ps at SS, hold +11.4 ps), after its ECO stage
-stepped the delay cells of late paths down; the top's whole run was not
-made, because it follows both shapes' whole runs and took almost four hours
-in r08. Sign-off's LVS alone now needs 29.3 GB at the top, since the GDS no
-longer draws each shared via three times. The packer can still let a
-superblock be overwritten when three channels' words are interleaved one by
-one (listed). The second revision is laid out again at every level but has
-not been through sign-off. Every miss stands in `signoff/pending` with its
+**The design is not signed off.** The RTL and the base's layouts are those
+of run r11, in which the packer takes the superblock whose channel is
+nearest to it and can take back a holding register, the trim acts only on a
+channel that waits for its first Cm, and the Cm rule carries the ΣCnD in use
+and takes a quarter of the fill, so that the fill settles near 256 + 5M/4
+bytes. Both slice shapes pass their whole sign-off runs (SIGNOFF PASS, r11).
+The top's whole run (r12, on r11's layout) passes every item of its own
+checks, but ends SIGNOFF FAIL: its DRC and LVS each failed on a pending row,
+read when the run started, that said they had not been judged, and its macro
+and IR checks stay open on faults of the tool (the slices' bounding boxes,
+and each slice's power drawn at one point, where the project's own solve
+reads 1.181% and 1.519% against 2.0%). eqcheck proves every level's netlist
+equal to the RTL, with the reference's x taken as any value in the shapes.
+The second revision's shapes now start their placement from the base's
+places; its lower shape passes its whole sign-off run (SIGNOFF PASS, r12),
+its upper shape's whole run had not ended when this was written, and its top has not been through sign-off. The packer can still
+let a superblock be overwritten when three channels' words are interleaved
+one by one (listed). Every miss stands in `signoff/pending` with its
 figure, and release 1.0 has not been made.
 
 The RTL was frozen at commit 165d8f1. Since then the top instantiates two
@@ -36,20 +40,21 @@ GMP, refill and packer and the top's register file.
 
 ## Targets and results
 
-Figures of the base come from run r11, recorded in `runs/r11_mends.rst`: the
-layouts of the mended RTL built by the scripts of its commit, with the
-Makefile's seven threads a stage, the slice shapes' whole sign-off runs, the
-top's `--only slack,electrical` run, and the project's own checks on those
-layouts. Where a row gives an earlier run, that figure was not measured
-again on r11. Figures that rest on the SRAMs' typical-only views are
+Figures of the base come from run r11, recorded in `runs/r11_mends.rst`
+(the layouts of the mended RTL built by the scripts of its commit, with the
+Makefile's seven threads a stage, and the slice shapes' whole sign-off
+runs), and from run r12, recorded in `runs/r12_signoff.rst` (the top's whole
+sign-off run and the project's own measurements on r11's layouts). Figures of
+the second revision come from r12's layouts and runs. Where a row gives an
+earlier run, that figure was not measured again. Figures that rest on the SRAMs' typical-only views are
 estimates. CI's run time has not been measured on these layouts.
 
 | Target | Specification | Base | Second revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps, upper +31.4 ps (sign-off); top +11.3 ps (`--only slack,electrical`; the flow's own reading -98.7 ps) | not signed off; the flow's reading -84.4 ps (lower), -207.0 ps (upper), -84.0 ps (top) | r11 |
-| Hold at SS, TT and FF | met | lower +9.9 ps, upper +9.6 ps (sign-off); top +11.4 ps (`--only slack,electrical`); the top's electrical check passes | not signed off; the flow's reading at FF +1.6, +1.4 and -8.5 ps | r11 |
-| Fabric clock | 2.000 ns | top not judged on r11 (met in r09's whole run) | not signed off | r09 |
-| Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r11 (met in r09 in both modes at SS and FF) | not measured | r09 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps, upper +31.4 ps (r11 whole runs); top +11.3 ps (r12 whole run); flat across the hierarchy +11.3 ps | lower +70.7 ps (whole run), upper +5.8 ps (`--only slack,electrical`) (sign-off); top not signed off, the flow's reading -60.1 ps | r11, r12 |
+| Hold at SS, TT and FF | met | lower +9.9 ps, upper +9.6 ps (r11 whole runs); top +11.4 ps (r12 whole run); the top's electrical check passes | lower +8.8 ps, upper +9.0 ps (sign-off); top not signed off, the flow's reading at FF +1.5 ps | r11, r12 |
+| Fabric clock | 2.000 ns | met (the top's slack check in the r12 whole run) | not signed off | r12 |
+| Flat timing across the hierarchy, both modes at SS and FF | met | met (`make flat-timing` on sign-off's extraction): func +11.3/+25.0 ps setup/hold at SS, +157.5/+9.6 ps at FF; shift +363.4/+25.0 ps at SS, +524.7/+8.1 ps at FF | not measured | r11 (measured in r12) |
 | Port registers' clock | within 5% of the period (35.7 ps) of the mean | top 25.4 ps spread at SS, 8.2 ps at FF; every shape within it (`make clock-skew`) | not measured | r11 (measured in r12) |
 | Tap delay plus shape latency | equal (the project's 10 ps) | 10.0 ps spread at SS (at the limit, judged a miss), 23.7 ps at FF: missed (listed) | not measured | r11 (measured in r12) |
 | Size | about 310,000 cells, 18 SRAMs | 317,545 synthesized (4 x 68,520 + 43,465); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r11 |
@@ -59,18 +64,18 @@ estimates. CI's run time has not been measured on these layouts.
 | Partition utilization | 54% (second revision at most 58%) | routed 52.30% (lower) and 52.12% (upper) of their own cores (`make check-partitions`), below 54% (listed) | routed 54.81% (lower) and 54.53% (upper) (`make check-partitions-rev2`) | r11 and r12 (measured in r12) |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
 | Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
-| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, r09) | all 18 upright | r11, r09 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, again in r12) | all 18 upright | r11, r12 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r11 |
 | Global routes | no overflow | lower 97, upper 77, top 12 tracks: missed (cause and trials in the run records) | lower 50, upper 87, top 4 tracks | r11 |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942%, upper 0.926% (worst rail, sign-off); top not measured since r09: the dense mesh read 1.437% (VDD) and 1.544% (VSS) by the project's solve on r09's netlist, and sign-off reads its drop with each slice's power at one point (a fault of the tool) | not measured | r11, r09 |
-| Power | -- | lower 71.09 mW, upper 70.29 mW at TT with the workload's activity (sign-off) | not measured | r11 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942%, upper 0.926% (worst rail, sign-off, r11); top 1.181% (VDD) and 1.519% (VSS) by the project's solve with each slice's power along its pins (`make ir-top`); sign-off reads 3.415% and 3.641% with each slice's power at one point (a fault of the tool, listed) | lower 0.939% (sign-off) | r11, r12 |
+| Power | -- | lower 71.09 mW, upper 70.29 mW (r11), top 324.0 mW in all (r12) at TT with the workload's activity (sign-off) | lower 70.50 mW (sign-off) | r11, r12 |
 | Coverage, lines and branches | 90% | 99.34% and 98.72% (both shapes, sign-off) | the same RTL | r11 |
-| Mutants | sign-off's bars | lower 26 of 30 over all modules, upper 27 of 30; 18 of 20 in control logic in both (r11 sign-off) | the same RTL | r11 |
+| Mutants | sign-off's bars | lower 26 of 30 over all modules, upper 27 of 30, 18 of 20 in control logic in both (r11); top 29 of 30 and 16 of 20 (r12) | lower 26 of 30 and 18 of 20 | r11, r12 |
 | Equivalence to the RTL | proved | eqcheck EQUIVALENT at every level, the shapes with the reference's x taken as any value (two reads past a vector's end in the RTL); sign-off's equivalence and RTL checks pass in both shapes' whole runs and the top's | eqcheck EQUIVALENT at every level | r11 (proved in r12), r12 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | 38 at the top, 8 in each shape (`make scan-flush-rev2-*`) | r11, r12 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r12 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r11 | `make handoff-rev2` not run on r11 | r11 |
-| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r11); top not run whole on r11 (slack and electrical pass; LVS alone passed on r10's layout at 29.3 GB) | not run | r11 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r11); top SIGNOFF FAIL (r12 whole run on r11's layout): DRC and LVS pass every item of their own and fail only on pending rows that the run read at its start, now removed; macros and IR open on the tool's faults | lower SIGNOFF PASS (r12); upper no verdict (its whole run had not ended); top not run | r11, r12 |
 
 ## Layout of the repository
 
@@ -112,8 +117,10 @@ with other work once lost the upper shape's routing check to the kernel
 (r11). The top's LVS alone needs about 29 GB since r11 (about 37 GB while
 the GDS drew each shared via three times), and a whole run of the top, which
 runs it beside the DRC windows and other checks, outgrew the 47 GB of the
-machine in both runs of r09; `make signoff` runs the levels one at a time,
-and the top's run needs the machine to itself. The bench's twelve runs take
+machine in both runs of r09. In r12 the top's whole run (eight jobs) took 4
+hours 30 minutes, its own process grew to 25 GB, and it finished with swap
+on the machine; `make signoff` runs the levels one at a time, and the top's
+run needs the machine to itself. The bench's twelve runs take
 about 73 s in all on this machine at a load of about 3 (r11), against the 40 s that
 sign-off aims at (a note, which makes its gate-level and mutant checks slow).
 
