@@ -218,7 +218,10 @@ count in their stamps, so that build laid the lower shape out again at two
 threads, and the upper shape's placement and tree, before it was stopped in
 the upper shape's route; the upper shape's final layout, which its sign-off
 run reads, was not touched. The lower shape was then built again at the
-Makefile's seven threads. The rebuilt lower shape was not yet compared with the layout that sign-off judged when this record was written.
+Makefile's seven threads. The rebuilt lower shape's final DEF has the SHA-256
+(353c8025...) that the shape's sign-off report gives for the DEF it judged,
+so the seven-thread build repeats exactly; its GDS was streamed again and
+its bytes differ from the judged one's, which was not looked into further.
 
 Second revision sign-off
 ------------------------
@@ -236,7 +239,34 @@ survivors 2, 17, 26 and 28 of the base's runs), lines and branches are
 covered at 99.34% and 98.72%, and the static drop is 0.889% (VDD) and
 0.939% (VSS) against 1.0%.
 
-The upper shape's whole run (``-j 4 --record``) had passed 26 checks, among them slack, electrical, LVS, IR and gate-level simulation, and was still running its remaining checks when this record was written; it has no verdict here.
+The upper shape's whole run (``-j 4 --record``, 2 hours 24 minutes) passes
+every check too::
+
+    PASS  drc          3 of 3 items passed, 8134 s
+    SIGNOFF PASS ttt_slice_upper_rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=69.982 period_ns=0.71445 setup_slack_ns=0.005792 hold_slack_ns=0.008991 ... shape_utilisation_pct=54.526
+
+Mutants catch 27 of 30 and 18 of 20, and the static drop is 0.881% (VDD)
+and 0.929% (VSS).
 
 The revision's top has no sign-off run: it needs the machine to itself for
 about four and a half hours, after both shapes' runs.
+
+Open after r12
+--------------
+
+- The top's whole run is to be repeated with the corrected pending list; on
+  this layout it would read SIGNOFF OPEN on the two tool rows alone.
+- The revision's top has no sign-off run; its flow reads -60.1 ps of setup,
+  and the base's top read +11.3 ps at sign-off from -98.7 ps in its flow.
+- The slice shapes' equivalence claims equality wherever the RTL gives a
+  value: the packer's read of ``far`` under a 5-bit key past its 24 entries
+  is free in the language, and a vector of 32 entries, or a guard, would
+  make the RTL define it; that is an RTL change, and was not made.
+- The upper revision shape meets setup by 5.8 ps, against 31.4 ps for the
+  base's upper shape.
+- The pending list's other rows stand: the packer's three-channel
+  interleave, the latency judge on the resets run, global route overflow,
+  the routed partition utilization below 54%, the taps' clock spread, and
+  the tool's two rows.
+

@@ -267,12 +267,12 @@ Sign-off's record check compares later runs with them.
      - die 550.254 x 355.320 um (195,516 um²)
    * - r12
      - second revision, shapes placed from the base's places
-     - GDS; lower SIGNOFF PASS; upper's whole run had not ended
+     - GDS; lower SIGNOFF PASS; upper SIGNOFF PASS
      - +70.7 (lower), +5.8 (upper) at sign-off; flow's reading -21.3, -110.8
      - 0 (sign-off)
      - +8.8, +9.0 (sign-off)
      - not kept (the stage logs were overwritten by a later build)
-     - 0 router markers; DRC and LVS pass at sign-off (lower)
+     - 0 router markers; DRC and LVS pass at sign-off in both
      - routed 54.81% and 54.53% of the shapes' cores
    * - r12
      - second revision, top

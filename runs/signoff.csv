@@ -66,3 +66,17 @@ ttt_slice_upper,setup_slack_ns,0.031437
 ttt_slice_upper,synth_cells,68516
 ttt_slice_upper,timed_endpoints,91946
 ttt_slice_upper,wire_length_um,729184
+ttt_slice_upper_rev2,bench_payload_bytes_per_cycle,10
+ttt_slice_upper_rev2,cell_area_um2,14839.4
+ttt_slice_upper_rev2,core_area_um2,44911.9
+ttt_slice_upper_rev2,die_area_um2,45291.3
+ttt_slice_upper_rev2,excepted_endpoints,0
+ttt_slice_upper_rev2,exceptions,2
+ttt_slice_upper_rev2,hold_slack_ns,0.008991
+ttt_slice_upper_rev2,period_ns,0.714449
+ttt_slice_upper_rev2,power_mw,69.9817
+ttt_slice_upper_rev2,setup_slack_ns,0.005792
+ttt_slice_upper_rev2,shape_utilisation_pct,54.5262
+ttt_slice_upper_rev2,synth_cells,68516
+ttt_slice_upper_rev2,timed_endpoints,91946
+ttt_slice_upper_rev2,wire_length_um,742066

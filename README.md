@@ -27,8 +27,9 @@ and each slice's power drawn at one point, where the project's own solve
 reads 1.181% and 1.519% against 2.0%). eqcheck proves every level's netlist
 equal to the RTL, with the reference's x taken as any value in the shapes.
 The second revision's shapes now start their placement from the base's
-places; its lower shape passes its whole sign-off run (SIGNOFF PASS, r12),
-its upper shape's whole run had not ended when this was written, and its top has not been through sign-off. The packer can still
+places, and both pass their whole sign-off runs (SIGNOFF PASS, r12; the upper
+shape with +5.8 ps of setup); the revision's top has not been through
+sign-off. The packer can still
 let a superblock be overwritten when three channels' words are interleaved
 one by one (listed). Every miss stands in `signoff/pending` with its
 figure, and release 1.0 has not been made.
@@ -51,7 +52,7 @@ estimates. CI's run time has not been measured on these layouts.
 
 | Target | Specification | Base | Second revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps, upper +31.4 ps (r11 whole runs); top +11.3 ps (r12 whole run); flat across the hierarchy +11.3 ps | lower +70.7 ps (whole run), upper +5.8 ps (`--only slack,electrical`) (sign-off); top not signed off, the flow's reading -60.1 ps | r11, r12 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps, upper +31.4 ps (r11 whole runs); top +11.3 ps (r12 whole run); flat across the hierarchy +11.3 ps | lower +70.7 ps, upper +5.8 ps (whole runs); top not signed off, the flow's reading -60.1 ps | r11, r12 |
 | Hold at SS, TT and FF | met | lower +9.9 ps, upper +9.6 ps (r11 whole runs); top +11.4 ps (r12 whole run); the top's electrical check passes | lower +8.8 ps, upper +9.0 ps (sign-off); top not signed off, the flow's reading at FF +1.5 ps | r11, r12 |
 | Fabric clock | 2.000 ns | met (the top's slack check in the r12 whole run) | not signed off | r12 |
 | Flat timing across the hierarchy, both modes at SS and FF | met | met (`make flat-timing` on sign-off's extraction): func +11.3/+25.0 ps setup/hold at SS, +157.5/+9.6 ps at FF; shift +363.4/+25.0 ps at SS, +524.7/+8.1 ps at FF | not measured | r11 (measured in r12) |
@@ -67,15 +68,15 @@ estimates. CI's run time has not been measured on these layouts.
 | Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, again in r12) | all 18 upright | r11, r12 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r11 |
 | Global routes | no overflow | lower 97, upper 77, top 12 tracks: missed (cause and trials in the run records) | lower 50, upper 87, top 4 tracks | r11 |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942%, upper 0.926% (worst rail, sign-off, r11); top 1.181% (VDD) and 1.519% (VSS) by the project's solve with each slice's power along its pins (`make ir-top`); sign-off reads 3.415% and 3.641% with each slice's power at one point (a fault of the tool, listed) | lower 0.939% (sign-off) | r11, r12 |
-| Power | -- | lower 71.09 mW, upper 70.29 mW (r11), top 324.0 mW in all (r12) at TT with the workload's activity (sign-off) | lower 70.50 mW (sign-off) | r11, r12 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942%, upper 0.926% (worst rail, sign-off, r11); top 1.181% (VDD) and 1.519% (VSS) by the project's solve with each slice's power along its pins (`make ir-top`); sign-off reads 3.415% and 3.641% with each slice's power at one point (a fault of the tool, listed) | lower 0.939%, upper 0.929% (worst rail, sign-off) | r11, r12 |
+| Power | -- | lower 71.09 mW, upper 70.29 mW (r11), top 324.0 mW in all (r12) at TT with the workload's activity (sign-off) | lower 70.50 mW, upper 69.98 mW (sign-off) | r11, r12 |
 | Coverage, lines and branches | 90% | 99.34% and 98.72% (both shapes, sign-off) | the same RTL | r11 |
-| Mutants | sign-off's bars | lower 26 of 30 over all modules, upper 27 of 30, 18 of 20 in control logic in both (r11); top 29 of 30 and 16 of 20 (r12) | lower 26 of 30 and 18 of 20 | r11, r12 |
+| Mutants | sign-off's bars | lower 26 of 30 over all modules, upper 27 of 30, 18 of 20 in control logic in both (r11); top 29 of 30 and 16 of 20 (r12) | lower 26 of 30, upper 27 of 30, 18 of 20 in control logic in both | r11, r12 |
 | Equivalence to the RTL | proved | eqcheck EQUIVALENT at every level, the shapes with the reference's x taken as any value (two reads past a vector's end in the RTL); sign-off's equivalence and RTL checks pass in both shapes' whole runs and the top's | eqcheck EQUIVALENT at every level | r11 (proved in r12), r12 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | 38 at the top, 8 in each shape (`make scan-flush-rev2-*`) | r11, r12 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r12 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r11 | `make handoff-rev2` not run on r11 | r11 |
-| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r11); top SIGNOFF FAIL (r12 whole run on r11's layout): DRC and LVS pass every item of their own and fail only on pending rows that the run read at its start, now removed; macros and IR open on the tool's faults | lower SIGNOFF PASS (r12); upper no verdict (its whole run had not ended); top not run | r11, r12 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r11); top SIGNOFF FAIL (r12 whole run on r11's layout): DRC and LVS pass every item of their own and fail only on pending rows that the run read at its start, now removed; macros and IR open on the tool's faults | lower SIGNOFF PASS (r12); upper SIGNOFF PASS (r12); top not run | r11, r12 |
 
 ## Layout of the repository
 
