@@ -83,7 +83,7 @@ VERILATOR_THREADS ?= 4
 VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: FORCE all slice-masters feed-points synth bench model-check lint ci early signoff eqcheck clean
+.PHONY: FORCE all slice-masters feed-points synth bench model-check pack-stress pack-stress-fails lint ci early signoff eqcheck clean
 all: synth
 
 # slice masters
@@ -151,6 +151,44 @@ model-check: build/sim/model/obj/rate_check build/sim/fill/obj/fill_check
 	grep '^FILL' build/sim/fill/run.log
 	grep -qx 'FILL CHECK PASS' build/sim/fill/run.log
 	grep -qx 'FILL CHECK FAIL' build/sim/fill/broken_rule.log || { echo "the fill check misses the broken Cm rule"; exit 1; }
+
+# packer stress: one slice's front end under random channel mixes at 90% to 99% of their
+# slots' rate, in three bus orders, with the packer's overrun check counted in every cycle; the
+# fixed mixes are those of the pack paragraph of the specification
+PACK_STRESS_FILES := model/ttt_model_pkg.sv rtl/common/ttt_clock_gate.v rtl/common/ttt_ram_2p_128x64.v \
+    $(addprefix rtl/slice/,ttt_cli_rx.v ttt_dec8b10b.v ttt_dec_group.v ttt_fc_block.v ttt_xcode.v ttt_pack.v ttt_pack_schedule.v ttt_slice_front.v) \
+    sim/macros/fakeregfile_128x64.v sim/cells/ICGx2_ASAP7_75t_L.v
+PACK_STRESS_RUNS := +seed=1 +mixes=64;+seed=2 +mixes=64;+seed=3 +mixes=64;+seed=4 +mixes=64;+seed=5 +mixes=32 +wide;+seed=6 +mixes=32 +wide;\
+    +seed=7 +mixes=64 +three +cap=3 +share_low=0.93;+seed=8 +mixes=64 +three +cap=3 +share_low=0.93;+case=three_in_turn;+case=three_equal
+# the packer of two holding registers (commit 708ae43), which the check must fail
+PACK_STRESS_OLD := 708ae43
+
+pack_stress_build = rm -rf $(2) && mkdir -p $(2) && $(SEPARATE) $(VERILATOR) --binary -j $(VERILATOR_THREADS) $(VERILATOR_FLAGS) +define+SYNTHESIS \
+    --top-module ttt_pack_stress --Mdir $(2) -o stress $(1) tb/ttt_pack_stress.sv > $(2)/build.log 2>&1 \
+    || { grep -m 5 '%Error' $(2)/build.log; exit 1; }
+pack_stress_run = runs='$(PACK_STRESS_RUNS)'; IFS=';'; for run in $$runs; do echo "$$run"; done \
+    | xargs -P $(VERILATOR_THREADS) -I{} sh -c '$(1)/stress {} +cycles=100000 2>&1 | grep -v "^- " | sed "s/^/{}: /"' > $(2)
+
+build/sim/pack/inputs.sha: FORCE
+	$(call content_stamp,$(PACK_STRESS_FILES) tb/ttt_pack_stress.sv,$(VERILATOR) $(VERILATOR_FLAGS))
+
+build/sim/pack/obj/stress: build/sim/pack/inputs.sha
+	$(call pack_stress_build,$(PACK_STRESS_FILES),build/sim/pack/obj)
+
+pack-stress: build/sim/pack/obj/stress
+	$(call pack_stress_run,build/sim/pack/obj,build/sim/pack/run.log)
+	grep 'PACK STRESS' build/sim/pack/run.log
+	test "$$(grep -c 'PACK STRESS PASS' build/sim/pack/run.log)" -eq 10
+	! grep -q 'FAIL\|%Error' build/sim/pack/run.log
+
+# the same runs on the packer of PACK_STRESS_OLD, taken from the repository's history
+pack-stress-fails: FORCE
+	rm -rf build/sim/pack_old && mkdir -p build/sim/pack_old/rtl
+	for file in ttt_pack.v ttt_pack_schedule.v; do git show $(PACK_STRESS_OLD):rtl/slice/$$file > build/sim/pack_old/rtl/$$file; done
+	$(call pack_stress_build,$(filter-out rtl/slice/ttt_pack.v rtl/slice/ttt_pack_schedule.v,$(PACK_STRESS_FILES)) build/sim/pack_old/rtl/ttt_pack.v build/sim/pack_old/rtl/ttt_pack_schedule.v,build/sim/pack_old/obj)
+	$(call pack_stress_run,build/sim/pack_old/obj,build/sim/pack_old/run.log)
+	grep 'mix.*FAIL\|PACK STRESS' build/sim/pack_old/run.log
+	grep -q 'PACK STRESS FAIL' build/sim/pack_old/run.log || { echo "pack-stress-fails: the check passed the packer of $(PACK_STRESS_OLD)"; exit 1; }
 
 # lint
 # The clock gate's model holds the cell's latch, which is no finding of the RTL.
@@ -226,7 +264,7 @@ route-check-%: $(FLOW_OUT)/%/6_route_check.log FORCE
 ci: function-ttt_mapper $(foreach level,$(LEVELS),flow-$(level) route-check-$(level)) \
     $(foreach master,$(SLICE_MASTERS),function-$(master)) \
     $(foreach level,$(LEVELS),layout-$(level) eqcheck-$(level) scan-flush-$(level) scan-flush-fails-$(level) early-$(level)) \
-    check-floorplan check-floorplan-fails pin-order-fails lint model-check \
+    check-floorplan check-floorplan-fails pin-order-fails lint model-check pack-stress \
     reset-sim request-latency reset-sim-fails request-latency-fails
 
 # the top's supply feed points for sign-off, at the chip's bump pitch on the M9 straps

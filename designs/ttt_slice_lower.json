@@ -66,7 +66,7 @@
       "+test=ahb",
       "+test=codes",
       "+test=restart",
-      "+test=pack"
+      "+test=pack", "+test=interleave"
     ]
   },
   "spec": "doc/specification.rst",

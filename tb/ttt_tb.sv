@@ -1492,6 +1492,62 @@ module ttt_tb;
       check_flags(k);
   endtask
 
+  // Three FC channels of each slice on 25 to 29 slots, all 80 in use, at 93% to 99% of their
+  // slots' rate, whose words the bus serves in turn, one word each, so that superblocks of the
+  // three come within reach of their channels in the same few cycles. Each mix overran a
+  // waiting superblock, within 8,000 cycles of its start, with the packer of two holding
+  // registers.
+  task automatic run_interleave();
+    int channels [$];
+    int sizes [$];
+    bit sdi [$];
+    real rates [$];
+    longint effective;
+    start_up(1024);
+    client_turn = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      case (k)
+        0: begin
+          channels = '{9, 1, 0};
+          sizes = '{25, 26, 29};
+          rates = '{0.303012, 0.312294, 0.334268};
+        end
+        1: begin
+          channels = '{3, 10, 7};
+          sizes = '{26, 27, 27};
+          rates = '{0.298139, 0.320852, 0.312824};
+        end
+        2: begin
+          channels = '{5, 6, 2};
+          sizes = '{27, 27, 26};
+          rates = '{0.327809, 0.321707, 0.313101};
+        end
+        default: begin
+          channels = '{2, 5, 11};
+          sizes = '{28, 25, 27};
+          rates = '{0.321229, 0.303748, 0.328793};
+        end
+      endcase
+      sdi = '{1'b0, 1'b0, 1'b0};
+      plan_slice(k, channels, sizes, sdi, 0.95, 171 + k, 1'b1);
+      for (int i = 0; i < channels.size(); i++) begin
+        client_rate[k][channels[i]] = rates[i];
+        client_rate_odd[k][channels[i]] = rates[i];
+      end
+    end
+    start_traffic();
+    for (int k = 0; k < SLICES; k++)
+      write_page(k, planned_pages[k]);
+    commit(4'hF, effective);
+    finish_commit(4'hF, effective);
+    wait_framer(effective + 1, 100);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
+    wait_framer(effective + 40, 0);
+    for (int k = 0; k < SLICES; k++)
+      check_flags(k);
+  endtask
+
   task automatic run_resets();
     int channels [$];
     int sizes [$];
@@ -2136,6 +2192,7 @@ module ttt_tb;
       "slotmap": run_slotmap();
       "restart": run_restart();
       "pack": run_pack();
+      "interleave": run_interleave();
       "jc": run_jc();
       "starts": run_starts();
       "lpf": run_lpf();

@@ -14,6 +14,7 @@ module ttt_tb_client #(
   int  burst_channel = 0;
   int  burst_left = 0;
   int  just_sent = -1;
+  int  turn_last = 0;
   real foreign_credit = 0.0;
   int  foreign_words = 0;
   ttt_random junk;
@@ -55,7 +56,22 @@ module ttt_tb_client #(
             credit[c] = real'(client_burst[SLICE][c] + 2);
         end
       end
-      if (burst_left == 0) begin
+      if (burst_left == 0 && client_turn) begin
+        best = -1;
+        for (int k = 1; k <= TB_CHANNELS; k++) begin
+          int c;
+          c = (turn_last + k) % TB_CHANNELS;
+          if (best < 0 && client_run[SLICE][c] && credit[c] >= 1.0)
+            best = c;
+        end
+        if (best >= 0) begin
+          burst_channel = best;
+          burst_left = 1;
+          credit[best] -= 1.0;
+          turn_last = best;
+        end
+        just_sent = -1;
+      end else if (burst_left == 0) begin
         best = -1;
         for (int c = 0; c < TB_CHANNELS; c++) begin
           if (client_run[SLICE][c] && credit[c] >= real'(client_burst[SLICE][c]) && !(client_gap && c == just_sent)) begin

@@ -37,6 +37,9 @@ module ttt_pack #(
 
     integer i;
 
+    // holding registers, loaded and shifted in turn
+    localparam HOLDS = 3;
+
     // service order
     wire                  pick_valid;
     wire [3:0]            pick_chan;
@@ -46,9 +49,9 @@ module ttt_pack #(
     wire [2*CHANNELS-1:0] waiting;
     wire                  load_start;
     wire                  back;
-    wire                  back_slot;
-    reg  [3:0]            hold_chan [0:1];
-    reg  [1:0]            hold_half;
+    wire [1:0]            back_slot;
+    reg  [3:0]            hold_chan [0:HOLDS-1];
+    reg  [HOLDS-1:0]      hold_half;
 
     ttt_pack_schedule #(
         .CHANNELS (CHANNELS)
@@ -83,54 +86,93 @@ module ttt_pack #(
     );
 
     // loader
-    reg       load_busy;
-    reg [1:0] load_pair;
-    reg [3:0] load_chan;
-    reg       load_half;
-    reg       next_slot;
-    reg [1:0] held;
-    reg [1:0] pinned;
-    wire      take;
-    reg       shift_slot;
-    reg [2:0] position;
+    reg             load_busy;
+    reg [1:0]       load_pair;
+    reg [3:0]       load_chan;
+    reg             load_half;
+    reg [1:0]       load_slot;
+    reg [1:0]       next_slot;
+    reg [HOLDS-1:0] held;
+    reg [HOLDS-1:0] pinned;
+    wire            take;
+    wire            take_last;
+    reg [1:0]       shift_slot;
+    reg [2:0]       position;
 
-    // holding register of the load in progress
-    wire      load_slot = ~next_slot;
-    wire      load_open = ~load_busy | (load_pair == 2'd3);
-    wire      load_plain = pick_valid & load_open & ~held[next_slot];
+    function [1:0] after;
+        input [1:0] slot;
+        after = (slot == HOLDS - 1) ? 2'd0 : slot + 2'd1;
+    endfunction
+
+    // the registers are loaded in the order in which the shifter takes them, so the next one to
+    // load is free once the shifter has ended it, also in the cycle of its last take
+    wire load_open = ~load_busy | (load_pair == 2'd3);
+    wire load_free = ~held[next_slot] | (take_last & (shift_slot == next_slot));
+    wire load_plain = pick_valid & load_open & load_free;
 
     // give-back
-    // an urgent superblock that finds no free holding register takes one that the shifter has
-    // not started, if that one's channel is still far from it and has not written into its half
-    // since the load; the register behind the shifter's goes first, and a load in progress into
-    // the chosen register is dropped
-    wire       other_slot = ~shift_slot;
-    wire       spare_slot = held[other_slot] ? other_slot : shift_slot;
-    wire       spare_idle = (spare_slot == other_slot) | ((position == 3'd0) & ~take);
-    wire [4:0] spare_key = {hold_chan[spare_slot], hold_half[spare_slot]};
-    wire       spare_far = far[spare_key];
+    // an urgent superblock that finds every holding register taken takes back the one that the
+    // shifter reaches last, or else the one it reaches next, if the shifter has not started it,
+    // its channel is still far from it and has not written into its half since the load, and
+    // it is not a register whose load would be dropped for one of the same channel; a load in
+    // progress into the chosen register is dropped, and a load in progress into another one
+    // holds the give-back off
+    wire [1:0] second_slot = after(shift_slot);
+    wire [1:0] third_slot = after(second_slot);
 
-    assign back_slot = spare_slot;
-    assign back = pick_valid & pick_urgent & ~load_plain & held[spare_slot] & spare_idle & ~pinned[spare_slot] & spare_far
-                & (hold_chan[spare_slot] != pick_chan) & (load_open | (load_slot == spare_slot));
+    wire [HOLDS-1:0] spare;
+
+    genvar h;
+    generate
+        for (h = 0; h < HOLDS; h = h + 1) begin : give
+            localparam [1:0] SLOT = h;
+
+            reg [4:0] key;
+            reg       key_far;
+            integer   n;
+
+            always @* begin
+                key = {hold_chan[h], hold_half[h]};
+                key_far = 1'b0;
+                for (n = 0; n < 2 * CHANNELS; n = n + 1)
+                    if (key == n[4:0])
+                        key_far = far[n];
+            end
+
+            assign spare[h] = key_far & held[h] & ~pinned[h] & (hold_chan[h] != pick_chan)
+                            & (load_open | (load_slot == SLOT));
+        end
+    endgenerate
+
+    wire third_ok = spare[third_slot];
+    wire second_ok = spare[second_slot];
+
+    assign back_slot = third_ok ? third_slot : second_slot;
+    assign back = pick_valid & pick_urgent & ~load_plain & (third_ok | second_ok);
     assign load_start = load_plain | back;
 
-    wire load_target = back ? back_slot : next_slot;
-    wire load_first = load_busy & (load_pair == 2'd0);
+    wire [1:0] load_target = back ? back_slot : next_slot;
+    wire       load_first = load_busy & (load_pair == 2'd0);
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
             load_busy <= 1'b0;
             load_pair <= 2'd0;
-            next_slot <= 1'b0;
+            next_slot <= 2'd0;
         end else if (load_start) begin
             load_busy <= 1'b1;
             load_pair <= 2'd0;
-            next_slot <= ~load_target;
+            if (!back)
+                next_slot <= after(next_slot);
         end else if (load_busy) begin
             load_busy <= (load_pair != 2'd3);
             load_pair <= load_pair + 2'd1;
         end
+    end
+
+    always @(posedge core_clk) begin
+        if (load_start)
+            load_slot <= load_target;
     end
 
     always @(posedge core_clk) begin
@@ -200,10 +242,10 @@ module ttt_pack #(
 
     // read data, registered next to the macros
     reg        fetch1_valid;
-    reg        fetch1_slot;
+    reg [1:0]  fetch1_slot;
     reg [1:0]  fetch1_pair;
     reg        fetch2_valid;
-    reg        fetch2_slot;
+    reg [1:0]  fetch2_slot;
     reg [1:0]  fetch2_pair;
     reg [63:0] read0;
     reg [63:0] read1;
@@ -237,25 +279,27 @@ module ttt_pack #(
     wire [63:0] even_data = write_control[even_block] ? {write_more[even_block], even_block, read0[59:0]} : read0;
     wire [63:0] odd_data = write_control[odd_block] ? {write_more[odd_block], odd_block, read1[59:0]} : read1;
 
-    wire [1023:0] hold;
-    reg  [15:0]   hold_valid;
-    reg  [1:0]    hold_fresh;
-    reg  [1:0]    hold_flag;
-    reg  [1:0]    flag_pending;
+    wire [64*8*HOLDS-1:0] hold;
+    reg  [8*HOLDS-1:0]    hold_valid;
+    reg  [HOLDS-1:0]      hold_fresh;
+    reg  [HOLDS-1:0]      hold_flag;
+    reg  [HOLDS-1:0]      flag_pending;
 
     genvar s;
     generate
-        for (s = 0; s < 16; s = s + 1) begin : hold_slot
-            localparam [3:0] INDEX = s;
+        for (s = 0; s < 8 * HOLDS; s = s + 1) begin : hold_slot
+            localparam [4:0] PLACE = s;
+            localparam [1:0] HOLD = PLACE[4:3];
+            localparam [2:0] INDEX = PLACE[2:0];
 
             wire       slot_clk;
-            wire       slot_even = (even_slot == INDEX[2:0]);
-            wire       slot_odd = (odd_slot == INDEX[2:0]);
+            wire       slot_even = (even_slot == INDEX);
+            wire       slot_odd = (odd_slot == INDEX);
             reg [63:0] slot_data;
 
             ttt_clock_gate u_gate (
                 .clk         (core_clk),
-                .enable      (fetch2_valid & (fetch2_slot == INDEX[3]) & (slot_even | slot_odd)),
+                .enable      (fetch2_valid & (fetch2_slot == HOLD) & (slot_even | slot_odd)),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
@@ -286,7 +330,7 @@ module ttt_pack #(
     reg [6:0]  fill_other;
 
     wire [3:0] current_chan = hold_chan[shift_slot];
-    wire [3:0] other_chan = hold_chan[other_slot];
+    wire [3:0] other_chan = hold_chan[second_slot];
 
     always @* begin
         fill_current = 7'd0;
@@ -299,7 +343,7 @@ module ttt_pack #(
         end
     end
 
-    wire [7:0]   ready = shift_slot ? hold_valid[15:8] : hold_valid[7:0];
+    wire [7:0]   ready = hold_valid[8 * shift_slot +: 8];
     wire         flag_take = flag_pending[shift_slot];
     wire         fresh_take = (position == 3'd0) & hold_fresh[shift_slot];
     wire [6:0]   fill_now = fresh_take ? 7'd0 : work_fill;
@@ -308,27 +352,27 @@ module ttt_pack #(
     wire         take_two = take & ~flag_take & (position != 3'd7) & ready[position_next] & (fill_now <= 7'd64);
     wire [7:0]   take_length = flag_take ? 8'd65 : (take_two ? 8'd128 : 8'd64);
     wire [7:0]   take_total = {1'b0, fill_now} + take_length;
-    wire         take_last = take & (take_two ? (position == 3'd6) : (position == 3'd7));
+    assign       take_last = take & (take_two ? (position == 3'd6) : (position == 3'd7));
     wire [63:0]  block_first = hold[64 * {shift_slot, position} +: 64];
     wire [63:0]  block_second = hold[64 * {shift_slot, position_next} +: 64];
     wire [128:0] take_bits = flag_take ? {hold_flag[shift_slot], block_first, 64'd0} : {block_first, take_two ? block_second : 64'd0, 1'b0};
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            shift_slot <= 1'b0;
+            shift_slot <= 2'd0;
             position <= 3'd0;
             work_fill <= 7'd0;
             for (i = 0; i < CHANNELS; i = i + 1)
                 fill[i] <= 7'd0;
         end else begin
             if (take_last) begin
-                shift_slot <= other_slot;
+                shift_slot <= second_slot;
                 position <= 3'd0;
             end else if (take) begin
                 position <= position + (take_two ? 3'd2 : 3'd1);
             end
             if (take_last)
-                work_fill <= (held[other_slot] & (other_chan == current_chan)) ? take_total[6:0] : fill_other;
+                work_fill <= (held[second_slot] & (other_chan == current_chan)) ? take_total[6:0] : fill_other;
             else if (take)
                 work_fill <= take_total[6:0];
             else
@@ -342,14 +386,14 @@ module ttt_pack #(
     // holding register state
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            held <= 2'b00;
-            hold_valid <= 16'd0;
-            flag_pending <= 2'b00;
+            held <= {HOLDS{1'b0}};
+            hold_valid <= {8*HOLDS{1'b0}};
+            flag_pending <= {HOLDS{1'b0}};
         end else begin
-            if (load_start)
-                held[load_target] <= 1'b1;
             if (take_last)
                 held[shift_slot] <= 1'b0;
+            if (load_start)
+                held[load_target] <= 1'b1;
             if (load_first)
                 flag_pending[load_slot] <= ~look_sdi;
             if (take)
@@ -371,7 +415,7 @@ module ttt_pack #(
     // because the buffer no longer holds that superblock
     genvar r;
     generate
-        for (r = 0; r < 2; r = r + 1) begin : pin
+        for (r = 0; r < HOLDS; r = r + 1) begin : pin
             wire [4:0] home = {hold_chan[r], hold_half[r]};
             wire       hit = (xb0_we & (xb0_waddr[6:2] == home)) | (xb1_we & (xb1_waddr[6:2] == home));
 

@@ -33,6 +33,8 @@ module ttt_pack_schedule #(
     // a superblock is urgent when its channel can reach it after at most this many more blocks,
     // counting every word on its way from the bus as two blocks
     localparam [4:0] URGENT = 5'd1;
+    // a loaded superblock may be given back only while its channel is farther than this from it
+    localparam [4:0] SPARE = 5'd3;
     localparam       LEVELS = 7;
 
     integer i;
@@ -129,40 +131,36 @@ module ttt_pack_schedule #(
                               + {2'b00, split_valid & (split_chan == CHAN)} + {2'b00, write_valid & (write_chan == CHAN)};
             wire [4:0] gap0 = {1'b0, 4'd0 - position} - {1'b0, coming, 1'b0};
             wire [4:0] gap1 = {1'b0, 4'd8 - position} - {1'b0, coming, 1'b0};
-            wire [4:0] gap_head = head ? gap1 : gap0;
             wire       short0 = gap0[4] | (gap0 <= URGENT);
             wire       short1 = gap1[4] | (gap1 <= URGENT);
+            wire       near0 = gap0[4] | (gap0 <= SPARE);
+            wire       near1 = gap1[4] | (gap1 <= SPARE);
 
-            // registered for the next cycle's pick; a channel served or given a superblock back
-            // waits one cycle for its distance to follow
-            reg [LEVELS-1:0] level;
-            reg              present;
-            reg              urgent;
+            // distances of both halves, registered for the next cycle's pick, so that a half is
+            // a candidate from the cycle after its completion, with the distance of the cycle
+            // before
+            reg [LEVELS-1:0] level0;
+            reg [LEVELS-1:0] level1;
+            reg [1:0]        urgent;
             reg [1:0]        distant;
 
             for (k = 0; k < LEVELS; k = k + 1) begin : step
                 localparam [4:0] BOUND = k;
 
                 always @(posedge core_clk) begin
-                    level[k] <= gap_head[4] | (gap_head <= BOUND);
+                    level0[k] <= gap0[4] | (gap0 <= BOUND);
+                    level1[k] <= gap1[4] | (gap1 <= BOUND);
                 end
             end
 
             always @(posedge core_clk) begin
-                if (!rst_n)
-                    present <= 1'b0;
-                else
-                    present <= halves[head] & ~serve[c] & ~restore;
+                urgent <= {short1, short0};
+                distant <= {~near1, ~near0};
             end
 
-            always @(posedge core_clk) begin
-                urgent <= head ? short1 : short0;
-                distant <= {~short1, ~short0};
-            end
-
-            assign candidate[c] = present;
-            assign head_urgent[c] = urgent;
-            assign levels[LEVELS * c +: LEVELS] = level;
+            assign candidate[c] = halves[head];
+            assign head_urgent[c] = head ? urgent[1] : urgent[0];
+            assign levels[LEVELS * c +: LEVELS] = head ? level1 : level0;
             assign far[2 * c +: 2] = distant;
         end
     endgenerate
