@@ -66,7 +66,7 @@
       "+test=ahb",
       "+test=codes",
       "+test=restart",
-      "+test=pack", "+test=interleave"
+      "+test=pack"
     ]
   },
   "spec": "doc/specification.rst",

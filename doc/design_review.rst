@@ -12,9 +12,10 @@ plan, which added R22 to R26. Three faults of the frozen RTL that lost or
 misreported client data (R27 to R29) changed rules of the specification. The
 changed rules and their RTL were read in the same way, by cases, which added
 R30 and R31, a reading of the Cm rule on all 80 slots added R32, and a fault
-of the packer's service order in the frozen RTL added R33. The table keeps
+of the packer's service order in the frozen RTL added R33, and a case of
+three channels whose words the bus serves in turn added R34. The table keeps
 each failing case, its severity, the fix now in the specification (or the
-reason for none) and the test or run that covers it. Run r11 covers the
+reason for none) and the test or run that covers it. Run r13 covers the
 current layouts. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -350,10 +351,28 @@ current layouts. Bench runs are named by their ``+test`` plusarg.
        that stops inside a superblock gives that superblock a deadline 511
        cycles away while the next two complete within a few cycles.
      - high
-     - Service by distance with give-back, as in R21. Two holding registers
-       still cannot take three superblocks that come within reach in the
-       same few cycles, which three channels whose words the bus interleaves
-       one by one can cause; no rule of the interface manual excludes it.
-     - ``pack``: slices 0 and 1 with the SDI and an FC variant of the case,
-       slices 2 and 3 with the stop, checked by the overrun assertion and
-       the payload checker.
+     - Service by distance with give-back, as in R21, and three holding
+       registers (R34).
+     - ``pack``: slice 1 with an FC variant of the case (64 slots), slice 0
+       with the stop, checked by the overrun assertion and the payload
+       checker; the SDI variant on 72 slots only in ``make pack-stress``'s
+       random mixes, since with the bench's present start it drops words
+       from its elastic buffer after its start (pending list,
+       ``fast_channel_start_fill``).
+   * - R34
+     - Three FC channels on 25 to 29 slots at 93% to 99%, whose words the
+       bus serves in turn, one word each. Their superblocks come within
+       reach in the same few cycles while both holding registers are taken;
+       the give-back passes the one free register from one urgent superblock
+       to the next and drops each load in progress, the register that the
+       shifter frees in that cycle is not loaded, and the third superblock is
+       overwritten.
+     - high
+     - Three holding registers, loaded and shifted in turn; the register
+       that the shifter ends can be loaded in the cycle of its last take; a
+       completed superblock takes part from the next cycle; a superblock is
+       given back only while its channel is more than 3 blocks from it
+       (specification, *Slice units*, ``pack``).
+     - ``pack``, slices 2 and 3 (two such mixes, checked by the overrun
+       assertion and the payload checker); ``make pack-stress`` (random
+       mixes of one slice's front end, overrun check in every cycle).

@@ -280,42 +280,50 @@ Transcode buffers
   that is on its way there: in the copy of the bus port register that
   ``pack`` keeps, in ``cli_rx``, ``dec8b10b`` and ``xcode``, and at the buffer
   write. Distances of 0 to 6 blocks are told apart, and farther ones count as
-  equal. A superblock at a distance of 1 block or less is urgent. When an
-  urgent superblock finds both holding registers taken, it takes back the one
-  that the shifter has not started, provided that this one belongs to
-  another channel, its channel is more than 1 block away from it and has not
-  written into its half since the load began. A load in progress into that
-  register is dropped, and the superblock taken back waits again as the
-  oldest of its channel. A completed superblock takes
-  part from the second cycle after its completion. It reads the 8 blocks
-  of a superblock in natural order, two per cycle (one from each bank), into
-  one of two holding registers, puts them into 513B order there, and shifts
-  them into 128-bit words at the channel's bit offset. In one cycle it takes
-  at most 128 bits, and takes a second block only when the residue is 64
-  bits or less and never together with the flag. Its window is therefore
-  192 bits, it completes at most one word in a cycle, and it moves at least
-  96 bits per cycle. Residue (up to 127 bits) and offset are kept per
-  channel.
+  equal. A superblock at a distance of 1 block or less is urgent. The
+  distances of both halves of every channel are registered, so that a
+  completed superblock takes part from the cycle after its completion, with
+  the distance of the cycle before. ``pack`` has three holding registers,
+  which it loads in turn and the shifter ends in the same turn; the register
+  whose superblock the shifter ends can be loaded in the cycle of its last
+  take. When an urgent superblock finds the next register in turn taken, it
+  takes back the register that the shifter reaches last, or else the one
+  that it reaches next, provided that this one belongs to another channel,
+  its channel is more than 3 blocks away from it and has not written into
+  its half since the load began, and no load is in progress into another
+  register. A load in progress into the register taken back is dropped, and
+  the superblock taken back waits again as the oldest of its channel. It
+  reads the 8 blocks of a superblock in natural order, two per cycle (one
+  from each bank), into a holding register, puts them into 513B order there,
+  and shifts them into 128-bit words at the channel's bit offset. In one
+  cycle it takes at most 128 bits, and takes a second block only when the
+  residue is 64 bits or less and never together with the flag. Its window is
+  therefore 192 bits, it completes at most one word in a cycle, and it moves
+  at least 96 bits per cycle. Residue (up to 127 bits) and offset are kept
+  per channel.
 
   After it completes a superblock a channel writes 8 more blocks before it
   writes block 0 of the same half, which takes at least 5 bus words of SDI or
   7 of FC. The port copy sees each word 5 cycles before its blocks are
-  written, the load of a superblock may start from the second cycle after
-  its completion, and its first pair must be read one cycle before the
-  channel writes that pair again. The shifter needs at most 5 cycles for an
-  SDI superblock and 6 for an FC superblock, which is no more than the bus
-  words that the channel needs to reach it again, so the shifter keeps pace
-  with any channel alone, and a channel alone, at any rate and with bursts
-  of up to 5 words, is always taken in time: its superblock finds a free
-  holding register, or one that it can take back, before its channel comes
-  within 1 block. Several channels are taken in order of distance, which
-  follows the bus word by word. The bound does not extend to every mix,
-  because two holding registers can secure at most two superblocks within
-  the 5 to 6 cycles of one shift. When three or more channels complete
-  superblocks within a few cycles and the bus then interleaves their words
-  one by one, three superblocks can come within reach together, and the one
-  left waiting is overwritten whatever the order. The bursts of up to 5
-  words that the interface manual allows do not exclude such a pattern.
+  written, the load of a superblock may start from the cycle after its
+  completion, and its first pair must be read one cycle before the channel
+  writes that pair again. The shifter needs at most 5 cycles for an SDI
+  superblock and 6 for an FC superblock, which is no more than the bus words
+  that the channel needs to reach it again, so the shifter keeps pace with
+  any channel alone, and a channel alone, at any rate and with bursts of up
+  to 5 words, is always taken in time: its superblock finds a free holding
+  register, or one that it can take back, before its channel comes within 1
+  block. Several channels are taken in order of distance, which follows the
+  bus word by word, and with three holding registers two superblocks that
+  come within reach in the same few cycles can be loaded while the shifter
+  works on a third. For mixes of channels this bound is measured, not
+  proved: ``make pack-stress`` runs one slice's front end under 450 mixes of
+  100,000 cycles each (three to five channels, or one to twelve, FC, SDI or
+  both, at 90% to 99% of their slots' rate with every slot in use, their
+  words served in turn, in bursts of up to 5 or at random, some with a client
+  that stops inside a superblock and resumes), and no superblock is
+  overwritten in any of them (run r13); the same runs overwrite a superblock
+  in 6 mixes with two holding registers.
 
 Elastic buffers
   Two ``fakeram_256x128``, each with 16 channels of 16 words, 512 bytes per
@@ -338,6 +346,12 @@ Elastic buffers
   multiframe at Cm = 0 between two mapped ones, which follows a window that
   completed no superblock, costs it no byte. A bank also writes in its read
   cycle when no channel asks for a read.
+
+  Known fault: a fast channel (FC on 64 slots or SDI on 72) at 90% of its
+  slots in bursts of 5 words beside eight FC channels of one slot, whose
+  client runs before its page takes effect, can reach 32 words in its first
+  multiframes after the start and drop words with the overflow flag (bench
+  run ``pack``, run r13; the pending list's ``fast_channel_start_fill``).
 
 ``gmp``
   Keeps per channel the accumulator, the current and next Cm and ΣCnD, the

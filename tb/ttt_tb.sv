@@ -1420,30 +1420,43 @@ module ttt_tb;
   // 93% beside six channels of 4 slots at 90%; its client stops in mid-superblock for longer
   // than the fill time of a superblock can count, then resumes at its rate, and its next
   // superblocks complete within a few cycles of the one that waited through the stop.
+  // Slice 1: an FC channel on 64 slots at 90% in bursts of 5 words beside eight FC channels of
+  // one slot, all started together. Slice 0: an SDI channel on 56 slots at 93% beside six of 4
+  // slots, whose client stops inside a superblock and resumes once the channel has run dry.
+  // Slices 2 and 3: three FC channels on 26 to 29 slots, all 80 in use, at 93% to 99% of their
+  // slots' rate, whose words the bus serves in turn, one word each, so that superblocks of the
+  // three come within reach of their channels in the same few cycles; each of these mixes
+  // overran a waiting superblock within 5,000 cycles of its start with a packer of two holding
+  // registers.
   task automatic run_pack();
     int channels [$];
     int sizes [$];
     bit sdi [$];
+    real rates [$];
     longint effective;
     longint stop_cycle;
+    int fast;
+    int stopping;
+    fast = 1;
+    stopping = 0;
     start_up(1024);
     client_gap = 1'b1;
     for (int k = 0; k < SLICES; k++) begin
       channels.delete();
       sizes.delete();
       sdi.delete();
-      if (k < 2) begin
+      if (k == fast) begin
         for (int c = 0; c < 9; c++) begin
           channels.push_back(c);
-          sizes.push_back((c == 0) ? 72 - 8 * k : 1);
-          sdi.push_back(c == 0 && k == 0);
+          sizes.push_back((c == 0) ? 64 : 1);
+          sdi.push_back(1'b0);
         end
         plan_slice(k, channels, sizes, sdi, 0.8, 131 + k, 1'b1);
-        client_rate[k][0] = slot_rate(72 - 8 * k, k == 0, 0.9);
+        client_rate[k][0] = slot_rate(sizes[0], sdi[0], 0.9);
         client_rate_odd[k][0] = client_rate[k][0];
         for (int c = 0; c < 9; c++)
-          client_burst[k][c] = (c == 0 || k == 0) ? 5 : 1 + c % 5;
-      end else begin
+          client_burst[k][c] = (c == 0) ? 5 : 1 + c % 5;
+      end else if (k == stopping) begin
         for (int c = 0; c < 7; c++) begin
           channels.push_back(c);
           sizes.push_back((c == 0) ? 56 : 4);
@@ -1454,85 +1467,23 @@ module ttt_tb;
         client_rate_odd[k][0] = client_rate[k][0];
         for (int c = 0; c < 7; c++)
           client_burst[k][c] = (c == 0) ? 5 : 2 + c % 4;
-      end
-    end
-    start_traffic();
-    for (int k = 0; k < SLICES; k++)
-      write_page(k, planned_pages[k]);
-    commit(4'hF, effective);
-    finish_commit(4'hF, effective);
-    wait_framer(effective + 1, 100);
-    for (int k = 0; k < SLICES; k++)
-      check_flags(k);
-
-    // the large clients of slices 2 and 3 stop, 300 cycles apart, and resume once their
-    // channels have run dry
-    for (int k = 2; k < SLICES; k++) begin
-      client_run[k][0] = 1'b0;
-      stop_cycle = cycle;
-      wait_cycles(8);
-      stop_limit[k][0] = packed_bytes(k, 0);
-      client_drained[k][0] = 1'b0;
-      client_stopped[k][0] = 1'b1;
-      wait_cycles(292);
-    end
-    for (int k = 2; k < SLICES; k++) begin
-      while (!client_drained[k][0])
-        @(negedge core_clk);
-      client_stopped[k][0] = 1'b0;
-      client_run[k][0] = 1'b1;
-    end
-    note($sformatf("the stopped clients resume %0d cycles after the last stop", cycle - stop_cycle));
-    for (int k = 2; k < SLICES; k++) begin
-      ahb_expect(REG_SLICE_FLAGS + 4 * k, 32'h1 << 16);
-      ahb_write(REG_SLICE_CLEAR + 4 * k, 32'h1);
-    end
-    wait_framer(framer_mf + 2, 100);
-    for (int k = 0; k < SLICES; k++)
-      check_flags(k);
-  endtask
-
-  // Three FC channels of each slice on 25 to 29 slots, all 80 in use, at 93% to 99% of their
-  // slots' rate, whose words the bus serves in turn, one word each, so that superblocks of the
-  // three come within reach of their channels in the same few cycles. Each mix overran a
-  // waiting superblock, within 8,000 cycles of its start, with the packer of two holding
-  // registers.
-  task automatic run_interleave();
-    int channels [$];
-    int sizes [$];
-    bit sdi [$];
-    real rates [$];
-    longint effective;
-    start_up(1024);
-    client_turn = 1'b1;
-    for (int k = 0; k < SLICES; k++) begin
-      case (k)
-        0: begin
+      end else begin
+        if (k == 2) begin
+          channels = '{3, 10, 7};
+          sizes = '{26, 27, 27};
+          rates = '{0.298139, 0.320852, 0.312824};
+        end else begin
           channels = '{9, 1, 0};
           sizes = '{25, 26, 29};
           rates = '{0.303012, 0.312294, 0.334268};
         end
-        1: begin
-          channels = '{3, 10, 7};
-          sizes = '{26, 27, 27};
-          rates = '{0.298139, 0.320852, 0.312824};
+        sdi = '{1'b0, 1'b0, 1'b0};
+        plan_slice(k, channels, sizes, sdi, 0.95, 131 + k, 1'b1);
+        for (int i = 0; i < channels.size(); i++) begin
+          client_rate[k][channels[i]] = rates[i];
+          client_rate_odd[k][channels[i]] = rates[i];
         end
-        2: begin
-          channels = '{5, 6, 2};
-          sizes = '{27, 27, 26};
-          rates = '{0.327809, 0.321707, 0.313101};
-        end
-        default: begin
-          channels = '{2, 5, 11};
-          sizes = '{28, 25, 27};
-          rates = '{0.321229, 0.303748, 0.328793};
-        end
-      endcase
-      sdi = '{1'b0, 1'b0, 1'b0};
-      plan_slice(k, channels, sizes, sdi, 0.95, 171 + k, 1'b1);
-      for (int i = 0; i < channels.size(); i++) begin
-        client_rate[k][channels[i]] = rates[i];
-        client_rate_odd[k][channels[i]] = rates[i];
+        client_turn[k] = 1'b1;
       end
     end
     start_traffic();
@@ -1543,7 +1494,22 @@ module ttt_tb;
     wait_framer(effective + 1, 100);
     for (int k = 0; k < SLICES; k++)
       check_flags(k);
-    wait_framer(effective + 40, 0);
+
+    // the large client of one slice stops, and resumes once its channel has run dry
+    client_run[stopping][0] = 1'b0;
+    stop_cycle = cycle;
+    wait_cycles(8);
+    stop_limit[stopping][0] = packed_bytes(stopping, 0);
+    client_drained[stopping][0] = 1'b0;
+    client_stopped[stopping][0] = 1'b1;
+    while (!client_drained[stopping][0])
+      @(negedge core_clk);
+    client_stopped[stopping][0] = 1'b0;
+    client_run[stopping][0] = 1'b1;
+    note($sformatf("the stopped client resumes %0d cycles after its stop", cycle - stop_cycle));
+    ahb_expect(REG_SLICE_FLAGS + 4 * stopping, 32'h1 << 16);
+    ahb_write(REG_SLICE_CLEAR + 4 * stopping, 32'h1);
+    wait_framer(framer_mf + 2, 100);
     for (int k = 0; k < SLICES; k++)
       check_flags(k);
   endtask
@@ -2192,7 +2158,6 @@ module ttt_tb;
       "slotmap": run_slotmap();
       "restart": run_restart();
       "pack": run_pack();
-      "interleave": run_interleave();
       "jc": run_jc();
       "starts": run_starts();
       "lpf": run_lpf();

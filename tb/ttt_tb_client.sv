@@ -56,7 +56,7 @@ module ttt_tb_client #(
             credit[c] = real'(client_burst[SLICE][c] + 2);
         end
       end
-      if (burst_left == 0 && client_turn) begin
+      if (burst_left == 0 && client_turn[SLICE]) begin
         best = -1;
         for (int k = 1; k <= TB_CHANNELS; k++) begin
           int c;

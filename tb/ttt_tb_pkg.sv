@@ -165,9 +165,9 @@ package ttt_tb_pkg;
   // a channel whose burst has just ended waits at least one cycle, so that no channel gets more
   // than its burst of words in a row
   bit            client_gap = 1'b0;
-  // the bus serves the channels that have a word waiting in turn, one word each, in place of
-  // the channel with the most credit
-  bit            client_turn = 1'b0;
+  // the bus of a slice serves the channels that have a word waiting in turn, one word each, in
+  // place of the channel with the most credit
+  bit            client_turn [SLICES];
   longint        client_words [SLICES];
   // first byte of the stream since the channel's last format change
   longint        client_origin [SLICES][CHANNEL_SPAN];

@@ -35,10 +35,12 @@ if {$eco_clock_trim} {
     trim_clock eco
 }
 
-# a buffer at each port that meets logic: an input whose net reaches any pin but a buffer's or a
-# block's, or an output that logic drives. Inverters and delay cells count as buffers, as in
-# sign-off's check, which in run r05 passed the outputs that hold repair left behind inverters and
-# delay cells and failed only a scan input that met a flip-flop and a scan output that one drove.
+# a buffer at each port that meets logic: an input whose net reaches any pin but a buffer's, or
+# an output that logic drives. Inverters and delay cells count as buffers, as in sign-off's check,
+# which in run r05 passed the outputs that hold repair left behind inverters and delay cells and
+# failed only a scan input that met a flip-flop and a scan output that one drove; in run r13 it
+# failed a scan input that met a slice's scan input with nothing between, so a block's pin counts
+# as logic for an input.
 proc is_buffer {master} {
     return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
@@ -52,7 +54,7 @@ foreach port [all_inputs -no_clocks] {
     set meets_logic 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![is_buffer $master]} {
+        if {![is_buffer $master]} {
             set meets_logic 1
         }
     }
