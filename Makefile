@@ -154,7 +154,7 @@ model-check: build/sim/model/obj/rate_check build/sim/fill/obj/fill_check
 
 # packer stress: one slice's front end under random channel mixes at 90% to 99% of their
 # slots' rate, in three bus orders, with the packer's overrun check counted in every cycle; the
-# fixed mixes are those of the pack paragraph of the specification
+# fixed mixes (three_in_turn, three_equal) are two mixes of three FC channels served in turn
 PACK_STRESS_FILES := model/ttt_model_pkg.sv rtl/common/ttt_clock_gate.v rtl/common/ttt_ram_2p_128x64.v \
     $(addprefix rtl/slice/,ttt_cli_rx.v ttt_dec8b10b.v ttt_dec_group.v ttt_fc_block.v ttt_xcode.v ttt_pack.v ttt_pack_schedule.v ttt_slice_front.v) \
     sim/macros/fakeregfile_128x64.v sim/cells/ICGx2_ASAP7_75t_L.v

@@ -5,9 +5,9 @@ Each row is a run that decided something; its record is the file of the same
 number. Slack figures are at SS with 5% OCV unless the record says otherwise.
 ``runs/signoff.csv`` is written by ``signoff run --record``, not by hand: its
 ``ttt_slice`` rows come from the slice's second whole run of r05, the rows of
-both shapes from their whole runs of r11, the top's from its whole run of r12
-on r11's layout, and the second revision's from its shapes' whole runs of
-r12.
+both shapes from their whole runs of r13 (which end SIGNOFF FAIL on the
+bench's pack run), the top's from its whole run of r12 on r11's layout, and
+the second revision's from its shapes' whole runs of r12.
 Sign-off's record check compares later runs with them.
 
 .. list-table::
@@ -283,3 +283,21 @@ Sign-off's record check compares later runs with them.
      - 16 (final global route; detailed route clean)
      - 0 router markers
      - die 550.254 x 333.990 um (183,779 um²)
+   * - r13
+     - slice shapes, packer with three holding registers
+     - GDS; whole sign-off SIGNOFF FAIL on the bench's pack run (a fast channel's start, listed) in both shapes
+     - +31.4 (lower), +3.3 (upper) at sign-off; flow's reading -124.1, -100.5
+     - 0 (sign-off)
+     - +6.8, +6.9 (sign-off, FF)
+     - 34, 58 (final global route; detailed route clean)
+     - 0 router markers; DRC and LVS pass at sign-off in both
+     - shapes' cores unchanged since r08
+   * - r13
+     - top
+     - GDS; slack and electrical checks only: electrical passes, slack fails on the upper shape's minimum period (717.72 ps)
+     - +41.3 (sign-off slack check); flow's reading -92.9
+     - --
+     - +11.7 (sign-off slack check)
+     - 23 (final global route; detailed route clean)
+     - 0 router markers; DRC not judged
+     - die 550.254 x 355.320 um (195,516 um²)

@@ -27,18 +27,18 @@ ttt_slice,synth_cells,66269
 ttt_slice,timed_endpoints,91498
 ttt_slice,wire_length_um,610548
 ttt_slice_lower,bench_payload_bytes_per_cycle,10
-ttt_slice_lower,cell_area_um2,14988.2
+ttt_slice_lower,cell_area_um2,15301.7
 ttt_slice_lower,core_area_um2,44911.9
 ttt_slice_lower,die_area_um2,45291.3
 ttt_slice_lower,excepted_endpoints,0
 ttt_slice_lower,exceptions,2
-ttt_slice_lower,hold_slack_ns,0.009945
+ttt_slice_lower,hold_slack_ns,0.006844
 ttt_slice_lower,period_ns,0.714449
-ttt_slice_lower,power_mw,71.0861
-ttt_slice_lower,setup_slack_ns,0.096244
-ttt_slice_lower,synth_cells,68516
-ttt_slice_lower,timed_endpoints,91946
-ttt_slice_lower,wire_length_um,732684
+ttt_slice_lower,power_mw,71.8379
+ttt_slice_lower,setup_slack_ns,0.031408
+ttt_slice_lower,synth_cells,70472
+ttt_slice_lower,timed_endpoints,94442
+ttt_slice_lower,wire_length_um,753670
 ttt_slice_lower_rev2,bench_payload_bytes_per_cycle,10
 ttt_slice_lower_rev2,cell_area_um2,14934.7
 ttt_slice_lower_rev2,core_area_um2,44911.9
@@ -54,18 +54,18 @@ ttt_slice_lower_rev2,synth_cells,68516
 ttt_slice_lower_rev2,timed_endpoints,91946
 ttt_slice_lower_rev2,wire_length_um,713284
 ttt_slice_upper,bench_payload_bytes_per_cycle,10
-ttt_slice_upper,cell_area_um2,14923.4
+ttt_slice_upper,cell_area_um2,15288.3
 ttt_slice_upper,core_area_um2,44911.9
 ttt_slice_upper,die_area_um2,45291.3
 ttt_slice_upper,excepted_endpoints,0
 ttt_slice_upper,exceptions,2
-ttt_slice_upper,hold_slack_ns,0.009646
+ttt_slice_upper,hold_slack_ns,0.006917
 ttt_slice_upper,period_ns,0.714449
-ttt_slice_upper,power_mw,70.2865
-ttt_slice_upper,setup_slack_ns,0.031437
-ttt_slice_upper,synth_cells,68516
-ttt_slice_upper,timed_endpoints,91946
-ttt_slice_upper,wire_length_um,729184
+ttt_slice_upper,power_mw,71.0426
+ttt_slice_upper,setup_slack_ns,0.003284
+ttt_slice_upper,synth_cells,70472
+ttt_slice_upper,timed_endpoints,94442
+ttt_slice_upper,wire_length_um,746272
 ttt_slice_upper_rev2,bench_payload_bytes_per_cycle,10
 ttt_slice_upper_rev2,cell_area_um2,14839.4
 ttt_slice_upper_rev2,core_area_um2,44911.9

@@ -11,72 +11,70 @@ regeneration loop filter. The slices are hardened in two interlocking shapes,
 `u_slice3`), so that every SRAM stands upright. It is built in ASAP7 for a
 1,399.68 MHz core clock.
 
-![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r11_ttt_mapper_final.png)
+![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r13_ttt_mapper_final.png)
 
 **The design is not signed off.** The RTL and the base's layouts are those
-of run r11, in which the packer takes the superblock whose channel is
-nearest to it and can take back a holding register, the trim acts only on a
-channel that waits for its first Cm, and the Cm rule carries the ΣCnD in use
-and takes a quarter of the fill, so that the fill settles near 256 + 5M/4
-bytes. Both slice shapes pass their whole sign-off runs (SIGNOFF PASS, r11).
-The top's whole run (r12, on r11's layout) passes every item of its own
-checks, but ends SIGNOFF FAIL: its DRC and LVS each failed on a pending row,
-read when the run started, that said they had not been judged, and its macro
-and IR checks stay open on faults of the tool (the slices' bounding boxes,
-and each slice's power drawn at one point, where the project's own solve
-reads 1.181% and 1.519% against 2.0%). eqcheck proves every level's netlist
-equal to the RTL, with the reference's x taken as any value in the shapes.
-The second revision's shapes now start their placement from the base's
-places, and both pass their whole sign-off runs (SIGNOFF PASS, r12; the upper
-shape with +5.8 ps of setup); the revision's top has not been through
-sign-off. The packer can still
-let a superblock be overwritten when three channels' words are interleaved
-one by one (listed). Every miss stands in `signoff/pending` with its
+of run r13, in which the packer has three holding registers, loaded and
+shifted in turn, so that three channels whose words the bus serves one by one
+no longer overwrite a waiting superblock (`make pack-stress`: no overrun in
+450 random mixes, where the packer of r11 overran in 6). Every level was
+laid out again from the new RTL, and eqcheck proves each level's netlist
+equal to it. Both slice shapes' whole sign-off runs end SIGNOFF FAIL on one fault: the bench's `pack` run fails (below), and with it gate-level simulation, and coverage and mutants, which need every run to pass, could not run; every layout check passes (slack, hold, electrical, macros, routing, DRC, LVS, IR, power), the upper shape with +3.3 ps of setup. The top has had only sign-off's slack and electrical checks
+on r13's layout: its electrical check passes, and its slack check (setup +41.3 ps, hold +11.7 ps) fails only on the upper shape's timing view, whose minimum period is 717.72 ps against the 714.449 ps clock (listed); the top's whole run was not made. The second revision was not laid out again on r13's base: its
+upper shape's global route stopped with congestion (listed). The bench's
+`pack` run fails on a fault of the elastic buffer's start that it brought to
+light: a fast channel at 90% of 64 slots, started before its page, drops two
+words after its start (an SDI channel on 72 slots in that place drops
+words with the packer of r11 too; listed as `fast_channel_start_fill`). Every miss stands in `signoff/pending` with its
 figure, and release 1.0 has not been made.
 
 The RTL was frozen at commit 165d8f1. Since then the top instantiates two
 slice masters, whose RTL files are generated from the slice's (design review
-R24), and the mends of design review R27 to R33 have changed the slice's
+R24), and the mends of design review R27 to R34 have changed the slice's
 GMP, refill and packer and the top's register file.
 
 ## Targets and results
 
-Figures of the base come from run r11, recorded in `runs/r11_mends.rst`
-(the layouts of the mended RTL built by the scripts of its commit, with the
-Makefile's seven threads a stage, and the slice shapes' whole sign-off
-runs), and from run r12, recorded in `runs/r12_signoff.rst` (the top's whole
-sign-off run and the project's own measurements on r11's layouts). Figures of
-the second revision come from r12's layouts and runs. Where a row gives an
-earlier run, that figure was not measured again. Figures that rest on the SRAMs' typical-only views are
-estimates. CI's run time has not been measured on these layouts.
+Figures of the base come from run r13, recorded in `runs/r13_pack.rst` (the
+layouts of the RTL with the packer's third holding register, built by the
+scripts of its commit with the Makefile's seven threads a stage, the slice
+shapes' whole sign-off runs and the top's slack and electrical checks). The
+top has had no whole run on r13's layout, and the measurements of the
+project's that read the top's sign-off run were not made on it; where a row
+gives an earlier run, that figure is of r11's layout and RTL. The second
+revision has no layout of r13's RTL: its column gives r12's layouts, which
+carry r11's RTL and are kept only as a record. Figures that rest on the
+SRAMs' typical-only views are estimates. CI's run time has not been measured
+on these layouts.
 
-| Target | Specification | Base | Second revision | Run |
+| Target | Specification | Base | Second revision (r12, r11's RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +96.2 ps, upper +31.4 ps (r11 whole runs); top +11.3 ps (r12 whole run); flat across the hierarchy +11.3 ps | lower +70.7 ps, upper +5.8 ps (whole runs); top not signed off, the flow's reading -60.1 ps | r11, r12 |
-| Hold at SS, TT and FF | met | lower +9.9 ps, upper +9.6 ps (r11 whole runs); top +11.4 ps (r12 whole run); the top's electrical check passes | lower +8.8 ps, upper +9.0 ps (sign-off); top not signed off, the flow's reading at FF +1.5 ps | r11, r12 |
-| Fabric clock | 2.000 ns | met (the top's slack check in the r12 whole run) | not signed off | r12 |
-| Flat timing across the hierarchy, both modes at SS and FF | met | met (`make flat-timing` on sign-off's extraction): func +11.3/+25.0 ps setup/hold at SS, +157.5/+9.6 ps at FF; shift +363.4/+25.0 ps at SS, +524.7/+8.1 ps at FF | not measured | r11 (measured in r12) |
-| Port registers' clock | within 5% of the period (35.7 ps) of the mean | top 25.4 ps spread at SS, 8.2 ps at FF; every shape within it (`make clock-skew`) | not measured | r11 (measured in r12) |
-| Tap delay plus shape latency | equal (the project's 10 ps) | 10.0 ps spread at SS (at the limit, judged a miss), 23.7 ps at FF: missed (listed) | not measured | r11 (measured in r12) |
-| Size | about 310,000 cells, 18 SRAMs | 317,545 synthesized (4 x 68,520 + 43,465); 18 SRAMs | the base's netlist apart from repair buffering and sizing | r11 |
-| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | the same RTL | r11 |
-| Request-to-word latency | at most 12 cycles | 10 cycles (`make request-latency`), whose judge fails on the resets run's sub-cycle reset pulses (pending list) | the same RTL | r11 |
-| SLVT share | at most 32% of cells | top 22.77%, lower 22.92%, upper 18.13% of their own cells, 20.93% of the whole chip (`make slvt-share` on the sign-off layouts) | not measured | r11 (measured in r12) |
-| Partition utilization | 54% (second revision at most 58%) | routed 52.30% (lower) and 52.12% (upper) of their own cores (`make check-partitions`), below 54% (listed) | routed 54.81% (lower) and 54.53% (upper) (`make check-partitions-rev2`) | r11 and r12 (measured in r12) |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +31.4 ps, upper +3.3 ps (r13 whole runs); top +41.3 ps (slack check), which fails on the upper shape's timing view: minimum period 717.72 ps (listed); flat across the hierarchy not measured (r11: +11.3 ps) | lower +70.7 ps, upper +5.8 ps (whole runs) | r13 |
+| Hold at SS, TT and FF | met | lower +6.8 ps, upper +6.9 ps, both at FF (r13 whole runs); top +11.7 ps (slack check); the top's electrical check passes | lower +8.8 ps, upper +9.0 ps | r13 |
+| Fabric clock | 2.000 ns | met (the top's slack check) | -- | r13 |
+| Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r13 (r11: func +11.3/+25.0 ps setup/hold at SS, +157.5/+9.6 ps at FF; shift +363.4/+25.0 ps at SS, +524.7/+8.1 ps at FF) | not measured | r11 (measured in r12) |
+| Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r13 (r11: 25.4 ps spread at SS, 8.2 ps at FF) | not measured | r11 (measured in r12) |
+| Tap delay plus shape latency | equal (the project's 10 ps) | not measured on r13; r11: 10.0 ps at SS (judged a miss), 23.7 ps at FF (listed) | not measured | r11 (measured in r12) |
+| Size | about 310,000 cells, 18 SRAMs | 325,369 synthesized (4 x 70,476 + 43,465); 18 SRAMs | -- | r13 |
+| Payload throughput | 10 bytes a cycle per slice | 10.0 (`FIGURE payload_bytes_per_cycle`, bench `workload`) | -- | r13 |
+| Request-to-word latency | at most 12 cycles | 10 cycles (`make request-latency`, r11), whose judge fails on the resets run's sub-cycle reset pulses (pending list); not run on r13's RTL | -- | r11 |
+| Client data carried whole | the interface manual | the packer overruns no superblock in `make pack-stress` (450 mixes) nor in the bench; a fast channel started before its page drops two words from its elastic buffer in the bench's `pack` run (listed) | -- | r13 |
+| SLVT share | at most 32% of cells | not measured on r13 (r11: top 22.77%, lower 22.92%, upper 18.13%, 20.93% of the chip); after placement 16.6% (lower) and 15.5% (upper) of cells | not measured | r11 (measured in r12), r13 |
+| Partition utilization | 54% (second revision at most 58%) | not measured routed on r13 (r11: 52.30% and 52.12%, listed); 50.15% (lower) and 50.29% (upper) after placement | routed 54.81% (lower) and 54.53% (upper) | r13, r12 |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
 | Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
-| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r11); the top's macro check fails on the pairs' bounding boxes (a fault of the tool, again in r12) | all 18 upright | r11, r12 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r11 |
-| Global routes | no overflow | lower 97, upper 77, top 12 tracks: missed (cause and trials in the run records) | lower 50, upper 87, top 4 tracks | r11 |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.942%, upper 0.926% (worst rail, sign-off, r11); top 1.181% (VDD) and 1.519% (VSS) by the project's solve with each slice's power along its pins (`make ir-top`); sign-off reads 3.415% and 3.641% with each slice's power at one point (a fault of the tool, listed) | lower 0.939%, upper 0.929% (worst rail, sign-off) | r11, r12 |
-| Power | -- | lower 71.09 mW, upper 70.29 mW (r11), top 324.0 mW in all (r12) at TT with the workload's activity (sign-off) | lower 70.50 mW, upper 69.98 mW (sign-off) | r11, r12 |
-| Coverage, lines and branches | 90% | 99.34% and 98.72% (both shapes, sign-off) | the same RTL | r11 |
-| Mutants | sign-off's bars | lower 26 of 30 over all modules, upper 27 of 30, 18 of 20 in control logic in both (r11); top 29 of 30 and 16 of 20 (r12) | lower 26 of 30, upper 27 of 30, 18 of 20 in control logic in both | r11, r12 |
-| Equivalence to the RTL | proved | eqcheck EQUIVALENT at every level, the shapes with the reference's x taken as any value (two reads past a vector's end in the RTL); sign-off's equivalence and RTL checks pass in both shapes' whole runs and the top's | eqcheck EQUIVALENT at every level | r11 (proved in r12), r12 |
-| Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush`) | 38 at the top, 8 in each shape (`make scan-flush-rev2-*`) | r11, r12 |
-| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (`make compare-pins` with both flows' final DEFs) | r12 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r11 | `make handoff-rev2` not run on r11 | r11 |
-| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r11); top SIGNOFF FAIL (r12 whole run on r11's layout): DRC and LVS pass every item of their own and fail only on pending rows that the run read at its start, now removed; macros and IR open on the tool's faults | lower SIGNOFF PASS (r12); upper SIGNOFF PASS (r12); top not run | r11, r12 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r13); the top's macro check failed on the pairs' bounding boxes in r12 (a fault of the tool, listed) | all 18 upright | r13, r12 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r13 |
+| Global routes | no overflow | lower 34, upper 58, top 23 tracks: missed (listed) | lower 50, upper 87, top 4 tracks | r13 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.94%, upper 0.93% (worst rail, sign-off, r13); top not measured on r13 (r11: 1.181% and 1.519% by the project's solve, `make ir-top`; sign-off reads 3.415% and 3.641% with each slice's power at one point, a fault of the tool, listed) | lower 0.939%, upper 0.929% | r13, r11 |
+| Power | -- | lower 71.84 mW, upper 71.04 mW at TT with the workload's activity (sign-off); top not measured on r13 (r12: 324.0 mW in all) | lower 70.50 mW, upper 69.98 mW | r13, r12 |
+| Coverage, lines and branches | 90% | not measured on r13: sign-off's coverage check needs every bench run to pass (r11: 99.34% and 98.72%) | -- | r13 |
+| Mutants | sign-off's bars | not measured on r13: sign-off's mutant check needs every bench run to pass on the RTL (r11: lower 26 of 30, upper 27 of 30, 18 of 20 in control logic; top 29 of 30 and 16 of 20 in r12) | -- | r13 |
+| Equivalence to the RTL | proved | eqcheck EQUIVALENT at every level, the shapes with the reference's x taken as any value (reads past a vector's end in the RTL); sign-off's equivalence and RTL checks pass in both shapes' whole runs | -- | r13 |
+| Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush` on r13's flow netlists) | 38 at the top, 8 in each shape (r12) | r13, r12 |
+| West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (r12) | r12 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r13 | -- | r13 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF FAIL (r13 whole runs): bench, gatesim, coverage and mutants fail on the pack run's fast-channel start (listed); every other check passes; top: slack and electrical checks only, slack failing on the upper shape's view | not run on r13's RTL | r13 |
 
 ## Layout of the repository
 
@@ -95,11 +93,12 @@ estimates. CI's run time has not been measured on these layouts.
 ## Use
 
 ```
-make ci          # the test command: lint, model check, sign-off function checks, synthesis,
+make ci          # the test command: lint, model check, packer stress, sign-off function checks, synthesis,
                  # every level to GDS, route and floorplan checks, early sign-off,
                  # equivalence, and the simulation checks
 make bench       # the twelve bench runs in Verilator
 make model-check # the reference model's rate and fill checks
+make pack-stress # the packer under random channel mixes (pack-stress-fails: the packer of 708ae43)
 make synth       # synthesis of the slice masters and the top
 make flow        # every level to GDS, with the slices' views for the top
 make flow-rev2   # the second revision of both shapes and the top, from the base's layouts
@@ -121,8 +120,8 @@ runs it beside the DRC windows and other checks, outgrew the 47 GB of the
 machine in both runs of r09. In r12 the top's whole run (eight jobs) took 4
 hours 30 minutes, its own process grew to 25 GB, and it finished with swap
 on the machine; `make signoff` runs the levels one at a time, and the top's
-run needs the machine to itself. The bench's twelve runs take
-about 73 s in all on this machine at a load of about 3 (r11), against the 40 s that
+run needs the machine to itself. The bench's twelve runs took
+100 s in all inside sign-off's whole runs of r13, against the 40 s that
 sign-off aims at (a note, which makes its gate-level and mutant checks slow).
 
 The build folder is `build/`. The project needs the installed design tools
