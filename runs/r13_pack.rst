@@ -76,9 +76,13 @@ multiframe 14 (``slice 0 channel 0 ... client byte 102384``), and with the
 packer of 708ae43, built without its assertions, that arrangement drops
 words in multiframes 13 and 14. The pack run of r11, with both fast channels
 and the stop in other slices, passed: its pages were written in another
-order, so the commit, and the fast channels' start, fell elsewhere. The
-announced Cm of the 72-slot channel stayed at 109 to 112 for five
-multiframes, where its client's rate asks about 115. The cause in the start
+order, so the commit, and the fast channels' start, fell elsewhere. With
+``+show_cm`` the 64-slot channel announces Cm 111, 113, 115, 114, 114, 114
+and 114 from its first mapped multiframe on, where its client's rate asks
+about 115.2 (7,374 transcoded bytes a multiframe over M = 64), so its first
+two multiframes leave about 400 bytes more in a buffer that the trim
+started at 256; the 72-slot SDI channel announced 109 to 112 where its rate
+asks about 115. The cause in the start
 and the Cm rule was not found in this run; the fault is listed
 (``fast_channel_start_fill``), and the pack run fails on it, in the bench and
 in sign-off's bench check.
