@@ -9,6 +9,12 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
+# a level's own repair on the routed wires, where it has one
+set repair_script [level_file eco_repair.tcl]
+if {[file exists $repair_script]} {
+    source $repair_script
+}
+
 # a buffer on each input port whose net meets logic or a flip-flop's data pin directly, so that
 # every input sees one known load
 set buffered 0

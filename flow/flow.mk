@@ -50,8 +50,8 @@ $(FLOW_OUT)/%/cts.sha: FORCE
 $(FLOW_OUT)/%/final_route.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) $(call route_script,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/eco.sha: FORCE
-	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock_trim.tcl) \
-	    $(call eco_script,$*) $(wildcard $(PNR_HOOKS)),$(PNR) $(ROUTE_THREADS))
+	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl clock_trim.tcl eco_repair.tcl) \
+	    $(call eco_script,$*) $(wildcard $(PNR_HOOKS) $(PNR_VIEW_HOOKS)),$(PNR) $(ROUTE_THREADS))
 $(FLOW_OUT)/%/finish.sha: FORCE
 	$(call content_stamp,flow/common.tcl flow/corners.tcl $(call level_files,$*,settings.tcl closing.tcl) flow/finish.tcl $(wildcard $(PNR_HOOKS)),$(PNR) $(FLOW_THREADS))
 $(FLOW_OUT)/%/views.sha: FORCE
@@ -95,9 +95,10 @@ $(FLOW_OUT)/%/6_route_check.log: $(FLOW_OUT)/%/6_route.odb flow/route_check.tcl
 	    || { grep -m 5 'ERROR\|Error' $@.next; exit 1; }
 	mv $@.next $@
 
-# changes on the routed database that the sign-off run called for
+# changes on the routed database that the sign-off run called for; a repair there may be timed
+# as the views are, so the stage reads their hooks too
 $(FLOW_OUT)/%/6_eco.odb: $(FLOW_OUT)/%/eco.sha $(FLOW_OUT)/%/6_route.odb
-	$(FLOW_RUN) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit $(call eco_script,$*) > $(@D)/6_eco.log 2>&1 \
+	$(FLOW_RUN) PNR_VIEW_HOOKS=$(PNR_VIEW_HOOKS) THREADS=$(ROUTE_THREADS) $(PNR) -no_splash -exit $(call eco_script,$*) > $(@D)/6_eco.log 2>&1 \
 	    || { grep -m 5 'ERROR\|Error' $(@D)/6_eco.log; exit 1; }
 	grep -h '^eco' $(@D)/6_eco.log
 
