@@ -355,10 +355,8 @@ current layouts. Bench runs are named by their ``+test`` plusarg.
        registers (R34).
      - ``pack``: slice 1 with an FC variant of the case (64 slots), slice 0
        with the stop, checked by the overrun assertion and the payload
-       checker; the SDI variant on 72 slots only in ``make pack-stress``'s
-       random mixes, since with the bench's present start it drops words
-       from its elastic buffer after its start (pending list,
-       ``fast_channel_start_fill``).
+       checker; the SDI variant on 72 slots in ``make pack-stress``'s
+       random mixes, since the bench's four slices hold the other mixes.
    * - R34
      - Three FC channels on 25 to 29 slots at 93% to 99%, whose words the
        bus serves in turn, one word each. Their superblocks come within

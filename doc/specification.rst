@@ -347,12 +347,6 @@ Elastic buffers
   completed no superblock, costs it no byte. A bank also writes in its read
   cycle when no channel asks for a read.
 
-  Known fault: a fast channel (FC on 64 slots or SDI on 72) at 90% of its
-  slots in bursts of 5 words beside eight FC channels of one slot, whose
-  client runs before its page takes effect, can reach 32 words in its first
-  multiframes after the start and drop words with the overflow flag (bench
-  run ``pack``, run r13; the pending list's ``fast_channel_start_fill``).
-
 ``gmp``
   Keeps per channel the accumulator, the current and next Cm and ΣCnD, the
   staging read position and the counters for the next Cm. Described below.

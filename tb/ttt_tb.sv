@@ -1413,16 +1413,10 @@ module ttt_tb;
       check_flags(k);
   endtask
 
-  // Packer service order. Slices 0 and 1 carry a channel on 72 or 64 slots at 90% of them,
-  // SDI on slice 0 and FC on slice 1, beside eight FC channels of one slot at 80%, all starting
-  // in the same cycle, so that the small channels complete superblocks close together while
-  // the large one sends bursts of five words. Slices 2 and 3 carry a channel on 56 slots at
-  // 93% beside six channels of 4 slots at 90%; its client stops in mid-superblock for longer
-  // than the fill time of a superblock can count, then resumes at its rate, and its next
-  // superblocks complete within a few cycles of the one that waited through the stop.
-  // Slice 1: an FC channel on 64 slots at 90% in bursts of 5 words beside eight FC channels of
-  // one slot, all started together. Slice 0: an SDI channel on 56 slots at 93% beside six of 4
-  // slots, whose client stops inside a superblock and resumes once the channel has run dry.
+  // Packer service order. Slice 1: an FC channel on 64 slots at 90% in bursts of 5 words beside
+  // eight FC channels of one slot, all started together. Slice 0: an SDI channel on 56 slots at
+  // 93% beside six of 4 slots, whose client stops inside a superblock and resumes once the
+  // channel has run dry.
   // Slices 2 and 3: three FC channels on 26 to 29 slots, all 80 in use, at 93% to 99% of their
   // slots' rate, whose words the bus serves in turn, one word each, so that superblocks of the
   // three come within reach of their channels in the same few cycles; each of these mixes
@@ -1440,6 +1434,9 @@ module ttt_tb;
     fast = 1;
     stopping = 0;
     start_up(1024);
+    // the same number of JC requests in every window, so that a multiframe keeps its length in
+    // cycles when the pages go live
+    framer_jc_total = 14;
     client_gap = 1'b1;
     for (int k = 0; k < SLICES; k++) begin
       channels.delete();
