@@ -1352,7 +1352,11 @@ latency. They are timed as the sign-off timer reads the partition, without the
 allowance for crosstalk that the layout steps keep, because sign-off checks
 each view's minimum period at the top's clock pins: with the allowance the
 upper shape's view gave 826 ps, where sign-off read the shape itself with
-setup met (run r08).
+setup met (run r08). The upper shape's ECO stage therefore repairs setup on
+its extracted routes timed as the views are, to a margin of 14 ps, and takes
+the allowance up again: 10 ps of the top's period, and 4 ps for the wires
+that the repair changes. Its slow view gave 717.72 ps before that repair and
+700.26 ps after it (run r14).
 
 Top tree
 ~~~~~~~~

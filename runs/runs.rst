@@ -301,3 +301,21 @@ Sign-off's record check compares later runs with them.
      - 23 (final global route; detailed route clean)
      - 0 router markers; DRC not judged
      - die 550.254 x 355.320 um (195,516 um²)
+   * - r14
+     - slice shapes, pack run's framer cadence, upper shape's setup repair
+     - GDS; whole sign-off SIGNOFF PASS in both shapes
+     - +31.4 (lower), +21.0 (upper) at sign-off; flow's reading -124.1, -99.9
+     - 0 (sign-off)
+     - +6.8, +6.9 (sign-off, FF)
+     - 34, 58 (final global route; detailed route clean)
+     - 0 router markers; DRC and LVS pass at sign-off in both
+     - shapes' cores unchanged since r08
+   * - r14
+     - top
+     - GDS; slack and electrical checks pass; whole run started
+     - +22.5 (sign-off slack check); flow's reading -147.5
+     - --
+     - +9.2 (sign-off slack check)
+     - 24 (final global route; detailed route clean)
+     - 0 router markers; DRC not judged when written
+     - die 550.254 x 355.320 um (195,516 um²)

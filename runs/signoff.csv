@@ -54,18 +54,18 @@ ttt_slice_lower_rev2,synth_cells,68516
 ttt_slice_lower_rev2,timed_endpoints,91946
 ttt_slice_lower_rev2,wire_length_um,713284
 ttt_slice_upper,bench_payload_bytes_per_cycle,10
-ttt_slice_upper,cell_area_um2,15288.3
+ttt_slice_upper,cell_area_um2,15288.2
 ttt_slice_upper,core_area_um2,44911.9
 ttt_slice_upper,die_area_um2,45291.3
 ttt_slice_upper,excepted_endpoints,0
 ttt_slice_upper,exceptions,2
 ttt_slice_upper,hold_slack_ns,0.006917
 ttt_slice_upper,period_ns,0.714449
-ttt_slice_upper,power_mw,71.0426
-ttt_slice_upper,setup_slack_ns,0.003284
+ttt_slice_upper,power_mw,71.0428
+ttt_slice_upper,setup_slack_ns,0.021035
 ttt_slice_upper,synth_cells,70472
 ttt_slice_upper,timed_endpoints,94442
-ttt_slice_upper,wire_length_um,746272
+ttt_slice_upper,wire_length_um,746273
 ttt_slice_upper_rev2,bench_payload_bytes_per_cycle,10
 ttt_slice_upper_rev2,cell_area_um2,14839.4
 ttt_slice_upper_rev2,core_area_um2,44911.9
