@@ -141,3 +141,13 @@ The project's measurements that read the top's sign-off run (flat timing,
 clock skew, partition utilization, SLVT share, the top's drop by its own
 solve), ``make handoff`` and ``make request-latency``. The second revision
 was not laid out on the new base.
+
+Noticed and left as it is
+-------------------------
+
+The bench's framer plans one JC request for each channel that owns slots in
+the next page, so every run that changes the number of such channels while
+clients are mapped changes the length of a multiframe by more than the one
+cycle that the interface manual allows. Only the ``pack`` and ``slotmap``
+runs hold the number fixed. The other runs pass, but they drive the design
+outside the framer cadence that the specification's fill figures assume.
