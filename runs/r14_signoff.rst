@@ -149,5 +149,6 @@ The bench's framer plans one JC request for each channel that owns slots in
 the next page, so every run that changes the number of such channels while
 clients are mapped changes the length of a multiframe by more than the one
 cycle that the interface manual allows. The ``pack``, ``slotmap`` and ``jc``
-runs hold the number fixed (``jc`` fills every window to its capacity). The other runs pass, but they drive the design
-outside the framer cadence that the specification's fill figures assume.
+runs hold the number fixed (``jc`` fills every window to its capacity).
+The other runs pass, but they drive the design outside the framer cadence
+that the specification's fill figures assume.
