@@ -102,8 +102,27 @@ and electrical checks alone (``--only slack,electrical``, three jobs) pass::
     figures: period_ns=0.71445 setup_slack_ns=0.022542 hold_slack_ns=0.009184
 
 The top's whole run (``signoff run -j 14 --record``) was started once both
-shapes had passed, with the machine to itself; it had not ended when this
-record was written.
+shapes had passed, with the machine to itself, and took 2 hours 31 minutes,
+2 hours 27 of them to the end of its DRC windows. Its process grew to 35 GB
+while LVS ran. Every check passes but the two whose rows in the pending list
+name faults of the tool, tried again here with the same report::
+
+    OPEN  macros       18 of 19 items passed, 4093 s
+            fail overlap: 2 overlaps: u_slice0 and u_slice1 at (8.016, 115.392), u_slice2 and u_slice3 at (8.016, 270.528) [open: tool: ...]
+    OPEN  ir           0 of 2 items passed, 4423 s
+            fail drop/VDD: 3.452 % (at most 2), 24.2 mV at u_slice3 (265.712, 310.05) [open: tool: ...]
+            fail drop/VSS: 3.6799 % (at most 2), 25.8 mV at u_slice3 (265.712, 309.666) [open: tool: ...]
+    PASS  lvs          7 of 7 items passed, 6232 s
+    PASS  drc          3 of 3 items passed, 8792 s
+    PASS  levels       2 of 2 items passed, 0 s
+    figures: ... power_mw=325.13 period_ns=0.71445 setup_slack_ns=0.022542 hold_slack_ns=0.009184 ...
+    SIGNOFF OPEN ttt_mapper (not signed off): 27 passed; open: macros, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Coverage at the top is 99.84% of lines and 99.64% of branches, and mutants
+catch 29 of 30 over all modules (survivor 4, bit 0 of the constant in
+``held > 16`` of ``behind_taken`` in the elastic buffer) and 16 of 20 in
+control logic, with survivor 90, ``first_mapped`` inverted, among those
+left.
 
 The shapes' whole runs
 ----------------------

@@ -312,10 +312,10 @@ Sign-off's record check compares later runs with them.
      - shapes' cores unchanged since r08
    * - r14
      - top
-     - GDS; slack and electrical checks pass; whole run started
-     - +22.5 (sign-off slack check); flow's reading -147.5
-     - --
-     - +9.2 (sign-off slack check)
+     - GDS; whole sign-off SIGNOFF OPEN on the two tool rows (macro overlap, IR at one point)
+     - +22.5 (sign-off); flow's reading -147.5
+     - 0 (sign-off)
+     - +9.2 (sign-off)
      - 24 (final global route; detailed route clean)
-     - 0 router markers; DRC not judged when written
+     - 0 router markers; DRC and LVS pass at sign-off
      - die 550.254 x 355.320 um (195,516 um²)

@@ -1,18 +1,18 @@
 name,figure,value
 ttt_mapper,bench_payload_bytes_per_cycle,10
-ttt_mapper,cell_area_um2,11292.6
+ttt_mapper,cell_area_um2,10575.4
 ttt_mapper,core_area_um2,194436
 ttt_mapper,die_area_um2,195516
 ttt_mapper,excepted_endpoints,404
 ttt_mapper,exceptions,15
-ttt_mapper,hold_slack_ns,0.011394
+ttt_mapper,hold_slack_ns,0.009184
 ttt_mapper,max_delays_ns,0.714449
 ttt_mapper,period_ns,0.714449
-ttt_mapper,power_mw,324.036
-ttt_mapper,setup_slack_ns,0.011292
+ttt_mapper,power_mw,325.129
+ttt_mapper,setup_slack_ns,0.022542
 ttt_mapper,synth_cells,43459
 ttt_mapper,timed_endpoints,54827
-ttt_mapper,wire_length_um,647666
+ttt_mapper,wire_length_um,646904
 ttt_slice,bench_payload_bytes_per_cycle,10
 ttt_slice,cell_area_um2,15570.6
 ttt_slice,core_area_um2,30482.4

@@ -13,8 +13,8 @@ regeneration loop filter. The slices are hardened in two interlocking shapes,
 
 ![Routed top level: the strip with the loop filter's SRAMs at the south, two pairs of interlocked slices above it](runs/r14_ttt_mapper_final.png)
 
-**Both slice shapes are signed off; the top and the second revision are
-not.** The RTL is that of run r13, in which the packer has three holding
+**Both slice shapes are signed off; the top reads SIGNOFF OPEN on two faults
+of the sign-off tool, and the second revision was not laid out again.** The RTL is that of run r13, in which the packer has three holding
 registers, loaded and shifted in turn, so that three channels whose words the
 bus serves one by one no longer overwrite a waiting superblock (`make
 pack-stress`: no overrun in 450 random mixes, where the packer of r11
@@ -24,9 +24,10 @@ cadence requires; in r13 the multiframe grew by 9 cycles when the pages went
 live, and a fast channel dropped two words. The upper shape's ECO stage now
 repairs setup on its routed wires, so that its slow timing view meets the
 top's clock. Both shapes' whole sign-off runs of r14 end SIGNOFF PASS. The
-top was laid out again on the new views, and sign-off's slack and electrical
-checks pass on it; its whole run was started but had not ended when this was
-written. The second revision was not laid out again on the new base (listed).
+top was laid out again on the new views, and its whole run (fourteen jobs,
+2 hours 31 minutes) passes every check but the macro overlap of the
+interlocked pairs' bounding boxes and the drop with each slice's power at
+one point, both tool rows of the pending list. The second revision was not laid out again on the new base (listed).
 Every miss stands in `signoff/pending` with its figure, and release 1.0 has
 not been made.
 
@@ -41,9 +42,8 @@ Figures of the base come from run r14, recorded in `runs/r14_signoff.rst`
 (r13's RTL and lower shape, the upper shape with the ECO stage's setup
 repair, the top laid out again on the new views, built by the scripts of its
 commit with the Makefile's seven threads a stage; both shapes' whole sign-off
-runs and the top's slack and electrical checks). The top's whole run of r14
-had not ended when these figures were written, and the measurements of the
-project's that read the top's sign-off run were not made on it; where a row
+runs and the top's whole run). The project's measurements that read the
+top's sign-off run were not made on r14; where a row
 gives an earlier run, that figure is of r11's layout and RTL. The second
 revision has no layout of r13's RTL: its column gives r12's layouts, which
 carry r11's RTL and are kept only as a record. Figures that rest on the
@@ -52,9 +52,9 @@ on these layouts.
 
 | Target | Specification | Base | Second revision (r12, r11's RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +31.4 ps, upper +21.0 ps (r14 whole runs); top +22.5 ps (slack check); flat across the hierarchy not measured (r11: +11.3 ps) | lower +70.7 ps, upper +5.8 ps (whole runs) | r14 |
-| Hold at SS, TT and FF | met | lower +6.8 ps, upper +6.9 ps, both at FF (r14 whole runs); top +9.2 ps (slack check); the top's electrical check passes | lower +8.8 ps, upper +9.0 ps | r14 |
-| Fabric clock | 2.000 ns | met (the top's slack check) | -- | r14 |
+| Core clock, setup at SS with 5% OCV, extracted | 714.449 ps | lower +31.4 ps, upper +21.0 ps (r14 whole runs); top +22.5 ps (whole run); flat across the hierarchy not measured (r11: +11.3 ps) | lower +70.7 ps, upper +5.8 ps (whole runs) | r14 |
+| Hold at SS, TT and FF | met | lower +6.8 ps, upper +6.9 ps, both at FF (r14 whole runs); top +9.2 ps (whole run); the top's electrical check passes | lower +8.8 ps, upper +9.0 ps | r14 |
+| Fabric clock | 2.000 ns | met (the top's whole run) | -- | r14 |
 | Flat timing across the hierarchy, both modes at SS and FF | met | not measured on r14 (r11: func +11.3/+25.0 ps setup/hold at SS, +157.5/+9.6 ps at FF; shift +363.4/+25.0 ps at SS, +524.7/+8.1 ps at FF) | not measured | r11 (measured in r12) |
 | Port registers' clock | within 5% of the period (35.7 ps) of the mean | not measured on r14 (r11: 25.4 ps spread at SS, 8.2 ps at FF) | not measured | r11 (measured in r12) |
 | Tap delay plus shape latency | equal (the project's 10 ps) | not measured on r14; r11: 10.0 ps at SS (judged a miss), 23.7 ps at FF (listed) | not measured | r11 (measured in r12) |
@@ -66,18 +66,18 @@ on these layouts.
 | Partition utilization | 54% (second revision at most 58%) | not measured routed on r14 (r11: 52.30% and 52.12%, listed); 50.15% (lower) and 50.29% (upper) after placement | routed 54.81% (lower) and 54.53% (upper) | r13, r12 |
 | Channels between partitions | at most 12 um | 10.044 to 10.104 um (floorplan unchanged since r08) | 7.908 to 7.992 um | r08 |
 | Outline | 1.55 wide as tall, die at most 196,000 um² (second revision: 6% lower) | 550.254 by 355.320 um (1.549), 195,516 um² | 550.254 by 333.990 um, 183,779 um² | r08 |
-| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r14); the top's macro check failed on the pairs' bounding boxes in r12 (a fault of the tool, listed) | all 18 upright | r14, r12 |
+| Macros | every SRAM upright, routed against the kit's abstracts | all 18 upright; macros, routing and LVS pass at sign-off in both shapes (r14); the top's macro check fails on the pairs' bounding boxes (r14 whole run; a fault of the tool, listed) | all 18 upright | r14, r12 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 router markers at every level | 0 router markers at every level | r14 |
 | Global routes | no overflow | lower 34, upper 58, top 24 tracks: missed (listed) | lower 50, upper 87, top 4 tracks | r14 |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.94%, upper 0.93% (worst rail, sign-off, r14); top not measured on r14 (r11: 1.181% and 1.519% by the project's solve, `make ir-top`; sign-off reads 3.415% and 3.641% with each slice's power at one point, a fault of the tool, listed) | lower 0.939%, upper 0.929% | r14, r11 |
-| Power | -- | lower 71.84 mW, upper 71.04 mW at TT with the workload's activity (sign-off); top not measured on r14 (r12: 324.0 mW in all) | lower 70.50 mW, upper 69.98 mW | r14, r12 |
-| Coverage, lines and branches | 90% | 99.75% and 99.46% (sign-off, both shapes) | -- | r14 |
-| Mutants | sign-off's bars | lower 26 of 30, upper 27 of 30; 18 of 20 in control logic in both (sign-off); the survivors are listed in the run record | -- | r14 |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top, at TT and 0.7 V | lower 0.94%, upper 0.93% (worst rail, sign-off, r14); top: sign-off reads 3.452% (VDD) and 3.680% (VSS) with each slice's power at one point, a fault of the tool (listed); the project's solve, `make ir-top`, not run on r14 (r11: 1.181% and 1.519%) | lower 0.939%, upper 0.929% | r14, r11 |
+| Power | -- | lower 71.84 mW, upper 71.04 mW at TT with the workload's activity (sign-off); top 325.1 mW in all (r14 whole run) | lower 70.50 mW, upper 69.98 mW | r14, r12 |
+| Coverage, lines and branches | 90% | shapes 99.75% and 99.46%, top 99.84% and 99.64% (sign-off) | -- | r14 |
+| Mutants | sign-off's bars | lower 26 of 30, upper 27 of 30, 18 of 20 in control logic in both; top 29 of 30 and 16 of 20 (sign-off); the survivors are listed in the run record | -- | r14 |
 | Equivalence to the RTL | proved | eqcheck EQUIVALENT at every level (the upper shape and the top proved again on r14), the shapes with the reference's x taken as any value (reads past a vector's end in the RTL); sign-off's equivalence and RTL checks pass in both shapes' whole runs | -- | r14 |
 | Scan chains | every chain flushed | 38 chains at the top, 8 in each shape (`make scan-flush` on r14's flow netlists of the upper shape and the top, r13's of the lower) | 38 at the top, 8 in each shape (r12) | r14, r13, r12 |
 | West, east and south pins of the top | unchanged by the second revision | -- | 0 differences (r12) | r12 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | GDS, LEF and Liberty at SS, TT and FF of each shape, GDS of the top (`make flow`); `make handoff` not run on r14 | -- | r14 |
-| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS (r14 whole runs); top: slack and electrical checks pass, whole run not ended when written | not run on r13's RTL | r14 |
+| Sign-off | SIGNOFF PASS at every level | lower and upper SIGNOFF PASS; top SIGNOFF OPEN on the two tool rows alone (r14 whole runs) | not run on r13's RTL | r14 |
 
 ## Layout of the repository
 
